@@ -1,0 +1,422 @@
+// ============================================================================
+// vxp_ptp_time.sv
+// Time-of-day capture, crossing and local time counters
+// ============================================================================
+
+module vxp_ptp_time (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         ptp_clk,
+  input  logic         ptp_rst,
+  input  logic [79:0]  tod_time,
+  input  logic         tod_sync,
+  output logic [31:0]  local_ns,
+  output logic [31:0]  local_ns_lead,
+  output logic         time_valid,
+  output logic [31:0]  media_90k,
+  output logic [27:0]  media_90k_phase,
+  output logic [31:0]  media_48k,
+  output logic [27:0]  media_48k_phase
+);
+
+  // --------------------------------------------------------------------------
+  // Constants
+  // --------------------------------------------------------------------------
+
+  // Time is kept in units of 2^-24 ns. The media phases count the same units
+  // and wrap at one tick of their clock.
+  localparam logic [25:0] INCREMENT_NOMINAL = 26'd14913081;
+  localparam logic [25:0] INCREMENT_LOW     = INCREMENT_NOMINAL - 26'd4096;
+  localparam logic [25:0] INCREMENT_HIGH    = INCREMENT_NOMINAL + 26'd4096;
+  localparam logic [39:0] TICK_90K          = 40'd186413511111;
+  localparam logic [39:0] TICK_48K          = 40'd349525333333;
+
+  // Delay from the tod_time sample to the first local_ns of a capture, in
+  // 2^-24 ns: one ptp_clk period, half a core_clk period of synchronizer
+  // phase on average and 26 core_clk periods, plus half a ns because
+  // tod_time truncates to whole ns (28.06 ns in all).
+  localparam logic [53:0] LOAD_LATENCY = 54'd470694116;
+
+  localparam logic [31:0] SECOND_NS  = 32'd1000000000;
+  localparam logic [31:0] SECOND_90K = 32'd90000;
+  localparam logic [31:0] SECOND_48K = 32'd48000;
+
+  localparam int ITERATIONS = 17;
+
+  // --------------------------------------------------------------------------
+  // ptp_clk side
+  // --------------------------------------------------------------------------
+
+  logic [31:0] tod_seconds_port;
+  logic [31:0] tod_nanoseconds_port;
+  logic        tod_sync_port;
+  logic        tod_in_range;
+  logic [61:0] capture_hold;
+  logic        capture_hold_valid;
+  logic        capture_toggle;
+  logic        capture_armed;
+  logic        ptp_reset_state;
+
+  // Seconds above bit 31 do not change any result modulo 2^32
+  always_ff @(posedge ptp_clk) begin
+    tod_seconds_port     <= tod_time[63:32];
+    tod_nanoseconds_port <= tod_time[31:0];
+  end
+
+  assign tod_in_range = (tod_nanoseconds_port < 32'd1000000000);
+
+  always_ff @(posedge ptp_clk) begin
+    if (ptp_rst) begin
+      tod_sync_port <= 1'b0;
+    end else begin
+      tod_sync_port <= tod_sync;
+    end
+  end
+
+  // The first capture after a reset only arms the capture, so it is dropped.
+  // A nanoseconds field of 10^9 or more is not a time and is ignored.
+  always_ff @(posedge ptp_clk) begin
+    if (ptp_rst) begin
+      capture_toggle     <= 1'b0;
+      capture_hold_valid <= 1'b0;
+      capture_armed      <= 1'b0;
+    end else if (tod_sync_port && tod_in_range) begin
+      capture_armed <= 1'b1;
+      if (capture_armed) begin
+        capture_toggle     <= ~capture_toggle;
+        capture_hold_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge ptp_clk) begin
+    if (tod_sync_port && tod_in_range && capture_armed) begin
+      capture_hold <= {tod_seconds_port, tod_nanoseconds_port[29:0]};
+    end
+  end
+
+  always_ff @(posedge ptp_clk) begin
+    ptp_reset_state <= ptp_rst;
+  end
+
+  // --------------------------------------------------------------------------
+  // Crossing into core_clk
+  // --------------------------------------------------------------------------
+
+  logic toggle_sync;
+  logic toggle_seen;
+  logic ptp_reset_sync;
+  logic capture_event;
+
+  vxp_sync_bit u_toggle_sync (
+    .clk      (clk),
+    .async_in (capture_toggle),
+    .sync_out (toggle_sync)
+  );
+
+  vxp_sync_bit u_reset_sync (
+    .clk      (clk),
+    .async_in (ptp_reset_state),
+    .sync_out (ptp_reset_sync)
+  );
+
+  // The edge detector follows the toggle in reset too, so a core reset alone
+  // never turns an old capture into a new one.
+  always_ff @(posedge clk) begin
+    toggle_seen <= toggle_sync;
+  end
+
+  // capture_hold and capture_hold_valid changed with the toggle and have been
+  // stable for at least two core_clk edges when the edge is seen.
+  assign capture_event = (toggle_sync != toggle_seen) && capture_hold_valid;
+
+  // --------------------------------------------------------------------------
+  // Capture arithmetic
+  // --------------------------------------------------------------------------
+
+  logic [4:0]  step;
+  logic        busy;
+  logic [31:0] seconds;
+  logic [29:0] nanoseconds;
+  logic [53:0] nanoseconds_late;
+
+  logic [31:0] product_linear;
+  logic [31:0] product_90k;
+  logic [31:0] product_48k;
+
+  logic [55:0] remainder_90k;
+  logic [55:0] remainder_48k;
+  logic [55:0] divisor_90k;
+  logic [55:0] divisor_48k;
+  logic [16:0] quotient_90k;
+  logic [16:0] quotient_48k;
+  logic [56:0] trial_90k;
+  logic [56:0] trial_48k;
+
+  logic [31:0] digit_linear;
+  logic [31:0] digit_90k;
+  logic [31:0] digit_48k;
+
+  logic        load;
+  logic [31:0] load_linear;
+  logic [23:0] load_fraction;
+  logic [31:0] load_90k;
+  logic [31:0] load_48k;
+  logic [39:0] load_phase_90k;
+  logic [39:0] load_phase_48k;
+
+  // Sequence
+  always_ff @(posedge clk) begin
+    if (rst || ptp_reset_sync) begin
+      busy <= 1'b0;
+      step <= 5'd0;
+      load <= 1'b0;
+    end else begin
+      load <= busy && (step == 5'(ITERATIONS + 2));
+      if (!busy) begin
+        if (capture_event) begin
+          busy <= 1'b1;
+          step <= 5'd0;
+        end
+      end else if (step == 5'(ITERATIONS + 2)) begin
+        busy <= 1'b0;
+      end else begin
+        step <= step + 5'd1;
+      end
+    end
+  end
+
+  // Sample the held capture, then shift the seconds out two bits a step
+  always_ff @(posedge clk) begin
+    if (!busy && capture_event) begin
+      seconds     <= capture_hold[61:30];
+      nanoseconds <= capture_hold[29:0];
+    end else if (busy && (step != 5'd0) && (step <= 5'd16)) begin
+      seconds <= {seconds[29:0], 2'd0};
+    end
+  end
+
+  // Radix-4 digit multiples of the per-second constants
+  always_comb begin
+    digit_linear = SECOND_NS * 32'(seconds[31:30]);
+    digit_90k    = SECOND_90K * 32'(seconds[31:30]);
+    digit_48k    = SECOND_48K * 32'(seconds[31:30]);
+  end
+
+  assign trial_90k = {1'b0, remainder_90k} - {1'b0, divisor_90k};
+  assign trial_48k = {1'b0, remainder_48k} - {1'b0, divisor_48k};
+
+  // Step 0 adds the latency, steps 1 to 17 divide by the media ticks and
+  // multiply the seconds two bits at a time, step 18 sums.
+  always_ff @(posedge clk) begin
+    if (busy) begin
+      if (step == 5'd0) begin
+        nanoseconds_late <= {nanoseconds, 24'd0} + LOAD_LATENCY;
+        remainder_90k    <= {2'd0, nanoseconds, 24'd0} + {2'd0, LOAD_LATENCY};
+        remainder_48k    <= {2'd0, nanoseconds, 24'd0} + {2'd0, LOAD_LATENCY};
+        divisor_90k      <= {TICK_90K, 16'd0};
+        divisor_48k      <= {TICK_48K, 16'd0};
+        quotient_90k     <= 17'd0;
+        quotient_48k     <= 17'd0;
+        product_linear   <= 32'd0;
+        product_90k      <= 32'd0;
+        product_48k      <= 32'd0;
+      end else if (step <= 5'(ITERATIONS)) begin
+        if (!trial_90k[56]) begin
+          remainder_90k <= trial_90k[55:0];
+        end
+        if (!trial_48k[56]) begin
+          remainder_48k <= trial_48k[55:0];
+        end
+        quotient_90k <= {quotient_90k[15:0], ~trial_90k[56]};
+        quotient_48k <= {quotient_48k[15:0], ~trial_48k[56]};
+        divisor_90k  <= {1'b0, divisor_90k[55:1]};
+        divisor_48k  <= {1'b0, divisor_48k[55:1]};
+        if (step <= 5'd16) begin
+          product_linear <= {product_linear[29:0], 2'd0} + digit_linear;
+          product_90k    <= {product_90k[29:0], 2'd0} + digit_90k;
+          product_48k    <= {product_48k[29:0], 2'd0} + digit_48k;
+        end
+      end else begin
+        load_linear    <= product_linear + 32'(nanoseconds_late[53:24]);
+        load_fraction  <= nanoseconds_late[23:0];
+        load_90k       <= product_90k + 32'(quotient_90k);
+        load_48k       <= product_48k + 32'(quotient_48k);
+        load_phase_90k <= remainder_90k[39:0];
+        load_phase_48k <= remainder_48k[39:0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Local time counter
+  // --------------------------------------------------------------------------
+
+  logic [55:0] counter;
+  logic [55:0] counter_next;
+  logic [25:0] increment;
+  logic [31:0] load_error;
+  logic        trim;
+  logic [31:0] error_ns;
+  logic [6:0]  error_clamped;
+  logic [25:0] increment_trimmed;
+  logic [31:0] local_ns_mid;
+  logic [2:0]  load_delay;
+
+  assign counter_next = counter + 56'(increment);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counter <= 56'd0;
+    end else if (load) begin
+      counter <= {load_linear, load_fraction};
+    end else begin
+      counter <= counter_next;
+    end
+  end
+
+  // Error of the free-running count at the load, in whole ns
+  always_ff @(posedge clk) begin
+    if (rst || ptp_reset_sync) begin
+      trim <= 1'b0;
+    end else begin
+      trim <= load && time_valid && (load_delay == 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      load_error <= 32'(({load_linear, load_fraction} - counter_next + 56'h0000_0000_80_0000) >> 24);
+    end
+  end
+
+  always_comb begin
+    error_ns = load_error;
+    if ($signed(error_ns) > 32'sd63) begin
+      error_clamped = 7'sd63;
+    end else if ($signed(error_ns) < -32'sd63) begin
+      error_clamped = -7'sd63;
+    end else begin
+      error_clamped = error_ns[6:0];
+    end
+    increment_trimmed = increment + {{19{error_clamped[6]}}, error_clamped};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      increment <= INCREMENT_NOMINAL;
+    end else if (trim) begin
+      if (increment_trimmed < INCREMENT_LOW) begin
+        increment <= INCREMENT_LOW;
+      end else if (increment_trimmed > INCREMENT_HIGH) begin
+        increment <= INCREMENT_HIGH;
+      end else begin
+        increment <= increment_trimmed;
+      end
+    end
+  end
+
+  // Output stages
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      local_ns_lead <= 32'd0;
+      local_ns_mid  <= 32'd0;
+      local_ns      <= 32'd0;
+    end else begin
+      local_ns_lead <= counter[55:24];
+      local_ns_mid  <= local_ns_lead;
+      local_ns      <= local_ns_mid;
+    end
+  end
+
+  // Valid from the first load after a core reset until a ptp_clk reset. It
+  // rises with the first loaded value on local_ns, three cycles after the load.
+
+  always_ff @(posedge clk) begin
+    if (rst || ptp_reset_sync) begin
+      load_delay <= 3'd0;
+      time_valid <= 1'b0;
+    end else begin
+      load_delay <= {load_delay[1:0], load};
+      if (load_delay[2]) begin
+        time_valid <= 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Media clocks
+  // --------------------------------------------------------------------------
+
+  logic [39:0] phase_90k;
+  logic [39:0] phase_48k;
+  logic [31:0] count_90k;
+  logic [31:0] count_48k;
+  logic [39:0] phase_90k_sum;
+  logic [39:0] phase_48k_sum;
+  logic [40:0] phase_90k_wrap;
+  logic [40:0] phase_48k_wrap;
+
+  assign phase_90k_sum  = phase_90k + 40'(increment);
+  assign phase_48k_sum  = phase_48k + 40'(increment);
+  assign phase_90k_wrap = {1'b0, phase_90k} + 41'(increment) - {1'b0, TICK_90K};
+  assign phase_48k_wrap = {1'b0, phase_48k} + 41'(increment) - {1'b0, TICK_48K};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase_90k <= 40'd0;
+      count_90k <= 32'd0;
+    end else if (load) begin
+      phase_90k <= load_phase_90k;
+      count_90k <= load_90k;
+    end else if (!phase_90k_wrap[40]) begin
+      phase_90k <= phase_90k_wrap[39:0];
+      count_90k <= count_90k + 32'd1;
+    end else begin
+      phase_90k <= phase_90k_sum;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase_48k <= 40'd0;
+      count_48k <= 32'd0;
+    end else if (load) begin
+      phase_48k <= load_phase_48k;
+      count_48k <= load_48k;
+    end else if (!phase_48k_wrap[40]) begin
+      phase_48k <= phase_48k_wrap[39:0];
+      count_48k <= count_48k + 32'd1;
+    end else begin
+      phase_48k <= phase_48k_sum;
+    end
+  end
+
+  // Media times line up with local_ns_lead
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      media_90k       <= 32'd0;
+      media_90k_phase <= 28'd0;
+      media_48k       <= 32'd0;
+      media_48k_phase <= 28'd0;
+    end else begin
+      media_90k       <= count_90k;
+      media_90k_phase <= phase_90k[39:12];
+      media_48k       <= count_48k;
+      media_48k_phase <= phase_48k[39:12];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // A capture arriving during the arithmetic is dropped, which tod_sync's
+  // minimum spacing of 8 ptp_clk cycles rules out.
+  assert property (@(posedge clk) disable iff (rst || ptp_reset_sync)
+                   !(busy && capture_event));
+
+  assert property (@(posedge clk) disable iff (rst)
+                   (increment >= INCREMENT_LOW) && (increment <= INCREMENT_HIGH));
+
+endmodule
