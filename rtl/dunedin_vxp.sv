@@ -548,7 +548,7 @@ module dunedin_vxp
   vxp_ptp_time u_ptp_time (
     .clk             (clk),
     .rst             (rst),
-    .ptp_clk         (ptp_clk),
+    .ptp_clk         (ptp_clk_root),
     .ptp_rst         (ptp_rst),
     .tod_time        (tod_time),
     .tod_sync        (tod_sync),
