@@ -1,0 +1,34 @@
+# ==============================================================================
+# dunedin_vxp_shift.sdc
+# Mode shift: scan_clk through every clock mux
+# ==============================================================================
+
+set vxp_constraints [file dirname [file normalize [info script]]]
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+source $vxp_constraints/vxp_scan_clk.sdc
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Each clock mux passes scan_clk and every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+source $vxp_constraints/vxp_electrical.sdc
+source $vxp_constraints/vxp_scan_ports.sdc
+source $vxp_constraints/vxp_tester_ports.sdc
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+source $vxp_constraints/vxp_resets.sdc

@@ -1,0 +1,8 @@
+# ==============================================================================
+# vxp_scan_clk.sdc
+# Tester clock scan_clk at 100 MHz
+# ==============================================================================
+
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 100 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
