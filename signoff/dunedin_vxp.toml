@@ -32,3 +32,62 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# ------------------------------------------------------------------------------
+# Shift-mode budgets of the functional ports
+# ------------------------------------------------------------------------------
+
+# In shift mode every pin is driven and read by the tester on scan_clk, so the
+# functional ports take the tester's 3 ns budgets there.
+[[timing.port]]
+name = "fab_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "mac_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "tod_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flip-flops after the floorplan, and the 16 chains are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ptp_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ptp_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds both internal resets inactive in shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ptp_time.capture_toggle", "u_ptp_time.ptp_reset_state"]
+reason = "capture toggle and ptp reset state, each through a two-stage synchronizer into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ptp_time.capture_hold", "u_ptp_time.capture_hold_valid"]
+reason = "the captured time of day is held from the toggle edge and read only once the synchronized toggle has changed"
