@@ -182,6 +182,8 @@ module vxp_parser
   assign fragment     = |(flags_offset & 16'h3FFF);
 
   logic [3:0]  w0_ihl;
+  logic [10:0] w0_window_select;
+  logic [10:0] w0_csrc_select;
   logic [15:0] w0_total;
   logic        w0_basic_ok;
   logic        w0_other_ok;
@@ -201,6 +203,19 @@ module vxp_parser
     end
   end
 
+  // The UDP offset is decoded here, once for the wide field select and once
+  // for the CSRC count, which feeds the payload masks in the next cycle.
+  always_ff @(posedge clk) begin
+    if (word_valid && sop) begin
+      w0_window_select[0] <= (ihl <= 4'd5);
+      w0_csrc_select[0]   <= (ihl <= 4'd5);
+      for (int i = 1; i < 11; i++) begin
+        w0_window_select[i] <= (ihl == 4'(5 + i));
+        w0_csrc_select[i]   <= (ihl == 4'(5 + i));
+      end
+    end
+  end
+
   // ==========================================================================
   // Word 1 fields (UDP and RTP at an offset set by IHL)
   // ==========================================================================
@@ -213,24 +228,16 @@ module vxp_parser
   // Packet bytes 38 to 89
   assign window = {w0_tail, word_data[WORD_BITS-1 -: 336]};
 
+  // udp_rtp holds UDP length, UDP checksum, RTP bytes 0 to 7
   always_comb begin
-    case (w0_ihl)
-      4'd6:    udp_rtp = window[415-8*4 -: 96];
-      4'd7:    udp_rtp = window[415-8*8 -: 96];
-      4'd8:    udp_rtp = window[415-8*12 -: 96];
-      4'd9:    udp_rtp = window[415-8*16 -: 96];
-      4'd10:   udp_rtp = window[415-8*20 -: 96];
-      4'd11:   udp_rtp = window[415-8*24 -: 96];
-      4'd12:   udp_rtp = window[415-8*28 -: 96];
-      4'd13:   udp_rtp = window[415-8*32 -: 96];
-      4'd14:   udp_rtp = window[415-8*36 -: 96];
-      4'd15:   udp_rtp = window[415-8*40 -: 96];
-      default: udp_rtp = window[415 -: 96];
-    endcase
+    udp_rtp    = '0;
+    csrc_count = '0;
+    for (int i = 0; i < 11; i++) begin
+      udp_rtp    = udp_rtp | ({96{w0_window_select[i]}} & window[415-32*i -: 96]);
+      csrc_count = csrc_count | ({4{w0_csrc_select[i]}} & window[379-32*i -: 4]);
+    end
   end
 
-  // udp_rtp holds UDP length, UDP checksum, RTP bytes 0 to 7
-  assign csrc_count    = udp_rtp[59:56];
   assign payload_pairs = 7'd17 + {2'b00, w0_ihl, 1'b0} + {2'b00, csrc_count, 1'b0};
 
   // ==========================================================================

@@ -136,6 +136,12 @@ module vxp_ptp_time (
 
   logic [4:0]  step;
   logic        busy;
+  logic [4:0]  step_next;
+  logic        busy_next;
+  logic        step_first;
+  logic        step_divide;
+  logic        step_shift;
+  logic        step_sum;
   logic [31:0] seconds;
   logic [29:0] nanoseconds;
   logic [53:0] nanoseconds_late;
@@ -166,23 +172,40 @@ module vxp_ptp_time (
   logic [39:0] load_phase_48k;
 
   // Sequence
+  always_comb begin
+    busy_next = busy;
+    step_next = step;
+    if (!busy) begin
+      if (capture_event) begin
+        busy_next = 1'b1;
+        step_next = 5'd0;
+      end
+    end else if (step == 5'(ITERATIONS + 2)) begin
+      busy_next = 1'b0;
+    end else begin
+      step_next = step + 5'd1;
+    end
+  end
+
+  // The arithmetic steps are decoded a cycle ahead, one register per group of
+  // readers, because busy and step alone would fan out to some 400 flops.
   always_ff @(posedge clk) begin
     if (rst || ptp_reset_sync) begin
-      busy <= 1'b0;
-      step <= 5'd0;
-      load <= 1'b0;
+      busy        <= 1'b0;
+      step        <= 5'd0;
+      load        <= 1'b0;
+      step_first  <= 1'b0;
+      step_divide <= 1'b0;
+      step_shift  <= 1'b0;
+      step_sum    <= 1'b0;
     end else begin
-      load <= busy && (step == 5'(ITERATIONS + 2));
-      if (!busy) begin
-        if (capture_event) begin
-          busy <= 1'b1;
-          step <= 5'd0;
-        end
-      end else if (step == 5'(ITERATIONS + 2)) begin
-        busy <= 1'b0;
-      end else begin
-        step <= step + 5'd1;
-      end
+      busy        <= busy_next;
+      step        <= step_next;
+      load        <= busy && (step == 5'(ITERATIONS + 2));
+      step_first  <= busy_next && (step_next == 5'd0);
+      step_divide <= busy_next && (step_next != 5'd0) && (step_next <= 5'(ITERATIONS));
+      step_shift  <= busy_next && (step_next != 5'd0) && (step_next <= 5'd16);
+      step_sum    <= busy_next && (step_next > 5'(ITERATIONS));
     end
   end
 
@@ -191,7 +214,7 @@ module vxp_ptp_time (
     if (!busy && capture_event) begin
       seconds     <= capture_hold[61:30];
       nanoseconds <= capture_hold[29:0];
-    end else if (busy && (step != 5'd0) && (step <= 5'd16)) begin
+    end else if (step_shift) begin
       seconds <= {seconds[29:0], 2'd0};
     end
   end
@@ -209,42 +232,40 @@ module vxp_ptp_time (
   // Step 0 adds the latency, steps 1 to 17 divide by the media ticks and
   // multiply the seconds two bits at a time, step 18 sums.
   always_ff @(posedge clk) begin
-    if (busy) begin
-      if (step == 5'd0) begin
-        nanoseconds_late <= {nanoseconds, 24'd0} + LOAD_LATENCY;
-        remainder_90k    <= {2'd0, nanoseconds, 24'd0} + {2'd0, LOAD_LATENCY};
-        remainder_48k    <= {2'd0, nanoseconds, 24'd0} + {2'd0, LOAD_LATENCY};
-        divisor_90k      <= {TICK_90K, 16'd0};
-        divisor_48k      <= {TICK_48K, 16'd0};
-        quotient_90k     <= 17'd0;
-        quotient_48k     <= 17'd0;
-        product_linear   <= 32'd0;
-        product_90k      <= 32'd0;
-        product_48k      <= 32'd0;
-      end else if (step <= 5'(ITERATIONS)) begin
-        if (!trial_90k[56]) begin
-          remainder_90k <= trial_90k[55:0];
-        end
-        if (!trial_48k[56]) begin
-          remainder_48k <= trial_48k[55:0];
-        end
-        quotient_90k <= {quotient_90k[15:0], ~trial_90k[56]};
-        quotient_48k <= {quotient_48k[15:0], ~trial_48k[56]};
-        divisor_90k  <= {1'b0, divisor_90k[55:1]};
-        divisor_48k  <= {1'b0, divisor_48k[55:1]};
-        if (step <= 5'd16) begin
-          product_linear <= {product_linear[29:0], 2'd0} + digit_linear;
-          product_90k    <= {product_90k[29:0], 2'd0} + digit_90k;
-          product_48k    <= {product_48k[29:0], 2'd0} + digit_48k;
-        end
-      end else begin
-        load_linear    <= product_linear + 32'(nanoseconds_late[53:24]);
-        load_fraction  <= nanoseconds_late[23:0];
-        load_90k       <= product_90k + 32'(quotient_90k);
-        load_48k       <= product_48k + 32'(quotient_48k);
-        load_phase_90k <= remainder_90k[39:0];
-        load_phase_48k <= remainder_48k[39:0];
+    if (step_first) begin
+      nanoseconds_late <= {nanoseconds, 24'd0} + LOAD_LATENCY;
+      remainder_90k    <= {2'd0, nanoseconds, 24'd0} + {2'd0, LOAD_LATENCY};
+      remainder_48k    <= {2'd0, nanoseconds, 24'd0} + {2'd0, LOAD_LATENCY};
+      divisor_90k      <= {TICK_90K, 16'd0};
+      divisor_48k      <= {TICK_48K, 16'd0};
+      quotient_90k     <= 17'd0;
+      quotient_48k     <= 17'd0;
+      product_linear   <= 32'd0;
+      product_90k      <= 32'd0;
+      product_48k      <= 32'd0;
+    end else if (step_divide) begin
+      if (!trial_90k[56]) begin
+        remainder_90k <= trial_90k[55:0];
       end
+      if (!trial_48k[56]) begin
+        remainder_48k <= trial_48k[55:0];
+      end
+      quotient_90k <= {quotient_90k[15:0], ~trial_90k[56]};
+      quotient_48k <= {quotient_48k[15:0], ~trial_48k[56]};
+      divisor_90k  <= {1'b0, divisor_90k[55:1]};
+      divisor_48k  <= {1'b0, divisor_48k[55:1]};
+      if (step_shift) begin
+        product_linear <= {product_linear[29:0], 2'd0} + digit_linear;
+        product_90k    <= {product_90k[29:0], 2'd0} + digit_90k;
+        product_48k    <= {product_48k[29:0], 2'd0} + digit_48k;
+      end
+    end else if (step_sum) begin
+      load_linear    <= product_linear + 32'(nanoseconds_late[53:24]);
+      load_fraction  <= nanoseconds_late[23:0];
+      load_90k       <= product_90k + 32'(quotient_90k);
+      load_48k       <= product_48k + 32'(quotient_48k);
+      load_phase_90k <= remainder_90k[39:0];
+      load_phase_48k <= remainder_48k[39:0];
     end
   end
 

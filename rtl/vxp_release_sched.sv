@@ -383,6 +383,7 @@ module vxp_release_sched
 
   release_entry_t conf_entry;
   release_entry_t store [STORE_DEPTH];
+  release_entry_t store_padded [QUEUE_DEPTH];
   release_entry_t store_head;
   release_entry_t out_entry;
 
@@ -405,7 +406,13 @@ module vxp_release_sched
     conf_entry.padding   = conf_padding;
   end
 
-  assign store_head = store[store_read];
+  // The read pointer never reaches the last number, which reads as zero
+  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_store_read
+    assign store_padded[i] = store[i];
+  end
+
+  assign store_padded[QUEUE_DEPTH-1] = '0;
+  assign store_head = store_padded[store_read];
   assign out_load   = !rq_valid || rq_ready;
   assign store_pop  = out_load && (store_count != '0);
   assign store_push = queue_push && !(out_load && (store_count == '0));

@@ -594,11 +594,13 @@ module vxp_release_time
   // Stage 6: partial products of ticks and period
   // --------------------------------------------------------------------------
 
+  // The phase is folded with the rounding constant here to leave stage 7
+  // three operands.
   logic               stage6_valid;
   head_t              stage6;
   logic [34:0]        stage6_low;
   logic signed [35:0] stage6_high;
-  logic [27:0]        stage6_phase;
+  logic signed [29:0] stage6_adjust;
   logic [27:0]        period;
 
   assign period = stage5_48k ? {1'b0, PERIOD_48K} : {1'b0, PERIOD_90K};
@@ -613,10 +615,10 @@ module vxp_release_time
 
   always_ff @(posedge clk) begin
     if (stage5_valid) begin
-      stage6       <= stage5;
-      stage6_low   <= 35'(stage5_ticks[7:0]) * 35'(period);
-      stage6_high  <= 36'($signed(stage5_ticks[15:8]) * $signed(period));
-      stage6_phase <= stage5_phase;
+      stage6        <= stage5;
+      stage6_low    <= 35'(stage5_ticks[7:0]) * 35'(period);
+      stage6_high   <= 36'($signed(stage5_ticks[15:8]) * $signed(period));
+      stage6_adjust <= 30'sd2048 - $signed({2'd0, stage5_phase});
     end
   end
 
@@ -628,11 +630,11 @@ module vxp_release_time
   head_t              stage7;
   logic signed [44:0] offset_fixed;
   logic [31:0]        stage7_offset;
+  logic [31:0]        stage7_margin;
 
   assign offset_fixed = $signed({stage6_high, 8'd0})
                       + $signed({10'd0, stage6_low})
-                      - $signed({17'd0, stage6_phase})
-                      + 45'sd2048;
+                      + $signed({{15{stage6_adjust[29]}}, stage6_adjust});
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -646,6 +648,7 @@ module vxp_release_time
     if (stage6_valid) begin
       stage7        <= stage6;
       stage7_offset <= 32'(offset_fixed >>> 12);
+      stage7_margin <= stage6.base - stage6.earliest;
     end
   end
 
@@ -680,7 +683,7 @@ module vxp_release_time
       stage8_earliest    <= stage7.earliest;
       stage8_time        <= stage7.base + stage7_offset;
       stage8_ahead       <= stage7.base + stage7_offset - local_ns_lead;
-      stage8_before_wait <= $signed(stage7.base + stage7_offset - stage7.earliest) < 0;
+      stage8_before_wait <= $signed(stage7_margin + stage7_offset) < 0;
     end
   end
 

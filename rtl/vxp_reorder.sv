@@ -265,14 +265,16 @@ module vxp_reorder
   // Slot descriptors
   // ==========================================================================
 
-  logic [10:0] desc_len       [SLOTS];
-  logic [15:0] desc_sum       [SLOTS];
-  logic [15:0] desc_seq       [SLOTS];
-  logic [31:0] desc_timestamp [SLOTS];
-  logic        desc_marker    [SLOTS];
-  logic [6:0]  desc_type      [SLOTS];
-  logic        desc_padding   [SLOTS];
-  logic [31:0] desc_arrival   [SLOTS];
+  // The arrays cover every 5-bit slot number, so that each read is in range.
+  // Numbers from SLOTS up name no slot and read as zero.
+  logic [10:0] desc_len       [32];
+  logic [15:0] desc_sum       [32];
+  logic [15:0] desc_seq       [32];
+  logic [31:0] desc_timestamp [32];
+  logic        desc_marker    [32];
+  logic [6:0]  desc_type      [32];
+  logic        desc_padding   [32];
+  logic [31:0] desc_arrival   [32];
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_desc
     logic desc_write;
@@ -315,6 +317,18 @@ module vxp_reorder
     assign desc_type[s]      = kind;
     assign desc_padding[s]   = padding;
     assign desc_arrival[s]   = arrival;
+  end
+
+  // Unused slot numbers
+  for (genvar s = SLOTS; s < 32; s++) begin : g_desc_unused
+    assign desc_len[s]       = '0;
+    assign desc_sum[s]       = '0;
+    assign desc_seq[s]       = '0;
+    assign desc_timestamp[s] = '0;
+    assign desc_marker[s]    = 1'b0;
+    assign desc_type[s]      = '0;
+    assign desc_padding[s]   = 1'b0;
+    assign desc_arrival[s]   = '0;
   end
 
   // ==========================================================================
@@ -482,9 +496,10 @@ module vxp_reorder
   // later if it changed it. A read is issued in any cycle that carries no write
   // back and does not follow another issue, so two accesses are always two
   // cycles apart, which is what the forwarding below relies on.
-  logic issue_open;
-  logic link_ready;
-  logic config_urgent;
+  logic        issue_open;
+  logic        link_ready;
+  logic        config_urgent;
+  logic [31:0] slot_pending;
 
   always_comb begin
     issue_open = !clearing && !write_back && !stage_valid[1];
@@ -493,11 +508,13 @@ module vxp_reorder
   // A link waits until every word of its slot has left the write queue. The
   // check is registered, which is exact because no word of a slot waiting for
   // its link can enter the queue again, and it restarts when the head moves.
+  assign slot_pending = 32'(buf_wr_pending);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       link_ready <= 1'b0;
     end else begin
-      link_ready <= (link_count != 4'd0) && !issue_link && !buf_wr_pending[link_slot[link_read]];
+      link_ready <= (link_count != 4'd0) && !issue_link && !slot_pending[link_slot[link_read]];
     end
   end
 
