@@ -1,0 +1,634 @@
+==============================================================================
+Dunedin-VXP specification
+==============================================================================
+
+1 Design overview
+=================
+
+Dunedin-VXP is the ST 2110 reorder and repacketizing egress port of a
+broadcast IP router. The router sprays each flow across four fabric planes,
+so the RTP packets of a flow reach the port up to about 0.5 us out of order.
+The port checks each packet's Ethernet, IPv4, UDP and RTP headers, stores the
+payload in a 768-word buffer, restores the sequence order of each of 256
+flows, holds each packet until its release time against PTP time, and sends
+it to the MAC with a new header.
+
+The block is one flat level, ``dunedin_vxp``, in ASAP7 at a core_clk of
+1.125 GHz. It contains 12 SRAM macros and about 50,000 standard-cell
+instances. No unit is hardened separately, because a flat block of this size
+can be placed, routed and signed off as one level and needs no budgets
+between levels.
+
+The sustained rate is one 384-bit word in and one word out per cycle, or
+432 Gb/s each way. Everything seen at the ports and registers is specified in
+the Dunedin-VXP interface document. This document specifies how the port is
+built.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The block has three clocks, listed below.
+
+=========  =========  ==========================  ======================================
+Clock      Period     Source                      Reaches
+=========  =========  ==========================  ======================================
+core_clk   888.9 ps   chip packet PLL             data path, context and buffer SRAMs
+ptp_clk    4.0 ns     timing unit, asynchronous   time-of-day capture only
+scan_clk   10.0 ns    tester                      every flop in mode shift
+=========  =========  ==========================  ======================================
+
+The core_clk frequency is set by 400 Gb/s on 384-bit words plus 8% for the
+partly filled last word of each packet and for header insertion
+(400 Gb/s x 1.08 / 384 bit = 1.125 GHz).
+
+Each functional clock enters a clock mux wrapper at its root, which selects
+scan_clk while scan_mode is high. Wide pipeline registers are clocked
+through clock gate wrappers, enabled by their valid bit, with the test enable
+on scan_en.
+
+2.2 Modes
+---------
+
+Two modes are signed off. Mode ``func`` has scan_mode = 0 and scan_en = 0.
+Mode ``shift`` has scan_mode = 1 and scan_en = 1, and only scan_clk is
+defined. Scan capture runs on scan_clk at 100 MHz and is not a separate mode.
+The flow's own SDC leaves scan_en and scan_mode free. The timer passes no
+clock edge through a clock gate whose test enable is held at 1, so a constant
+would leave the gated registers without hold repair in shift mode. Sign-off
+sets both by case analysis.
+
+2.3 Resets
+----------
+
+The resets core_rst_n and ptp_rst_n are asynchronous, active-low pins. Each
+is synchronized in its own domain by a two-stage reset synchronizer and then
+used as a synchronous, active-high reset (``rst`` in core_clk, ``ptp_rst`` in
+ptp_clk), because no ASAP7 scan flop has an asynchronous reset. The reset
+acts at the third edge of its clock after the pin falls, and the clock must
+run while the reset is asserted. scan_mode holds both internal resets
+inactive. Only control registers are reset. Data registers, SRAM contents and
+the template SRAM keep their values.
+
+The outcome of each reset alone is given below. Both are tested in
+mid-traffic, each followed by an access in the first cycle after it ends.
+
+==================  ==========================================================
+Reset alone         Outcome
+==================  ==========================================================
+core_clk            From the third core_clk edge after core_rst_n falls,
+                    fab_ready and mac_valid are low. Every packet in the
+                    buffer, the link queue, the release queue and the egress
+                    pipeline is discarded, and a packet that was leaving on
+                    mac_* ends without its last word. The free list holds all
+                    24 slots, the due table is empty, counters are 0,
+                    registers 0x002 to 0x008 take their reset values, every
+                    flow is disabled and every sequence offset is 0. Time
+                    valid is cleared. After the reset ends, every receive and
+                    release context row is written with its idle value
+                    (256 cycles), and fab_ready rises in the cycle after both
+                    clears are done. Templates keep their contents. The
+                    ptp_clk side keeps capturing, and the first capture after
+                    the reset sets time valid again.
+ptp_clk             The capture registers are reset and the core_clk side
+                    clears time valid. The local time counter keeps counting.
+                    Packets keep flowing: an expected head is released at
+                    once and counted, and any other head waits 500 ns after
+                    its arrival (section 7). The first capture after the
+                    reset ends is discarded, and the second sets time valid.
+==================  ==========================================================
+
+3 Units and data flow
+=====================
+
+Each unit below is one module in its own file named ``vxp_<unit>``.
+
+==============  ======================================================================
+Unit            Function
+==============  ======================================================================
+ingress_port    input register, skid buffer, fab_ready
+parser          Ethernet, IPv4, UDP and RTP checks, UDP checksum, field extract, payload sum
+ingress_align   byte realignment of the payload to word lane 0 (offset 0 to 47)
+reorder         receive context RMW pipeline, free list, slot descriptors, flush hold
+buffer          three banks of three 256x128 macros, word-striped, write queue
+release_time    release time of each head, release context, 500 ns wait
+release_sched   due table, RELEASE_LANES flows examined per cycle, pick, release queue
+ptp_time        tod_time capture, crossing into core_clk, local time and media clocks
+repack          template merge, sequence rewrite, IPv4 and UDP checksums
+egress_align    byte realignment of the payload behind the new header
+egress_port     output arbitration with configuration responses, skid buffer, mac_*
+config          in-band requests, registers, counters, SRAM access slots, responses
+==============  ======================================================================
+
+The wrappers ``vxp_sram_256x128``, ``vxp_sram_256x64``, ``vxp_clock_gate``,
+``vxp_clock_mux``, ``vxp_sync_bit`` and ``vxp_reset_sync`` hold every kit
+cell and macro.
+
+A packet flows as follows. ingress_port registers each word and holds a skid
+buffer behind fab_ready. parser checks the headers in the first words, and
+ingress_align shifts the payload so that payload byte 0 is word byte 0.
+reorder takes a slot at the first payload word, and the words are written
+into the buffer. At the last word the parser gives its verdict. A packet that
+failed a check frees its slot, and a good one is queued for linking into its
+flow's window. Each change of a flow's head is sent to release_time, which
+computes the head's release time and writes the flow's due entry.
+release_sched picks due flows, reorder confirms each pick against the row,
+and a confirmed packet enters the release queue. egress_port takes it from
+the queue (the release decision), repack reads the descriptor and template,
+the buffer returns the payload, and egress_align places it behind the new
+header.
+
+4 Buffer
+========
+
+The buffer holds payload only, because the parser strips the headers. It has
+24 slots of 32 words (768 words, 36,864 bytes). Slot s, word w has the global
+index g = 32 s + w and lies in bank g mod 3 at row g div 3, so consecutive
+words of a packet fall in different banks. Each bank is three 256x128 macros
+side by side, which form one 384-bit word.
+
+One write stream and one read stream can meet on a bank. The read always
+wins, so reads are never stalled and return data exactly 4 cycles after the
+request (BUFFER_READ_LATENCY). The write waits in a write queue of two
+entries, which can write two entries in one cycle into the two banks that the
+read leaves free. Because words are striped, a blocked write never meets the
+read stream in the next bank as well, so the queue never holds more than two
+words. A packet is linked only after its last word has left the write queue.
+
+A slot is taken at the first payload word and freed on a drop (at the last
+word), on a duplicate, late or beyond-window outcome at linking, on a flush
+(after the flush hold, section 6.5), and when egress has issued the read of
+its last word.
+
+5 Slot descriptors
+==================
+
+A table of 24 entries in flops, indexed by slot, holds what the release and
+the new header need. It is written when the packet's last word is accepted
+and read by release_time at head notifications and by repack at the release
+decision, so no per-packet field is fetched from the buffer.
+
+=========  =====  ===============================================================
+Field      Bits   Contents
+=========  =====  ===============================================================
+length     11     payload bytes L, 1 to 1536
+sum        16     ones' complement sum of the payload
+seq        16     RTP sequence number
+timestamp  32     RTP timestamp
+marker     1      RTP M bit
+type       7      RTP payload type
+padding    1      RTP P bit
+arrival    32     local time at the last word
+=========  =====  ===============================================================
+
+6 Reorder window
+================
+
+6.1 Receive context row
+-----------------------
+
+The receive context of a flow is one 64-bit row of the 256x64 receive
+context SRAM. It holds the expected sequence number, a window bitmap of 8
+packets and 8 slot pointers of 5 bits. Bit p of the bitmap is set when the
+packet with sequence number mod 8 = p is present, and pointer p names its
+slot. The row has no spare bit, so an unsynchronized row is coded as a clear
+bitmap with pointer 0 equal to 31, which no slot uses.
+
+6.2 Link rules
+--------------
+
+A packet whose checks passed is linked when its last word has been written.
+Let d be (seq - expected) mod 2^16, read as a signed 16-bit number. The link
+has one of the outcomes below.
+
+==========================================  =============================================
+Case                                        Outcome
+==========================================  =============================================
+row unsynchronized                          expected := seq, linked at d = 0
+0 <= d <= 7, bit set                        duplicate, dropped, slot freed
+0 <= d <= 7, bit clear                      linked
+d >= 8, window empty                        resynchronized (expected := seq), linked
+d >= 8, window not empty                    beyond the window, dropped, slot freed
+d <= -8, window empty                       resynchronized, linked
+other d < 0                                 late, dropped, slot freed
+==========================================  =============================================
+
+The head of a flow is the present packet with the smallest d, whether or not
+it is the expected one. After every access that changes the head or empties
+the window, reorder sends a head notification to release_time with the head's
+slot, gap, timestamp and arrival time, or with no head.
+
+6.3 Release of a head
+---------------------
+
+A pick from release_sched names a flow and a slot. Its release access
+confirms the pick only when the row's head pointer equals the picked slot.
+A confirmed release clears the head's bit, sets the expected number to the
+head's number plus 1 and adds the head's gap to the lost count. A pick that
+finds another head, or an empty window, is discarded and answered with
+conf_ok = 0, because a newer head notification is already on its way and
+will set the due entry again.
+
+6.4 The RMW pipeline
+--------------------
+
+Links, release accesses, flushes and every configuration access to the
+receive context pass through one ordered pipeline. Requests are served in
+the order they reach reorder. Requests that arrive in one cycle are ordered
+link, then release, then configuration. A link request is queued in the
+cycle of the packet's last word, and a pick made in that cycle reaches
+reorder no earlier. The message model shows why the order matters: when a
+release access may pass a queued link, a head whose 500 ns wait has just
+ended leaves ahead of a packet that already arrived, and that packet is then
+dropped as late.
+
+The SRAM has one port, and an access uses it twice, as the table below shows.
+
+======  ==========================  =========================================
+Edge    Stage                       Action
+======  ==========================  =========================================
+e       issue (I)                   address into the input registers
+e+1     sample (S)                  macro reads the row
+e+2     read register (D)           row on rdata, modify in the cycle after
+e+3     write register (W)          new row into the input registers
+e+4     written                     macro writes the row
+======  ==========================  =========================================
+
+A read may not be sampled at the edge where a write lands, so an access
+issues only while the read register is empty. The port then runs three
+reads followed by three write-backs, or one access every 2 cycles sustained.
+
+The modify stage takes the flow's row from the write register when that
+holds the same flow, else from the row written at the previous edge when
+that holds the same flow, else from rdata. These two sources cover every
+older write that lands after the younger access's read. The pipeline model
+shows that without the second source, two links of one flow issued two
+cycles apart lose the older link's pointer, and its slot then has no owner.
+
+A head notification reaches the due entry 2 edges after the modify stage.
+When it is written at the same edge as a pick of that flow, the notification
+wins, and the pick goes ahead to be confirmed or discarded.
+
+6.5 Flush and the flush hold
+----------------------------
+
+A flush frees every slot in the window, leaves the row unsynchronized and
+sends a head notification with no head. Its slots do not return to the free
+list at once. They are held until the flush's notification has reached the
+due entry (3 edges after the modify stage) and then until every release
+access that was in flight at that edge has passed its modify stage. Both
+models show the fault that this prevents. A due entry written before the
+flush can still be picked. If the slot had already been given to a new packet
+of the same flow that became its head, the stale pick would confirm it and
+send it at the old packet's time, without its own wait. With the hold, a
+stale pick always meets an empty window or another slot and is discarded.
+
+6.6 Configuration of the row
+----------------------------
+
+A configuration write of the expected number is refused unless the window is
+empty when the write reaches the modify stage. It never changes a bitmap or
+a pointer. Only a flush frees slots.
+
+6.7 Model checking
+------------------
+
+The window and its pipeline are checked by two Murphi models, built and run
+by ``make model`` outside CI. Both run at one flow, three slots, a window of
+4 and sequence numbers modulo 16, the smallest size at which every outcome
+of the link rules and every collision occurs. They check that every slot has
+exactly one owner (free list, flush hold, a link on its way, a window
+position or a release on its way), that a released slot holds the packet
+that the window and the due entry name, that packets leave in sequence order
+between synchronizations, that no head leaves while a packet belonging ahead
+of it is still arriving, and that a full buffer can always drain.
+
+=================  ==========  =======  ===============  =================
+Model              States      Time     Threads          Result
+=================  ==========  =======  ===============  =================
+reorder_messages   4,367,581   133 s    2                no error
+rmw_pipeline       7,572,688   220 s    2                no error
+=================  ==========  =======  ===============  =================
+
+The message model treats each access as one step and covers four planes,
+losses, failed checks, duplicates, packets beyond the window, and one rare
+event per run (a sender restart, a copy, a flush or an expected-number
+write). The pipeline model runs cycle by cycle with the SRAM, the queue, the
+notification delay, the pick register, the release queue and the flush hold.
+Each model names in its opening comment what it leaves out, chiefly other
+flows, release times, counters and the buffer words. Setting one of its rule
+constants to false reproduces the counterexample behind that rule.
+
+The models also settle points that the window rules leave open. Order is
+checked only between synchronizations, because a synchronization (the first
+link after a reset or flush, a resynchronization, or an expected-number
+write) may send a number below the last one sent, for example a stale copy 8
+or more behind an empty window. Packets of a flow that are still in the
+fabric with numbers below the packet that synchronized its row are dropped as
+late when they arrive.
+
+7 Release and time
+==================
+
+7.1 Local time
+--------------
+
+ptp_time captures tod_time when tod_sync is high and passes it to core_clk by
+a toggle synchronizer with a qualified 80-bit capture. The core_clk side
+forms the linear time of seconds x 10^9 + nanoseconds, modulo 2^32, so that
+release times compare by signed 32-bit difference across a second boundary.
+The local time counter adds about 8/9 ns each cycle in fixed point with 24
+fraction bits (nominal increment 14,913,081 x 2^-24 ns). At each capture it
+is loaded with the captured time plus the crossing latency, and the increment
+is trimmed by the error at that capture, clamped to +-63 ns, in units of
+2^-24 ns.
+
+The 90 kHz and 48 kHz media clocks are computed from the full PTP time at each
+capture as floor(T x f / 10^9) mod 2^32 and advanced between captures by a
+phase accumulator.
+
+Time valid is set by the first capture after a core_clk reset and cleared by
+a ptp_clk reset, after which the first capture is discarded.
+
+7.2 Release time of a head
+--------------------------
+
+release_time computes a release time at each head notification. A head that
+starts a frame (position 0, or a per-packet flow) is released at
+
+  T = local_now + (ts - media_now) x period + TR offset,
+
+with (ts - media_now) signed and saturated to +-32767 ticks and a period of
+11,111.11 ns at 90 kHz or 20,833.33 ns at 48 kHz. Any other head is released
+at next_release + d x interval, where d is the head's gap.
+
+A head that is not the expected packet (d > 0) is released no earlier than
+500 ns after its arrival, so that a packet still crossing the fabric can fill
+the gap. When time is not valid, or the release time is more than 2000 ns
+ahead, an expected head (d = 0) is released at once and counted, and any
+other head is released at its arrival plus 500 ns.
+
+7.3 Due table, sweep and pick
+-----------------------------
+
+The due table has one entry in flops for each flow: 32 bits of time, the
+head slot, a now flag and a valid bit. An entry is due when it is valid and
+the now flag is set, or time - local_time <= 0, or time - local_time > 2000
+(signed). The table is read as 256/RELEASE_LANES rows of RELEASE_LANES flows.
+The due check compares one row with local time a cycle ahead of the pick.
+The pick chooses one due flow per cycle by rotating priority and is the only
+single-cycle loop in the block. The sweep holds on a row while the row has a
+due flow not yet picked and the release queue has room, where room counts
+picks still on their way to reorder. A pick invalidates the entry and sends
+the flow, slot and time to reorder. A confirmed release enters the release
+queue of 2 entries.
+
+At a confirmed release, the release context is updated: next_release becomes
+the base time plus the interval, and the position becomes 0 after a marker,
+else position + 1 + d. Per-packet flows keep position 0.
+
+8 Egress latency
+================
+
+The release decision is the cycle in which a packet leaves the release
+queue. Its first word is on mac_data at most 9 cycles later while mac_ready
+is high, as the table below shows.
+
+=======  ==============================================================
+Cycle    Step
+=======  ==============================================================
+0        slot and flow leave the release queue, descriptor read
+1        buffer read address, template SRAM address
+2        SRAM access
+3        bank output register beside the bank
+4        read register at the elbow, template data registered
+5-6      header merge, checksums from descriptor and template
+7        egress_align
+8        output register, mac_data valid
+=======  ==============================================================
+
+A configuration response is loaded into the output register only in a cycle
+in which the egress pipeline holds no packet. A packet decided in that cycle
+reaches the output register 8 cycles later, after the response has left, so
+a response never delays a first word. When a response has waited 256 cycles,
+egress_port holds the next release decision until the pipeline is empty and
+the response has been sent, so responses cannot starve under full load.
+
+9 Configuration
+===============
+
+Configuration requests arrive on fab_* as one-word packets with the cfg bit
+set. config executes them one at a time in arrival order and answers each
+with one response word on mac_*. Register accesses complete in config.
+Receive context accesses go through the RMW pipeline of reorder, release
+context accesses through release_time, and template and sequence offset
+accesses through repack. Each takes SRAM cycles that the data path leaves
+free. The formats, opcodes and registers are given in the Dunedin-VXP
+interface document, sections 5 and 6.
+
+10 Memories
+===========
+
+The block has 12 macros, each behind a wrapper, as listed below.
+
+================  ===============  =====  ===================================================
+Group             Macro            Count  Holds
+================  ===============  =====  ===================================================
+buffer banks 0-2  fakeram_256x128  9      768 payload words, three macros wide per bank
+receive context   fakeram_256x64   1      expected number, window bitmap, slot pointers
+release context   fakeram_256x64   1      next release time, interval, media clock, position
+header templates  fakeram_256x128  1      destination MAC, IPv4 address, UDP port, SSRC
+================  ===============  =====  ===================================================
+
+The release context row holds the next release time (bits 63:32), the packet
+interval in ns (31:16), the 48 kHz media clock flag (15), the per-packet
+timing flag (14) and the position (13:0). The template row holds the
+destination MAC (127:80), destination IPv4 address (79:48), destination UDP
+port (47:32) and SSRC (31:0). The 256 sequence offsets (16 bits) and the 256
+flow enable bits are flops.
+
+The macros have one typical Liberty view, so every figure that rests on them
+is an estimate. Reads return 218 ps after the clock edge, and the inputs need
+50 ps of setup and hold at every corner. Each wrapper drives the macro from
+registers placed beside it and registers its output beside it, which gives
+the two-cycle read latency of section 6.4.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is an L. Its bounding box is W by H with W = 2H, and the
+northeast quarter, W/2 by H/2, is cut out for the MAC. The L is made of
+three tiles of W/2 by H/2 (southwest, southeast and northwest). The elbow is
+the inner corner of the notch at (W/2, H/2). The die area is the L polygon
+itself, so rows, pins and straps exist only inside it.
+
+11.2 Tiles
+----------
+
+The floorplan follows the data flow from the west edge to the elbow, as
+listed below.
+
+==============  =================================================================
+Region          Contents
+==============  =================================================================
+southwest tile  ingress_port, parser, ingress_align, reorder, receive context, bank 0
+northwest tile  bank 1 at the west end, release_sched, release_time, release context, config
+southeast tile  bank 2 at the east end, ptp_time next to the tod_* pins
+elbow           repack, egress_align, egress_port, template SRAM, core_clk root
+==============  =================================================================
+
+11.3 Macro placement
+--------------------
+
+A 256x128 macro is 16.72 um by 84 um and a 256x64 is 16.72 um by 42 um, so a
+bank of three 256x128 stands upright across nearly the whole height of a
+tile. Macros stand upright with their pin edge facing the logic of their
+tile, oriented so that the clock and address pins lie toward the elbow.
+Macros touching the core edge are flush with it. The channels between
+macros hold no cells, because rows under 14 um get no taps. They carry pin
+escape on M5 and M6. The 384-bit read buses run from each bank to the elbow
+and may cross macros on M5 to M7. The farthest macro of a bank is about
+240 um of wire from the elbow, which one register stage beside the bank and
+one at the elbow cover (cycles 3 and 4 of section 8).
+
+11.4 Pins
+---------
+
+The pins are placed by interface as listed below. Pins on vertical edges use
+M4 and M6, and pins on horizontal edges use M5 and M7.
+
+=============================  ===========================================================
+Pins                           Edge
+=============================  ===========================================================
+fab_*, core_rst_n              west, spread over the edge
+mac_*                          both inner edges of the notch, within 60 um of the elbow
+core_clk                       notch, beside the elbow
+tod_*, ptp_clk, ptp_rst_n      south, under the southeast tile
+scan_*                         north, on the northwest tile
+=============================  ===========================================================
+
+The fabric interface needs 418 pins on a west edge of about 181 um, or
+0.43 um each on one layer. The MAC interface needs 418 pins within 120 um of
+edge, or 0.29 um each, so it uses two layers on each notch edge.
+
+12 Power grid and IR budget
+===========================
+
+The grid has M1 and M2 rails, M5 and M6 straps (M5 over every macro, tying
+each macro's M4 supply rows), M7 straps, and M8 and M9 straps at the pitch of
+the chip grid, with the block's supply pins on M9. M8 and M9 belong to the
+chip grid, and signals route on M1 to M7.
+
+The static IR drop limit is 3% per rail. The block is one flat level, so the
+whole 3% is its own: 18.9 mV at the slow corner's 0.63 V. The IR analysis
+feeds each rail over the footprint of its bump pads on M9, with the bumps of
+each rail 50 um apart, and adds 4 mW to each 256x128 and 2.5 mW to each
+256x64 (45 mW of macro power in all). A 256x128 draws 4 mW over
+16.72 x 84 um, or 2.85 W/mm2 over its footprint and about 2.4 W/mm2 at a
+20 um macro pitch. This is the densest load in the block, so the drop is
+checked at the floorplan, and the grid is made denser over the banks if it
+needs to be.
+
+13 Clock tree targets
+=====================
+
+The core_clk tree starts at the pin beside the elbow, about 260 um from the
+farthest sink, and branches into the three tiles. The SRAM clock pins are on
+the register tree. The port registers at the west edge and at the notch get
+their own balanced leaf nets, because the port budgets count from the mean
+clock arrival at those registers.
+
+=======================  ==========  ==========
+Quantity (SS)            Target      Limit
+=======================  ==========  ==========
+core_clk insertion       300 ps      350 ps
+core_clk skew            60 ps       80 ps
+setup uncertainty        27 ps       27 ps
+hold uncertainty         10 ps       10 ps
+=======================  ==========  ==========
+
+The SRAM inputs need 50 ps of hold, which makes them the largest group of
+hold repair. Their drivers sit beside the macro, and the SRAM clock pins may
+be clocked a little early within the skew limit. Hold buffers and delay
+cells stay under 10% of standard-cell area in both modes at all three
+corners.
+
+14 Scan
+=======
+
+Scan replaces every flop. Sixteen chains are stitched by location after
+global placement and balanced within one flop. With about 17,000 flops a
+chain holds about 1,060, and one load takes about 10.6 us at 100 MHz. A
+lockup latch is placed at each change of clock domain. No chain ends on the
+first stage of a synchronizer, and the SRAMs are in no chain.
+
+15 Sizes and margins
+====================
+
+15.1 Rates and buffer depth
+---------------------------
+
+The figures below follow from the word width and core_clk.
+
+=====================================  ==================================================
+Quantity                               Value
+=====================================  ==================================================
+word rate                              1.125 Gword/s, 432 Gb/s each way
+line rate with 8% margin               400 Gb/s x 1.08 = 432 Gb/s
+1,296-byte payload                     27 words, 24.0 ns
+largest payload                        1,536 bytes, 32 words (one slot)
+buffer                                 768 words, 36,864 bytes
+buffer depth at 432 Gb/s               768 x 0.8889 ns = 683 ns
+buffer depth at 400 Gb/s               36,864 x 8 / 400 Gb/s = 737 ns
+fabric reordering                      up to about 500 ns, within the buffer depth
+due table sweep, 8 lanes               32 rows, each flow seen every 28.4 ns
+due table sweep, 4 or 16 lanes         64 or 16 rows, 56.9 or 14.2 ns
+egress latency bound                   9 cycles, 8.0 ns
+=====================================  ==================================================
+
+15.2 RMW bandwidth
+------------------
+
+Each access takes two port cycles of the receive context SRAM, one read and
+one write, so the pipeline serves one access every 2 cycles. A packet costs
+two accesses, its link and its release, or 4 cycles. Line rate therefore
+holds for packets of 4 words or more, and shorter packets are back-pressured
+by fab_ready. At the typical 27-word packet the data path uses 4 of every 27
+port cycles (15%), and configuration accesses take the rest.
+
+15.3 Slots and the fab_ready reserve
+------------------------------------
+
+fab_ready is low while 4 or fewer slots are free. The reserve of 4 slots
+covers the packets that are already past fab_ready when it falls. A packet
+that still finds no slot is dropped and counted. The 24 slots hold 683 ns of
+packets at line rate, which covers the 500 ns of fabric reordering. Flows
+whose release times lie further ahead hold their slots longer and
+back-pressure the fabric through fab_ready.
+
+15.4 Outline area
+-----------------
+
+The core area of the L is the macro area plus the cell area from trial
+synthesis (scan flops included), divided by the starting utilization of
+0.52.
+
+=====================================  ============================================
+Item                                   Area
+=====================================  ============================================
+10 x 256x128 (16.72 x 84 um)           14,045 um2
+2 x 256x64 (16.72 x 42 um)             1,404 um2
+cells with 17,000 scan flops           about 10,000 um2, set at RTL freeze from
+                                       trial synthesis
+L area at 52%                          about 49,000 um2
+H (L area = 1.5 H^2)                   about 181 um
+W = 2H                                 about 362 um
+=====================================  ============================================
+
+The outline figures are set at RTL freeze from trial synthesis and then
+fixed.
