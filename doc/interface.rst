@@ -154,7 +154,10 @@ context clear after a core_clk reset runs, while the link queue or the
 configuration request queue is nearly full, and during reset. A packet that
 still finds no slot is dropped (no slot). Packets of fewer than 4 words may
 be back-pressured, because line rate is specified for packets of 4 words or
-more.
+more. One flow on its own is released at most about once every 20 cycles, so
+a single flow keeps line rate only with packets of about 20 words or more;
+back-to-back shorter packets of one flow fill its window of 8 and the rest
+are dropped beyond the window (counter 0x01B).
 
 4 Output packets
 ================
@@ -425,6 +428,11 @@ ptp_clk      fab_* and mac_* keep running. Time valid reads 0 until the
              0x01E, and any other head is released 500 ns after its arrival.
              Register 0x009 keeps counting from its last value.
 ===========  ===============================================================
+
+At power-up both resets are applied together. The outcome is that of a
+core_clk reset, except that time valid reads 0 until the second capture after
+the ptp_clk reset ends, because the first capture after a ptp_clk reset is
+always discarded.
 
 scan_mode holds both internal resets inactive.
 

@@ -345,12 +345,16 @@ is loaded with the captured time plus the crossing latency, and the increment
 is trimmed by the error at that capture, clamped to +-63 ns, in units of
 2^-24 ns.
 
-The 90 kHz and 48 kHz media clocks are computed from the full PTP time at each
-capture as floor(T x f / 10^9) mod 2^32 and advanced between captures by a
-phase accumulator.
+The 90 kHz and 48 kHz media clocks are each kept as a tick count,
+floor(T x f / 10^9) mod 2^32 of the full PTP time T, and a phase, the time in
+ns since the current tick began. Both are computed at each capture and
+advanced between captures by phase accumulators that use the trimmed
+increment, so a media time is exact to the ns and not only to the tick.
 
 Time valid is set by the first capture after a core_clk reset and cleared by
-a ptp_clk reset, after which the first capture is discarded.
+a ptp_clk reset, after which the first capture is discarded. At power-up both
+resets are applied, so there too the first capture is discarded and the
+second sets time valid.
 
 7.2 Release time of a head
 --------------------------
@@ -358,10 +362,12 @@ a ptp_clk reset, after which the first capture is discarded.
 release_time computes a release time at each head notification. A head that
 starts a frame (position 0, or a per-packet flow) is released at
 
-  T = local_now + (ts - media_now) x period + TR offset,
+  T = local_now + (ts - media_now) x period - media_phase + TR offset,
 
-with (ts - media_now) signed and saturated to +-32767 ticks and a period of
-11,111.11 ns at 90 kHz or 20,833.33 ns at 48 kHz. Any other head is released
+with (ts - media_now) signed and saturated to +-32767 ticks, media_phase the
+time already spent in the current tick, and a period of 11,111.11 ns at
+90 kHz or 20,833.33 ns at 48 kHz. T is then the local time at which the
+media clock reaches ts, plus the TR offset. Any other head is released
 at next_release + d x interval, where d is the head's gap.
 
 A head that is not the expected packet (d > 0) is released no earlier than
@@ -600,6 +606,15 @@ two accesses, its link and its release, or 4 cycles. Line rate therefore
 holds for packets of 4 words or more, and shorter packets are back-pressured
 by fab_ready. At the typical 27-word packet the data path uses 4 of every 27
 port cycles (15%), and configuration accesses take the rest.
+
+One flow is limited by its own round trip rather than by the port. Its next
+head can be picked only once the previous release has passed the RMW pipeline
+and release_time has written the new due entry, about 20 cycles, so a single
+flow is released at most about once every 20 cycles. A flow alone therefore
+keeps line rate only with packets of about 20 words or more. Back-to-back
+shorter packets of one flow fill its window of 8, and the packets after that
+are dropped beyond the window and counted. Line rate over several flows holds
+from 4 words, as above.
 
 15.3 Slots and the fab_ready reserve
 ------------------------------------

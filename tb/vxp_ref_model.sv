@@ -82,6 +82,9 @@ package vxp_ref_pkg;
     bit         time_valid;
     realtime    time_uncertain_from;
     realtime    time_uncertain_to;
+    realtime    jump_from;
+    realtime    jump_to;
+    bit         local_known;
     response_t  responses[$];
     int         held;
     bit         flush_lenient;
@@ -134,8 +137,11 @@ package vxp_ref_pkg;
         count_exact[i] = 1;
       end
       time_valid = 0;
+      local_known = 0;
       time_uncertain_from = now;
       time_uncertain_to = now;
+      jump_from = now;
+      jump_to = now;
       responses.delete();
       held = 0;
     endfunction
@@ -198,6 +204,8 @@ package vxp_ref_pkg;
     // Held packets must leave soon after a time step reaches the port
     function void time_jump(input realtime from_t, input realtime effective);
       mark_time_uncertain(from_t, effective);
+      jump_from = from_t;
+      jump_to = effective;
       for (int f = 0; f < 256; f++) begin
         for (int p = 0; p < 8; p++) begin
           vxp_packet h;
@@ -514,11 +522,13 @@ package vxp_ref_pkg;
       h.release_early = low;
       h.release_late = high;
 
-      // Time changing under the head
+      // Time changing under the head. A load that moves local time also
+      // moves the end of a 500 ns wait, which is measured on local time.
       if (high >= time_uncertain_from && low <= time_uncertain_to + 200.0) begin
         h.timed = 0;
         h.at_once_known = 0;
         h.release_early = h.gap > 0 ? arrival_wait : 0.0;
+        if (h.t_eop_in <= jump_to + 200.0 && arrival_wait >= jump_from) h.release_early = 0.0;
         h.release_late = high + 2.0 * EARLY_LIMIT_NS;
         return;
       end

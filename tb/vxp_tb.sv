@@ -88,7 +88,7 @@ module vxp_tb;
   // Clocks
   // ==========================================================================
 
-  longint cycle;
+  longint cycle = 0;
 
   initial begin
     realtime high_ns;
@@ -127,10 +127,10 @@ module vxp_tb;
   // Failure and watchdog
   // ==========================================================================
 
-  int      checks;
+  int      checks = 0;
   realtime watchdog_ns;
 
-  bit verdict_given;
+  bit verdict_given = 0;
 
   function automatic void fail(string reason);
     if (verdict_given) return;
@@ -153,13 +153,13 @@ module vxp_tb;
 
   vxp_packet pending[$];
   vxp_packet current;
-  int        word_index;
-  int        next_id;
-  bit        fab_hold;
-  int        bubble_percent;
-  bit        junk_sideband;
-  longint    ingress_words;
-  longint    egress_words;
+  int        word_index = 0;
+  int        next_id = 0;
+  bit        fab_hold = 0;
+  int        bubble_percent = 0;
+  bit        junk_sideband = 0;
+  longint    ingress_words = 0;
+  longint    egress_words = 0;
 
   function automatic void enqueue(vxp_packet p, realtime t_ready);
     int at;
@@ -268,29 +268,30 @@ module vxp_tb;
   // ==========================================================================
 
   bytes_t       out_bytes;
-  bit           out_open;
+  bit           out_open = 0;
   int           out_flow;
   realtime      out_sop_time;
   realtime      last_out_end;
   bit           stall_pending;
   logic [383:0] stall_data;
   logic [31:0]  stall_side;
-  int           ready_mode;
-  int           ready_count;
+  int           ready_mode = 0;
+  int           ready_count = 0;
+  bit           mac_hold = 0;
   bit           check_late;
   bit           check_early;
-  bit           monitor_on;
+  bit           monitor_on = 0;
   bit [127:0]   response_data   [256];
   bit [7:0]     response_status [256];
   bit           response_done   [256];
-  int           packets_out;
+  int           packets_out = 0;
   vxp_packet    released[$];
-  int           core_low_edges;
-  int           core_high_edges;
-  bit           clear_pending;
-  int           ptp_high_edges;
+  int           core_low_edges = 0;
+  int           core_high_edges = 0;
+  bit           clear_pending = 0;
+  int           ptp_high_edges = 0;
   longint       ready_rise_cycle;
-  bit           model_reset_done;
+  bit           model_reset_done = 0;
 
   task automatic mac_word(logic [383:0] mac_data, logic [31:0] mac_side, realtime now);
     bytes_t word;
@@ -381,6 +382,7 @@ module vxp_tb;
   endtask
 
   function automatic bit next_ready();
+    if (mac_hold) return 1'b0;
     case (ready_mode)
       1: return urand(100) < 60;
       2: begin
@@ -465,11 +467,11 @@ module vxp_tb;
   // Time of day driver
   // ==========================================================================
 
-  longint  ptp_edges;
+  longint  ptp_edges = 0;
   longint  tod_next_edge;
   int      tod_interval;
-  bit      tod_discard_next;
-  int      captures;
+  bit      tod_discard_next = 0;
+  int      captures = 0;
 
   always @(posedge ptp_clk) begin
     ptp_edges <= ptp_edges + 1;
@@ -479,6 +481,9 @@ module vxp_tb;
   always @(negedge ptp_clk) begin
     realtime now;
     now = $realtime;
+
+    // Every ptp reset, power-up included, makes the first capture after it void
+    if (ptp_rst_n !== 1'b1) tod_discard_next = 1;
     if (tod_sync === 1'b1) capture_seen(now - 2.0);
     if (ptp_edges >= tod_next_edge && tod_interval > 0) begin
       tod_next_edge = tod_next_edge + tod_interval;
@@ -495,1177 +500,1208 @@ module vxp_tb;
       tod_discard_next = 0;
       return;
     end
-    if (!model.time_valid) begin
-      model.time_valid = 1;
+    if (model.time_valid) return;
+    model.time_valid = 1;
+
+    // The first load after a core reset replaces a free-running count, so
+    // every wait in progress may end at once.
+    if (!model.local_known) begin
+      model.local_known = 1;
+      model.time_jump(now - 10.0, now + 150.0);
+    end else begin
       model.mark_time_uncertain(now - 10.0, now + 150.0);
     end
   endtask
-
-  // ==========================================================================
-  // Stimulus helpers
-  // ==========================================================================
-
-  bit       vary_headers;
-  int       plane_delay[4];
-  int       next_tag;
 
   function automatic bit [31:0] media_now(bit khz48);
     return model.media_at($realtime, khz48);
   endfunction
 
-  function automatic vxp_packet new_packet(int flow, bit [15:0] seq, int length, bit [31:0] ts);
-    vxp_packet p;
-    p = new();
-    p.id = next_id++;
-    p.flow = flow;
-    p.seq = seq;
-    p.timestamp = ts;
-    p.ssrc = 32'hA500_0000 + 32'(flow);
-    p.payload_type = 7'(96 + flow % 8);
-    p.src_ip = 32'h0A00_0000 + 32'(urand(65536));
-    p.ip_ident = 16'(p.id);
-    if (vary_headers) begin
-      p.ihl = 5 + ((urand(4) == 0) ? urand(11) : 0);
-      p.cc = (urand(3) == 0) ? urand(16) : 0;
-      p.marker = urand(6) == 0;
-      p.padding = urand(10) == 0;
-      p.udp_csum_on = urand(5) != 0;
-      p.fragment = (urand(2) == 0) ? 16'h4000 : 16'h0000;
-    end
-    p.payload = make_payload(length, p.id * 7 + seed);
-    p.build();
-    return p;
-  endfunction
-
-  // A packet of exactly the given number of words with plain headers
-  function automatic vxp_packet word_packet(int flow, bit [15:0] seq, int words, bit [31:0] ts);
-    bit saved;
-    vxp_packet p;
-    saved = vary_headers;
-    vary_headers = 0;
-    p = new_packet(flow, seq, 48 * words - 54, ts);
-    vary_headers = saved;
-    return p;
-  endfunction
-
-  function automatic bit [31:0] past_ts();
-    return media_now(0) - 32'd40;
-  endfunction
-
-  function automatic void send(vxp_packet p, realtime delay);
-    enqueue(p, $realtime + delay);
-  endfunction
-
-  function automatic void spray(vxp_packet p, realtime delay);
-    p.plane = urand(4);
-    enqueue(p, $realtime + delay + real'(plane_delay[p.plane]));
-  endfunction
-
-  task automatic cycles(int n);
-    repeat (n) @(posedge core_clk);
-  endtask
-
-  task automatic wait_ns(realtime ns);
-    #(ns);
-    @(posedge core_clk);
-  endtask
-
   // ==========================================================================
-  // Configuration helpers
+  // Test sequences
   // ==========================================================================
 
-  function automatic bit [7:0] request(bit [7:0] opcode, bit [15:0] address, bit [127:0] wdata, realtime delay = 0.0);
-    vxp_packet p;
-    bit [7:0] tag;
-    p = new();
-    p.id = next_id++;
-    p.cfg = 1;
-    p.raw = 1;
-    p.flow = urand(256);
-    tag = 8'(next_tag++);
-    response_done[tag] = 0;
-    p.data.push_back(opcode);
-    p.data.push_back(tag);
-    p.data.push_back(address[15:8]);
-    p.data.push_back(address[7:0]);
-    for (int i = 15; i >= 0; i--) p.data.push_back(wdata[8 * i +: 8]);
-    for (int i = 20; i < 48; i++) p.data.push_back(8'h00);
-    send(p, delay);
-    return tag;
-  endfunction
+  // Sequences are class methods so that the simulator compiles each as its own
+  // function instead of inlining every call into one initial process.
+  class vxp_tests;
 
-  function automatic int pending_requests();
-    int n;
-    n = 0;
-    foreach (pending[i]) n += pending[i].cfg;
-    if (current != null) n += current.cfg;
-    return n;
-  endfunction
+    // ========================================================================
+    // Stimulus helpers
+    // ========================================================================
 
-  task automatic config_sync();
-    realtime start;
-    start = $realtime;
-    while (pending_requests() != 0 || model.responses.size() != 0) begin
-      @(posedge core_clk);
-      if ($realtime - start > 20000.0) begin
-        fail($sformatf("%0d configuration responses missing", model.responses.size() + pending_requests()));
+    bit       vary_headers = 0;
+    int       plane_delay[4];
+    int       next_tag = 0;
+
+    function vxp_packet new_packet(int flow, bit [15:0] seq, int length, bit [31:0] ts);
+      vxp_packet p;
+      p = new();
+      p.id = next_id++;
+      p.flow = flow;
+      p.seq = seq;
+      p.timestamp = ts;
+      p.ssrc = 32'hA500_0000 + 32'(flow);
+      p.payload_type = 7'(96 + flow % 8);
+      p.src_ip = 32'h0A00_0000 + 32'(urand(65536));
+      p.ip_ident = 16'(p.id);
+      if (vary_headers) begin
+        p.ihl = 5 + ((urand(4) == 0) ? urand(11) : 0);
+        p.cc = (urand(3) == 0) ? urand(16) : 0;
+        p.marker = urand(6) == 0;
+        p.padding = urand(10) == 0;
+        p.udp_csum_on = urand(5) != 0;
+        p.fragment = (urand(2) == 0) ? 16'h4000 : 16'h0000;
       end
-    end
-  endtask
+      p.payload = make_payload(length, p.id * 7 + seed);
+      p.build();
+      return p;
+    endfunction
 
-  task automatic read_value(bit [7:0] opcode, bit [15:0] address, output bit [127:0] value);
-    bit [7:0] tag;
-    tag = request(opcode, address, 0);
-    config_sync();
-    value = response_data[tag];
-  endtask
+    // A packet of exactly the given number of words with plain headers
+    function vxp_packet word_packet(int flow, bit [15:0] seq, int words, bit [31:0] ts);
+      bit saved;
+      vxp_packet p;
+      saved = vary_headers;
+      vary_headers = 0;
+      p = new_packet(flow, seq, 48 * words - 54, ts);
+      vary_headers = saved;
+      return p;
+    endfunction
 
-  task automatic write_register(int address, bit [31:0] value);
-    void'(request(OP_REG_WRITE, 16'(address), {96'h0, value}));
-  endtask
+    function bit [31:0] past_ts();
+      return media_now(0) - 32'd40;
+    endfunction
 
-  function automatic bit [127:0] template_of(int flow);
-    bit [47:0] mac;
-    bit [31:0] ip;
-    mac = 48'h01_00_5E_40_00_00 + 48'(flow);
-    ip = 32'hEF40_0000 + 32'(flow);
-    return {mac, ip, 16'(20000 + flow), 32'h5500_0000 + 32'(flow * 3)};
-  endfunction
+    function void send(vxp_packet p, realtime delay);
+      enqueue(p, $realtime + delay);
+    endfunction
 
-  task automatic enable_flow(int flow, bit [63:0] release_row = 0, bit [15:0] offset = 0);
-    void'(request(OP_TPL_WRITE, 16'(flow), template_of(flow)));
-    void'(request(OP_REL_WRITE, 16'(flow), {64'h0, release_row}));
-    void'(request(OP_OFFSET_WRITE, 16'(flow), {112'h0, offset}));
-  endtask
+    function void spray(vxp_packet p, realtime delay);
+      p.plane = urand(4);
+      enqueue(p, $realtime + delay + real'(plane_delay[p.plane]));
+    endfunction
 
-  function automatic bit [63:0] release_row(int interval, bit khz48, bit per_packet);
-    return {32'h0, 16'(interval), khz48, per_packet, 14'h0};
-  endfunction
+    task cycles(int n);
+      repeat (n) @(posedge core_clk);
+    endtask
 
-  task automatic configure_port();
-    write_register(REG_MAC_HIGH, 32'h0000_0002);
-    write_register(REG_MAC_LOW, 32'hA0B0_C0D0);
-    write_register(REG_SRC_IP, 32'hC0A8_0A01);
-    write_register(REG_SRC_PORT, 32'h0000_1388);
-    write_register(REG_TOS_TTL, 32'h0000_B840);
-    config_sync();
-  endtask
-
-  task automatic check_counters();
-    for (int i = 0; i < 16; i++) void'(request(OP_REG_READ, 16'(REG_COUNTERS + i), 0));
-    config_sync();
-  endtask
-
-  // ==========================================================================
-  // Sequencing helpers
-  // ==========================================================================
-
-  task automatic wait_quiet(realtime limit_ns = 30000.0);
-    realtime start;
-    start = $realtime;
-    while (pending.size() != 0 || current != null || model.held != 0 || model.responses.size() != 0 || out_open) begin
+    task wait_ns(realtime ns);
+      #(ns);
       @(posedge core_clk);
-      if ($realtime - start > limit_ns) begin
-        describe_held();
-        fail($sformatf("not quiet after %0.1f ns: %0d to send, %0d held, %0d responses due", limit_ns,
-                       pending.size(), model.held, model.responses.size()));
-      end
-    end
-    wait_ns(300.0);
-    model.purge_optional();
-  endtask
+    endtask
 
-  function automatic void describe_held();
-    for (int f = 0; f < 256; f++) begin
-      for (int p = 0; p < 8; p++) begin
-        if (model.window[f][p] != null) begin
-          $display("  held: %s expected %0d, due %0.1f..%0.1f ns", model.window[f][p].describe(), model.expected[f],
-                   model.window[f][p].release_early, model.window[f][p].release_late);
+    // ========================================================================
+    // Configuration helpers
+    // ========================================================================
+
+    function bit [7:0] request(bit [7:0] opcode, bit [15:0] address, bit [127:0] wdata, realtime delay = 0.0);
+      vxp_packet p;
+      bit [7:0] tag;
+      p = new();
+      p.id = next_id++;
+      p.cfg = 1;
+      p.raw = 1;
+      p.flow = urand(256);
+      tag = 8'(next_tag++);
+      response_done[tag] = 0;
+      p.data.push_back(opcode);
+      p.data.push_back(tag);
+      p.data.push_back(address[15:8]);
+      p.data.push_back(address[7:0]);
+      for (int i = 15; i >= 0; i--) p.data.push_back(wdata[8 * i +: 8]);
+      for (int i = 20; i < 48; i++) p.data.push_back(8'h00);
+      send(p, delay);
+      return tag;
+    endfunction
+
+    function int pending_requests();
+      int n;
+      n = 0;
+      foreach (pending[i]) n += pending[i].cfg;
+      if (current != null) n += current.cfg;
+      return n;
+    endfunction
+
+    task config_sync();
+      realtime start;
+      start = $realtime;
+      while (pending_requests() != 0 || model.responses.size() != 0) begin
+        @(posedge core_clk);
+        if ($realtime - start > 20000.0) begin
+          fail($sformatf("%0d configuration responses missing", model.responses.size() + pending_requests()));
         end
       end
-    end
-  endfunction
+    endtask
 
-  task automatic wait_time_valid();
-    realtime start;
-    start = $realtime;
-    while (!model.time_valid) begin
-      @(posedge core_clk);
-      if ($realtime - start > 10000.0) fail("no time capture");
-    end
-    wait_ns(200.0);
-  endtask
+    task read_value(bit [7:0] opcode, bit [15:0] address, output bit [127:0] value);
+      bit [7:0] tag;
+      tag = request(opcode, address, 0);
+      config_sync();
+      value = response_data[tag];
+    endtask
 
-  // Waits until the 90 kHz and 48 kHz phases are away from a tick
-  task automatic wait_media_phase();
-    for (int i = 0; i < 40000; i++) begin
-      longint sec;
-      real ns;
-      real phase90;
-      real phase48;
-      model.ptp_at($realtime, sec, ns);
-      phase90 = ns - $floor(ns / (1.0e9 / 90000.0)) * (1.0e9 / 90000.0);
-      phase48 = ns - $floor(ns / (1.0e9 / 48000.0)) * (1.0e9 / 48000.0);
-      if (phase90 > 300.0 && phase90 < 6000.0 && phase48 > 300.0 && phase48 < 15000.0) return;
-      #10.0;
-    end
-    @(posedge core_clk);
-  endtask
+    task write_register(int address, bit [31:0] value);
+      void'(request(OP_REG_WRITE, 16'(address), {96'h0, value}));
+    endtask
 
-  task automatic start_port(realtime start_ns_in_second = 500000.0, bit configure = 1, bit with_time = 1);
-    core_rst_n = 0;
-    ptp_rst_n = 0;
-    fab_valid = 0;
-    fab_data = 0;
-    fab_side = 0;
-    tod_sync = 0;
-    tod_time = 0;
-    mac_ready = 1;
-    model.base_sec = 64'd1_700_000_000;
-    model.base_ns = start_ns_in_second;
-    model.anchor = 0.0;
-    if (ppm != 0.0) model.rate = 1.0 + ppm * 1.0e-6;
-    tod_interval = with_time ? 250 : 0;
-    tod_next_edge = with_time ? 40 : -1;
-    #40.0;
-    ptp_rst_n = 1;
-    #10.0;
-    @(negedge core_clk);
-    core_rst_n = 1;
-    monitor_on = 1;
-    clear_pending = 1;
-    while (fab_ready !== 1'b1) @(negedge core_clk);
-    if (with_time) wait_time_valid();
-    if (configure) configure_port();
-  endtask
+    function bit [127:0] template_of(int flow);
+      bit [47:0] mac;
+      bit [31:0] ip;
+      mac = 48'h01_00_5E_40_00_00 + 48'(flow);
+      ip = 32'hEF40_0000 + 32'(flow);
+      return {mac, ip, 16'(20000 + flow), 32'h5500_0000 + 32'(flow * 3)};
+    endfunction
 
-  task automatic finish_test();
-    wait_quiet();
-    check_counters();
-    wait_ns(500.0);
-    if (out_open) fail("an output packet was left open");
-    for (int i = 0; i < 16; i++) begin
-      if (model.count[i] != 0) $display("  counter %2d %-24s %0d", i, counter_name(i), model.count[i]);
-    end
-    $display("%0.1f ns test %s: %0d checks, %0d packets out, %0d words in, %0d words out", $realtime, test_name,
-             checks, packets_out, ingress_words, egress_words);
-    if (verdict_given) return;
-    verdict_given = 1;
-    $display("BENCH PASS");
-    $finish;
-  endtask
+    task enable_flow(int flow, bit [63:0] release_row = 0, bit [15:0] offset = 0);
+      void'(request(OP_TPL_WRITE, 16'(flow), template_of(flow)));
+      void'(request(OP_REL_WRITE, 16'(flow), {64'h0, release_row}));
+      void'(request(OP_OFFSET_WRITE, 16'(flow), {112'h0, offset}));
+    endtask
 
-  // ==========================================================================
-  // Tests
-  // ==========================================================================
+    function bit [63:0] release_row(int interval, bit khz48, bit per_packet);
+      return {32'h0, 16'(interval), khz48, per_packet, 14'h0};
+    endfunction
 
-  // --------------------------------------------------------------------------
-  // Sustained rate, flows 0-7 round robin
-  // --------------------------------------------------------------------------
+    task configure_port();
+      write_register(REG_MAC_HIGH, 32'h0000_0002);
+      write_register(REG_MAC_LOW, 32'hA0B0_C0D0);
+      write_register(REG_SRC_IP, 32'hC0A8_0A01);
+      write_register(REG_SRC_PORT, 32'h0000_1388);
+      write_register(REG_TOS_TTL, 32'h0000_B840);
+      config_sync();
+    endtask
 
-  task automatic test_workload();
-    bit [15:0] seq [8];
-    int words;
-    int count;
-    longint in_start;
-    longint out_start;
-    longint in_words;
-    longint out_words;
-    localparam int WINDOW = 8000;
+    task check_counters();
+      for (int i = 0; i < 16; i++) void'(request(OP_REG_READ, 16'(REG_COUNTERS + i), 0));
+      config_sync();
+    endtask
 
-    start_port();
-    for (int f = 0; f < 8; f++) begin
-      enable_flow(f, 0, 16'(f * 1000));
-      seq[f] = 16'(urand(65536));
-    end
-    config_sync();
+    // ========================================================================
+    // Sequencing helpers
+    // ========================================================================
 
-    words = 0;
-    count = 0;
-    while (words < 12000) begin
-      int flow;
-      int size;
-      flow = count % 8;
-      size = 4 + urand(24);
-      send(word_packet(flow, seq[flow], size, past_ts()), 0.0);
-      seq[flow]++;
-      words += size;
-      count++;
-    end
-
-    while (ingress_words < 600) @(posedge core_clk);
-    cycles(1500);
-    in_start = ingress_words;
-    out_start = egress_words;
-    cycles(WINDOW);
-    in_words = ingress_words - in_start;
-    out_words = egress_words - out_start;
-    $display("FIGURE ingress_words_per_kcycle %0d", in_words * 1000 / WINDOW);
-    $display("FIGURE egress_words_per_kcycle %0d", out_words * 1000 / WINDOW);
-    finish_test();
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Reorder across four planes, loss and sender restarts
-  // --------------------------------------------------------------------------
-
-  task automatic test_reorder();
-    bit [15:0] seq [4];
-    int flow;
-
-    start_port();
-    vary_headers = 1;
-    check_late = 1;
-    for (int i = 0; i < 4; i++) enable_flow(30 + i);
-
-    // Case 2: synchronized at 50000, the sender starts below it
-    void'(request(OP_RX_WRITE, 30, 50000));
-    config_sync();
-    seq[0] = 30000;
-    seq[1] = 65530;
-    seq[2] = 16'(urand(65536));
-    seq[3] = 16'h8000;
-    for (int i = 0; i < 4; i++) begin
-      send(new_packet(30 + i, seq[i], 100 + urand(400), past_ts()), 40.0 * i);
-      seq[i]++;
-    end
-    wait_quiet();
-
-    // Sprayed streams
-    for (int n = 0; n < 30; n++) begin
-      for (int i = 0; i < 4; i++) begin
-        spray(new_packet(30 + i, seq[i], 40 + urand(1100), past_ts()), 150.0 * n + 37.0 * i);
-        seq[i]++;
-      end
-    end
-    wait_quiet();
-
-    // Loss of a head, then the lost packet arrives late
-    flow = 31;
-    for (int k = 1; k <= 5; k++) spray(new_packet(flow, seq[1] + 16'(k), 300, past_ts()), 150.0 * k);
-    wait_quiet();
-    send(new_packet(flow, seq[1], 300, past_ts()), 0.0);
-    seq[1] += 6;
-    wait_quiet();
-
-    // Loss of a whole window: resynchronize 14 ahead of an empty window
-    flow = 32;
-    for (int k = 0; k < 4; k++) send(new_packet(flow, seq[2] + 16'(k), 200, past_ts()), 100.0 * k);
-    wait_quiet();
-    seq[2] += 14;
-    for (int k = 0; k < 4; k++) send(new_packet(flow, seq[2] + 16'(k), 200, past_ts()), 100.0 * k);
-    seq[2] += 4;
-    wait_quiet();
-
-    // Beyond the window while a later packet waits for a lost one
-    send(new_packet(flow, seq[2] + 16'd1, 200, past_ts()), 0.0);
-    send(new_packet(flow, seq[2] + 16'd10, 200, past_ts()), 150.0);
-    seq[2] += 2;
-    wait_quiet();
-
-    // Sender restarts: back 20000, ahead 3000, back 30000
-    flow = 33;
-    seq[3] -= 16'd20000;
-    for (int k = 0; k < 3; k++) send(new_packet(flow, seq[3] + 16'(k), 500, past_ts()), 100.0 * k);
-    seq[3] += 3;
-    wait_quiet();
-    seq[3] += 16'd3000;
-    for (int k = 0; k < 3; k++) send(new_packet(flow, seq[3] + 16'(k), 500, past_ts()), 100.0 * k);
-    seq[3] += 3;
-    wait_quiet();
-    seq[3] -= 16'd30000;
-    for (int k = 0; k < 3; k++) send(new_packet(flow, seq[3] + 16'(k), 500, past_ts()), 100.0 * k);
-    seq[3] += 3;
-    wait_quiet();
-
-    // Sprayed streams with random loss
-    for (int n = 0; n < 30; n++) begin
-      for (int i = 0; i < 4; i++) begin
-        if (urand(10) != 0) spray(new_packet(30 + i, seq[i], 40 + urand(700), past_ts()), 150.0 * n + 37.0 * i);
-        seq[i]++;
-      end
-    end
-    finish_test();
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Flows 0-7 of one due-table row due together
-  // --------------------------------------------------------------------------
-
-  task automatic test_one_row();
-    bit [15:0] seq [8];
-    int size;
-    int out_before;
-    realtime first_sop;
-    realtime span;
-    bit [31:0] ts;
-
-    start_port();
-    check_late = 1;
-    write_register(REG_TR_OFFSET, 1500);
-    for (int f = 0; f < 8; f++) begin
-      enable_flow(f, release_row(0, 0, 1));
-      seq[f] = 16'(1000 * f);
-    end
-    config_sync();
-
-    for (int burst = 0; burst < 4; burst++) begin
-      size = (burst % 2 == 0) ? 4 : 9;
-      wait_media_phase();
-      ts = media_now(0);
-      out_before = packets_out;
-      for (int f = 0; f < 8; f++) begin
-        send(word_packet(f, seq[f], size, ts), 0.0);
-        seq[f]++;
-      end
-      while (packets_out < out_before + 1) @(posedge core_clk);
-      first_sop = released[released.size() - 1].t_released;
-      while (packets_out < out_before + 8) begin
+    task wait_quiet(realtime limit_ns = 30000.0);
+      realtime start;
+      start = $realtime;
+      while (pending.size() != 0 || current != null || model.held != 0 || model.responses.size() != 0 || out_open) begin
         @(posedge core_clk);
-        if ($realtime - first_sop > 5000.0) fail("a burst of flows 0-7 did not leave");
+        if ($realtime - start > limit_ns) begin
+          describe_held();
+          fail($sformatf("not quiet after %0.1f ns: %0d to send, %0d held, %0d responses due", limit_ns,
+                         pending.size(), model.held, model.responses.size()));
+        end
       end
-      span = (last_out_end - first_sop) / period_ns;
-      $display("%0.1f ns burst %0d: 8 packets of %0d words left in %0d cycles", $realtime, burst, size, int'(span));
-      if (span > 8 * size + 40) begin
-        fail($sformatf("8 due packets of flows 0-7 took %0d cycles, more than %0d", int'(span), 8 * size + 40));
+      wait_ns(300.0);
+      model.purge_optional();
+    endtask
+
+    function void describe_held();
+      for (int f = 0; f < 256; f++) begin
+        for (int p = 0; p < 8; p++) begin
+          if (model.window[f][p] != null) begin
+            $display("  held: %s expected %0d, due %0.1f..%0.1f ns", model.window[f][p].describe(), model.expected[f],
+                     model.window[f][p].release_early, model.window[f][p].release_late);
+          end
+        end
+      end
+    endfunction
+
+    task wait_time_valid();
+      realtime start;
+      start = $realtime;
+      while (!model.time_valid) begin
+        @(posedge core_clk);
+        if ($realtime - start > 10000.0) fail("no time capture");
+      end
+      wait_ns(200.0);
+    endtask
+
+    // Waits until both media clocks are at least 300 ns past a tick and 1 us
+    // before the next, so packets sent now link within one tick.
+    task wait_media_phase();
+      for (int i = 0; i < 40000; i++) begin
+        longint sec;
+        real ns;
+        real phase90;
+        real phase48;
+        model.ptp_at($realtime, sec, ns);
+        phase90 = ns - $floor(ns / (1.0e9 / 90000.0)) * (1.0e9 / 90000.0);
+        phase48 = ns - $floor(ns / (1.0e9 / 48000.0)) * (1.0e9 / 48000.0);
+        if (phase90 > 300.0 && phase90 < 10100.0 && phase48 > 300.0 && phase48 < 19800.0) return;
+        #10.0;
+      end
+      @(posedge core_clk);
+    endtask
+
+    task start_port(realtime start_ns_in_second = 500000.0, bit configure = 1, bit with_time = 1);
+      core_rst_n = 0;
+      ptp_rst_n = 0;
+      fab_valid = 0;
+      fab_data = 0;
+      fab_side = 0;
+      tod_sync = 0;
+      tod_time = 0;
+      mac_ready = 1;
+      model.base_sec = 64'd1_700_000_000;
+      model.base_ns = start_ns_in_second;
+      model.anchor = 0.0;
+      if (ppm != 0.0) model.rate = 1.0 + ppm * 1.0e-6;
+      tod_interval = with_time ? 250 : 0;
+      tod_next_edge = with_time ? 40 : -1;
+      #40.0;
+      ptp_rst_n = 1;
+      #10.0;
+      @(negedge core_clk);
+      core_rst_n = 1;
+      monitor_on = 1;
+      clear_pending = 1;
+      while (fab_ready !== 1'b1) @(negedge core_clk);
+      if (with_time) wait_time_valid();
+      if (configure) configure_port();
+    endtask
+
+    task finish_test();
+      wait_quiet();
+      check_counters();
+      wait_ns(500.0);
+      if (out_open) fail("an output packet was left open");
+      for (int i = 0; i < 16; i++) begin
+        if (model.count[i] != 0) $display("  counter %2d %-24s %0d", i, counter_name(i), model.count[i]);
+      end
+      $display("%0.1f ns test %s: %0d checks, %0d packets out, %0d words in, %0d words out", $realtime, test_name,
+               checks, packets_out, ingress_words, egress_words);
+      if (verdict_given) return;
+      verdict_given = 1;
+      $display("BENCH PASS");
+      $finish;
+    endtask
+
+    // ========================================================================
+    // Tests
+    // ========================================================================
+
+    // --------------------------------------------------------------------------
+    // Sustained rate, flows 0-7 round robin
+    // --------------------------------------------------------------------------
+
+    task test_workload();
+      bit [15:0] seq [8];
+      int words;
+      int count;
+      longint in_start;
+      longint out_start;
+      longint in_words;
+      longint out_words;
+      localparam int WINDOW = 8000;
+
+      start_port();
+      for (int f = 0; f < 8; f++) begin
+        enable_flow(f, 0, 16'(f * 1000));
+        seq[f] = 16'(urand(65536));
+      end
+      config_sync();
+
+      words = 0;
+      count = 0;
+      while (words < 12000) begin
+        int flow;
+        int size;
+        flow = count % 8;
+        size = 4 + urand(24);
+        send(word_packet(flow, seq[flow], size, past_ts()), 0.0);
+        seq[flow]++;
+        words += size;
+        count++;
+      end
+
+      // Stalling the MAC for 128 cycles leaves a standing backlog, so the
+      // window measures the port's rate and not the start-up of store and
+      // forward, where a long packet after a short one or a late sweep of the
+      // due table leaves a cycle with nothing released.
+      while (ingress_words < 600) @(posedge core_clk);
+      cycles(300);
+      mac_hold = 1;
+      cycles(128);
+      mac_hold = 0;
+      cycles(1000);
+      in_start = ingress_words;
+      out_start = egress_words;
+      cycles(WINDOW);
+      in_words = ingress_words - in_start;
+      out_words = egress_words - out_start;
+      $display("FIGURE ingress_words_per_kcycle %0d", in_words * 1000 / WINDOW);
+      $display("FIGURE egress_words_per_kcycle %0d", out_words * 1000 / WINDOW);
+      finish_test();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Reorder across four planes, loss and sender restarts
+    // --------------------------------------------------------------------------
+
+    task test_reorder();
+      bit [15:0] seq [4];
+      int flow;
+
+      start_port();
+      vary_headers = 1;
+      check_late = 1;
+      for (int i = 0; i < 4; i++) enable_flow(30 + i);
+
+      // Case 2: synchronized at 50000, the sender starts below it
+      void'(request(OP_RX_WRITE, 30, 50000));
+      config_sync();
+      seq[0] = 30000;
+      seq[1] = 65530;
+      seq[2] = 16'(urand(65536));
+      seq[3] = 16'h8000;
+      for (int i = 0; i < 4; i++) begin
+        send(new_packet(30 + i, seq[i], 100 + urand(400), past_ts()), 40.0 * i);
+        seq[i]++;
       end
       wait_quiet();
-    end
-    finish_test();
-  endtask
 
-  // --------------------------------------------------------------------------
-  // Release pacing across a second boundary
-  // --------------------------------------------------------------------------
-
-  task automatic pacing_round(int base_flow, ref bit [15:0] seq []);
-    bit [31:0] ts90;
-    bit [31:0] ts48;
-    wait_media_phase();
-    ts90 = media_now(0);
-    ts48 = media_now(1);
-    for (int k = 0; k < 5; k++) begin
-      vxp_packet p;
-      p = new_packet(base_flow, seq[0], 200 + urand(800), ts90);
-      p.marker = (k == 4);
-      p.build();
-      send(p, 0.0);
-      seq[0]++;
-    end
-    send(new_packet(base_flow + 1, seq[1], 300, ts48), 0.0);
-    seq[1]++;
-    send(new_packet(base_flow + 2, seq[2], 300, ts90 + 32'd1), 0.0);
-    seq[2]++;
-    send(new_packet(base_flow + 3, seq[3], 300, past_ts()), 0.0);
-    seq[3]++;
-    void'(request(OP_REG_READ, REG_LOCAL_NS, 0));
-    void'(request(OP_REG_READ, REG_STATUS, 0));
-  endtask
-
-  task automatic test_pacing();
-    bit [15:0] seq [];
-
-    seq = new[4];
-    start_port(1.0e9 - 20000.0);
-    check_late = 1;
-    write_register(REG_TR_OFFSET, 1000);
-    enable_flow(20, release_row(700, 0, 0));
-    enable_flow(21, release_row(0, 1, 1));
-    enable_flow(22, release_row(0, 0, 1));
-    enable_flow(23, release_row(0, 0, 1));
-    config_sync();
-    for (int i = 0; i < 4; i++) seq[i] = 16'(urand(65536));
-
-    for (int round = 0; round < 6; round++) begin
-      pacing_round(20, seq);
-      wait_ns(5000.0);
-    end
-    finish_test();
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Time steps, run with a 50 ppm offset
-  // --------------------------------------------------------------------------
-
-  task automatic hold_then_step(int base_flow, ref bit [15:0] seq [], input real delta);
-    realtime capture;
-    wait_media_phase();
-    for (int i = 0; i < 4; i++) begin
-      send(new_packet(base_flow + i, seq[i], 400, media_now(i % 2)), 0.0);
-      seq[i]++;
-    end
-    wait_ns(400.0);
-    model.step_time($realtime, delta);
-    tod_next_edge = ptp_edges + 3;
-    capture = $realtime + 12.0;
-    model.time_jump($realtime, capture + 200.0);
-    wait_quiet();
-    wait_ns(1000.0);
-    void'(request(OP_REG_READ, REG_LOCAL_NS, 0));
-    config_sync();
-  endtask
-
-  task automatic test_timestep();
-    bit [15:0] seq [];
-
-    seq = new[4];
-    start_port();
-    check_late = 1;
-    write_register(REG_TR_OFFSET, 1500);
-    for (int i = 0; i < 4; i++) begin
-      enable_flow(24 + i, release_row(0, i % 2, 1));
-      seq[i] = 16'(urand(65536));
-    end
-    config_sync();
-
-    for (int round = 0; round < 2; round++) begin
-      wait_media_phase();
-      for (int i = 0; i < 4; i++) begin
-        send(new_packet(24 + i, seq[i], 300, media_now(i % 2)), 30.0 * i);
-        seq[i]++;
+      // Sprayed streams
+      for (int n = 0; n < 30; n++) begin
+        for (int i = 0; i < 4; i++) begin
+          spray(new_packet(30 + i, seq[i], 40 + urand(1100), past_ts()), 150.0 * n + 37.0 * i);
+          seq[i]++;
+        end
       end
-      void'(request(OP_REG_READ, REG_LOCAL_NS, 0));
-      wait_ns(2500.0);
-    end
+      wait_quiet();
 
-    hold_then_step(24, seq, 300000.0);
-    for (int round = 0; round < 2; round++) begin
-      wait_media_phase();
-      for (int i = 0; i < 4; i++) begin
-        send(new_packet(24 + i, seq[i], 300, media_now(i % 2)), 30.0 * i);
-        seq[i]++;
+      // Loss of a head, then the lost packet arrives late
+      flow = 31;
+      for (int k = 1; k <= 5; k++) spray(new_packet(flow, seq[1] + 16'(k), 300, past_ts()), 150.0 * k);
+      wait_quiet();
+      send(new_packet(flow, seq[1], 300, past_ts()), 0.0);
+      seq[1] += 6;
+      wait_quiet();
+
+      // Loss of a whole window: resynchronize 14 ahead of an empty window
+      flow = 32;
+      for (int k = 0; k < 4; k++) send(new_packet(flow, seq[2] + 16'(k), 200, past_ts()), 100.0 * k);
+      wait_quiet();
+      seq[2] += 14;
+      for (int k = 0; k < 4; k++) send(new_packet(flow, seq[2] + 16'(k), 200, past_ts()), 100.0 * k);
+      seq[2] += 4;
+      wait_quiet();
+
+      // Beyond the window while a later packet waits for a lost one
+      send(new_packet(flow, seq[2] + 16'd1, 200, past_ts()), 0.0);
+      send(new_packet(flow, seq[2] + 16'd10, 200, past_ts()), 150.0);
+      seq[2] += 2;
+      wait_quiet();
+
+      // Sender restarts: back 20000, ahead 3000, back 30000
+      flow = 33;
+      seq[3] -= 16'd20000;
+      for (int k = 0; k < 3; k++) send(new_packet(flow, seq[3] + 16'(k), 500, past_ts()), 100.0 * k);
+      seq[3] += 3;
+      wait_quiet();
+      seq[3] += 16'd3000;
+      for (int k = 0; k < 3; k++) send(new_packet(flow, seq[3] + 16'(k), 500, past_ts()), 100.0 * k);
+      seq[3] += 3;
+      wait_quiet();
+      seq[3] -= 16'd30000;
+      for (int k = 0; k < 3; k++) send(new_packet(flow, seq[3] + 16'(k), 500, past_ts()), 100.0 * k);
+      seq[3] += 3;
+      wait_quiet();
+
+      // Sprayed streams with random loss
+      for (int n = 0; n < 30; n++) begin
+        for (int i = 0; i < 4; i++) begin
+          if (urand(10) != 0) spray(new_packet(30 + i, seq[i], 40 + urand(700), past_ts()), 150.0 * n + 37.0 * i);
+          seq[i]++;
+        end
       end
-      wait_ns(2500.0);
-    end
+      finish_test();
+    endtask
 
-    hold_then_step(24, seq, -50000.0);
-    for (int round = 0; round < 2; round++) begin
-      wait_media_phase();
-      for (int i = 0; i < 4; i++) begin
-        send(new_packet(24 + i, seq[i], 300, media_now(i % 2)), 30.0 * i);
-        seq[i]++;
-      end
-      void'(request(OP_REG_READ, REG_LOCAL_NS, 0));
-      wait_ns(2500.0);
-    end
-    finish_test();
-  endtask
+    // --------------------------------------------------------------------------
+    // Flows 0-7 of one due-table row due together
+    // --------------------------------------------------------------------------
 
-  // --------------------------------------------------------------------------
-  // Slot accounting: 19 held packets leave fab_ready high, 20 drop it
-  // --------------------------------------------------------------------------
-
-  task automatic check_slots(int first_flow);
-    bit [31:0] ts;
-    write_register(REG_TR_OFFSET, 1600);
-    for (int i = 0; i < 21; i++) enable_flow(first_flow + i, release_row(0, 0, 1));
-    config_sync();
-    wait_media_phase();
-    ts = media_now(0);
-    for (int i = 0; i < 19; i++) send(word_packet(first_flow + i, 16'(100 + i), 4, ts), 0.0);
-    while (pending.size() != 0 || current != null) @(posedge core_clk);
-    wait_ns(150.0);
-    repeat (30) begin
-      @(negedge core_clk);
-      if (fab_ready !== 1'b1) fail("fab_ready low with 19 slots held and 5 free");
-    end
-    send(word_packet(first_flow + 19, 16'd119, 4, ts), 0.0);
-    wait_ns(200.0);
-    repeat (30) begin
-      @(negedge core_clk);
-      if (fab_ready !== 1'b0) fail("fab_ready high with 20 slots held and 4 free");
-    end
-    send(word_packet(first_flow + 20, 16'd120, 4, ts), 0.0);
-    wait_quiet();
-    write_register(REG_TR_OFFSET, 0);
-    config_sync();
-    $display("%0.1f ns slot accounting held at 19 and 20 packets", $realtime);
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Configuration of every resource, rows in use, flush
-  // --------------------------------------------------------------------------
-
-  task automatic test_config();
-    bit [15:0] seq [4];
-    bit [127:0] value;
-
-    start_port(500000.0, 0);
-
-    // Reset values
-    void'(request(OP_REG_READ, REG_ID, 0));
-    void'(request(OP_REG_READ, REG_STATUS, 0));
-    for (int a = REG_MAC_HIGH; a <= REG_TR_OFFSET; a++) void'(request(OP_REG_READ, 16'(a), 0));
-    void'(request(OP_REG_READ, REG_LOCAL_NS, 0));
-    foreach (seq[i]) begin
-      int flow;
-      flow = (i == 3) ? 255 : 77 * i;
-      void'(request(OP_RX_READ, 16'(flow), 0));
-      void'(request(OP_REL_READ, 16'(flow), 0));
-      void'(request(OP_OFFSET_READ, 16'(flow), 0));
-    end
-    check_counters();
-
-    // Refused and unknown requests
-    write_register(REG_ID, 32'h1);
-    write_register(REG_STATUS, 32'h1);
-    write_register(REG_LOCAL_NS, 32'h1);
-    write_register(REG_COUNTERS + 3, 32'h1);
-    void'(request(OP_REG_READ, 16'h000A, 0));
-    void'(request(OP_REG_READ, 16'h0020, 0));
-    void'(request(OP_REG_WRITE, 16'h0100, 0));
-    void'(request(8'h00, 16'h0001, 0));
-    void'(request(8'h0C, 16'h0001, 0));
-    void'(request(8'h7F, 16'h0001, 0));
-    void'(request(8'h81, 16'h0001, 0));
-    void'(request(OP_TPL_READ, 16'h0100, 0));
-    void'(request(OP_OFFSET_WRITE, 16'hFFFF, 0));
-    void'(request(OP_FLUSH, 16'h0100, 0));
-    config_sync();
-
-    // Every register
-    write_register(REG_MAC_HIGH, 32'h0000_5AA5);
-    write_register(REG_MAC_LOW, 32'h1234_5678);
-    write_register(REG_SRC_IP, 32'hC0A8_0102);
-    write_register(REG_SRC_PORT, 32'h0000_C350);
-    write_register(REG_TOS_TTL, 32'h0000_2E11);
-    write_register(REG_VLAN, 32'h0001_A00B);
-    write_register(REG_TR_OFFSET, 32'h0000_0000);
-    for (int a = REG_MAC_HIGH; a <= REG_TR_OFFSET; a++) void'(request(OP_REG_READ, 16'(a), 0));
-    config_sync();
-
-    // Every flow of the template, offset and release context stores
-    for (int chunk = 0; chunk < 4; chunk++) begin
-      for (int f = 64 * chunk; f < 64 * chunk + 64; f++) begin
-        void'(request(OP_TPL_WRITE, 16'(f), template_of(f) ^ {64'(f) << 40, 64'(~f)}));
-        void'(request(OP_OFFSET_WRITE, 16'(f), {112'h0, 16'(f * 257 + 3)}));
-        void'(request(OP_REL_WRITE, 16'(f), {64'h0, 32'(f * 1000), 16'(f), 1'(f), 1'(f >> 1), 14'(f * 5)}));
-      end
-      config_sync();
-      for (int f = 64 * chunk; f < 64 * chunk + 64; f++) begin
-        void'(request(OP_TPL_READ, 16'(f), 0));
-        void'(request(OP_OFFSET_READ, 16'(f), 0));
-        void'(request(OP_REL_READ, 16'(f), 0));
-      end
-      config_sync();
-    end
-
-    // Traffic with the VLAN tag and the new header registers
-    for (int i = 0; i < 4; i++) begin
-      void'(request(OP_REL_WRITE, 16'(50 + i), 0));
-      seq[i] = 16'(urand(65536));
-    end
-    vary_headers = 1;
-    for (int n = 0; n < 8; n++) begin
-      for (int i = 0; i < 4; i++) begin
-        send(new_packet(50 + i, seq[i], 100 + urand(600), past_ts()), 60.0 * n);
-        seq[i]++;
-      end
-    end
-    wait_quiet();
-    write_register(REG_VLAN, 0);
-    config_sync();
-    vary_headers = 0;
-
-    // Accesses to a row that holds a packet waiting for a lost one
-    send(new_packet(50, seq[0] + 16'd1, 300, past_ts()), 0.0);
-    wait_ns(150.0);
-    void'(request(OP_RX_READ, 50, 0));
-    void'(request(OP_RX_WRITE, 50, 1234));
-    void'(request(OP_REL_READ, 50, 0));
-    void'(request(OP_TPL_WRITE, 50, template_of(50)));
-    void'(request(OP_OFFSET_WRITE, 50, 16'd7));
-    void'(request(OP_TPL_READ, 50, 0));
-    void'(request(OP_OFFSET_READ, 50, 0));
-    wait_quiet();
-    send(new_packet(50, seq[0], 300, past_ts()), 0.0);
-    seq[0] += 2;
-    wait_quiet();
-    void'(request(OP_RX_READ, 50, 0));
-    config_sync();
-
-    // Flush of a row that holds two packets
-    send(new_packet(51, seq[1] + 16'd1, 300, past_ts()), 0.0);
-    send(new_packet(51, seq[1] + 16'd2, 300, past_ts()), 0.0);
-    wait_ns(150.0);
-    void'(request(OP_FLUSH, 51, 0));
-    void'(request(OP_RX_READ, 51, 0));
-    config_sync();
-    wait_ns(800.0);
-    send(new_packet(51, seq[1], 300, past_ts()), 0.0);
-    send(new_packet(51, seq[1] + 16'd1, 300, past_ts()), 30.0);
-    seq[1] += 2;
-    wait_quiet();
-
-    // Flush that also disables, then a template write enables again
-    send(new_packet(52, seq[2] + 16'd1, 300, past_ts()), 0.0);
-    wait_ns(150.0);
-    void'(request(OP_FLUSH, 52, 1));
-    config_sync();
-    send(new_packet(52, seq[2] + 16'd2, 300, past_ts()), 0.0);
-    wait_quiet();
-    void'(request(OP_TPL_WRITE, 52, template_of(52)));
-    config_sync();
-    send(new_packet(52, seq[2] + 16'd3, 300, past_ts()), 0.0);
-    seq[2] += 4;
-    wait_quiet();
-
-    // Receive context write on an empty row, then a gap of 3
-    void'(request(OP_RX_WRITE, 53, 7000));
-    void'(request(OP_RX_READ, 53, 0));
-    config_sync();
-    send(new_packet(53, 16'd7003, 300, past_ts()), 0.0);
-    wait_quiet();
-    void'(request(OP_RX_READ, 53, 0));
-    config_sync();
-
-    // Flush racing the pick of a due packet
-    model.flush_lenient = 1;
-    write_register(REG_TR_OFFSET, 600);
-    for (int i = 0; i < 4; i++) void'(request(OP_REL_WRITE, 16'(54 + i), {64'h0, release_row(0, 0, 1)}));
-    config_sync();
-    for (int i = 0; i < 24; i++) begin
-      int flow;
-      flow = 54 + i % 4;
-      wait_media_phase();
-      send(new_packet(flow, 16'(i), 200, media_now(0)), 0.0);
-      void'(request(OP_FLUSH, 16'(flow), 0, 660.0 + 10.0 * (i - 12)));
-      wait_ns(2000.0);
-    end
-    wait_quiet();
-    model.flush_lenient = 0;
-
-    check_slots(100);
-
-    // Heavy traffic reusing every slot
-    vary_headers = 1;
-    for (int n = 0; n < 40; n++) begin
-      for (int i = 0; i < 4; i++) begin
-        send(new_packet(54 + i, 16'(1000 + n), 200 + urand(1200), past_ts()), 0.0);
-      end
-    end
-    finish_test();
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Random mac_ready
-  // --------------------------------------------------------------------------
-
-  task automatic test_mac_ready();
-    bit [15:0] seq [8];
-    start_port();
-    vary_headers = 1;
-    bubble_percent = 8;
-    junk_sideband = 1;
-    for (int f = 0; f < 8; f++) begin
-      enable_flow(60 + f, 0, 16'(urand(65536)));
-      seq[f] = 16'(urand(65536));
-    end
-    config_sync();
-    for (int mode = 1; mode <= 3; mode++) begin
-      ready_mode = mode;
-      for (int n = 0; n < 70; n++) begin
-        int flow;
-        flow = urand(8);
-        send(new_packet(60 + flow, seq[flow], 40 + urand(1000), past_ts()), 25.0 * n);
-        seq[flow]++;
-        if (n % 10 == 0) void'(request(OP_TPL_READ, 16'(60 + flow), 0, 25.0 * n));
-      end
-      wait_quiet(60000.0);
-    end
-    ready_mode = 0;
-    finish_test();
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Drops by reason and full slots
-  // --------------------------------------------------------------------------
-
-  task automatic test_errors();
-    vxp_packet p;
-    bit [15:0] seq;
-
-    start_port();
-    for (int f = 40; f < 46; f++) enable_flow(f);
-    config_sync();
-    seq = 500;
-
-    // IPv4 header checksum
-    p = new_packet(40, seq, 200, past_ts());
-    p.bad_ip_csum = 1;
-    p.build();
-    send(p, 0.0);
-
-    // Case 6: one payload bit flipped under a UDP checksum, and under none
-    p = new_packet(40, seq, 300, past_ts());
-    p.flip_bit = 1234;
-    p.build();
-    send(p, 50.0);
-    p = new_packet(40, seq, 300, past_ts());
-    p.udp_csum_on = 0;
-    p.flip_bit = 77;
-    p.build();
-    send(p, 100.0);
-    seq++;
-
-    // Truncated, error flag in mid-packet and on the last word
-    p = new_packet(40, seq, 400, past_ts());
-    p.udp_csum_on = 0;
-    p.cut_bytes = 10;
-    p.build();
-    send(p, 150.0);
-    p = new_packet(40, seq, 400, past_ts());
-    p.err_word = 2;
-    send(p, 200.0);
-    p = new_packet(40, seq, 40, past_ts());
-    p.err_word = 1;
-    send(p, 250.0);
-
-    // Unsupported headers
-    for (int kind = 0; kind < 6; kind++) begin
-      p = new_packet(41, 16'(900 + kind), 120, past_ts());
-      case (kind)
-        0: p.ethertype = 16'h86DD;
-        1: p.ip_version = 4'd6;
-        2: p.fragment = 16'h2000;
-        3: p.protocol = 8'd6;
-        4: p.rtp_version = 2'd1;
-        default: p.extension = 1;
-      endcase
-      p.build();
-      send(p, 300.0 + 40.0 * kind);
-    end
-    p = new_packet(41, 16'd910, 120, past_ts());
-    p.fragment = 16'h0010;
-    p.build();
-    send(p, 550.0);
-
-    // Lengths: UDP length, payload too long, padding kept short and too long
-    p = new_packet(40, seq, 200, past_ts());
-    p.udp_length_error = 4;
-    p.build();
-    send(p, 600.0);
-    p = new_packet(40, seq, 1540, past_ts());
-    send(p, 650.0);
-    p = new_packet(40, seq, 2, past_ts());
-    p.extra_bytes = 4;
-    p.build();
-    send(p, 700.0);
-    seq++;
-    p = new_packet(40, seq, 50, past_ts());
-    p.extra_bytes = 4;
-    p.build();
-    send(p, 750.0);
-
-    // A packet cut by the next sop, and a stray word
-    p = new_packet(40, seq, 300, past_ts());
-    p.no_eop = 1;
-    send(p, 800.0);
-    send(new_packet(40, seq, 300, past_ts()), 800.0);
-    seq++;
-    p = new_packet(40, seq, 20, past_ts());
-    p.no_sop = 1;
-    p.data = p.data[0:47];
-    send(p, 850.0);
-
-    // A flow never enabled
-    send(new_packet(46, 16'd1, 200, past_ts()), 900.0);
-    wait_quiet();
-
-    // Case 4: a duplicate inside the window, beyond the window, late
-    send(new_packet(42, 16'd100, 200, past_ts()), 0.0);
-    wait_ns(300.0);
-    send(new_packet(42, 16'd102, 200, past_ts()), 0.0);
-    send(new_packet(42, 16'd102, 250, past_ts()), 60.0);
-    send(new_packet(42, 16'd110, 250, past_ts()), 120.0);
-    send(new_packet(42, 16'd101, 200, past_ts()), 250.0);
-    wait_quiet();
-    send(new_packet(43, 16'd200, 200, past_ts()), 0.0);
-    wait_ns(300.0);
-    send(new_packet(43, 16'd202, 200, past_ts()), 0.0);
-    send(new_packet(43, 16'd212, 250, past_ts()), 100.0);
-    wait_quiet();
-    send(new_packet(43, 16'd201, 200, past_ts()), 0.0);
-    send(new_packet(43, 16'd203, 200, past_ts()), 100.0);
-    send(new_packet(43, 16'd203, 200, past_ts()), 500.0);
-    wait_quiet();
-
-    // Every slot that a drop took must be free again
-    check_slots(100);
-    finish_test();
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Back-to-back minimum packets of one flow
-  // --------------------------------------------------------------------------
-
-  task automatic test_min_packets();
-    bit [15:0] seq;
-    longint in_start;
-    longint out_start;
-    longint in_rate;
-    longint out_rate;
-
-    start_port();
-    enable_flow(9, 0, 16'd333);
-    config_sync();
-    seq = 16'hFF00;
-
-    for (int n = 0; n < 400; n++) begin
-      send(word_packet(9, seq, 4, past_ts()), 0.0);
-      seq++;
-    end
-    while (ingress_words < 200) @(posedge core_clk);
-    cycles(200);
-    in_start = ingress_words;
-    out_start = egress_words;
-    cycles(1000);
-    in_rate = ingress_words - in_start;
-    out_rate = egress_words - out_start;
-    $display("%0.1f ns one flow, 4-word packets: %0d words in and %0d out per kcycle", $realtime, in_rate, out_rate);
-    if (in_rate < 990 || out_rate < 990) fail("4-word packets of one flow do not reach line rate");
-    wait_quiet();
-
-    // Reordered pairs back to back
-    for (int n = 0; n < 60; n++) begin
-      send(word_packet(9, seq + 16'd1, 4, past_ts()), 0.0);
-      send(word_packet(9, seq, 4, past_ts()), 0.0);
-      seq += 2;
-    end
-    wait_quiet();
-
-    // Two- and three-word packets, some padded
-    for (int n = 0; n < 150; n++) begin
-      vxp_packet p;
-      int length;
-      length = (n % 3 == 0) ? 1 + urand(6) : 10 + urand(80);
-      p = new_packet(9, seq, length, past_ts());
-      if (p.data.size() < 60 && n % 2 == 0) begin
-        p.extra_bytes = 60 - p.data.size();
-        p.build();
-      end
-      send(p, 0.0);
-      seq++;
-    end
-    finish_test();
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Case 1: reordered pairs while the time is not valid
-  // --------------------------------------------------------------------------
-
-  task automatic reordered_pairs(int first_flow, int pairs, int ts_mode, ref bit [15:0] seq []);
-    for (int n = 0; n < pairs; n++) begin
-      int i;
+    task test_one_row();
+      bit [15:0] seq [8];
+      int size;
+      int out_before;
+      realtime first_sop;
+      realtime span;
       bit [31:0] ts;
-      i = n % 4;
-      ts = (ts_mode == 0) ? past_ts() : media_now(0) + 32'd3;
-      send(new_packet(first_flow + i, seq[i] + 16'd1, 200 + urand(300), ts), 0.0);
-      send(new_packet(first_flow + i, seq[i], 200 + urand(300), ts), 100.0 + real'(urand(300)));
-      seq[i] += 2;
-      wait_ns(120.0);
-    end
-  endtask
 
-  task automatic test_no_time();
-    bit [15:0] seq [];
-
-    seq = new[4];
-    tod_interval = 0;
-    start_port(500000.0, 1, 0);
-    check_late = 1;
-    for (int i = 0; i < 4; i++) begin
-      enable_flow(10 + i);
-      seq[i] = 16'(urand(65536));
-    end
-    void'(request(OP_REG_READ, REG_STATUS, 0));
-    config_sync();
-
-    // First packets, then pairs with no time
-    for (int i = 0; i < 4; i++) begin
-      send(new_packet(10 + i, seq[i], 200, past_ts()), 0.0);
-      seq[i]++;
-    end
-    wait_quiet();
-    reordered_pairs(10, 24, 0, seq);
-    wait_quiet();
-
-    // A lost head with no time waits 500 ns
-    send(new_packet(10, seq[0] + 16'd1, 200, past_ts()), 0.0);
-    seq[0] += 2;
-    wait_quiet();
-
-    // Time valid: heads far ahead, then in the past
-    tod_interval = 250;
-    tod_next_edge = ptp_edges + 4;
-    wait_time_valid();
-    void'(request(OP_REG_READ, REG_STATUS, 0));
-    reordered_pairs(10, 16, 1, seq);
-    wait_quiet();
-    reordered_pairs(10, 16, 0, seq);
-    finish_test();
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Core reset alone in mid-traffic
-  // --------------------------------------------------------------------------
-
-  task automatic test_core_reset();
-    bit [15:0] seq [8];
-    longint accepted_cycle;
-
-    start_port();
-    vary_headers = 1;
-    for (int f = 0; f < 8; f++) begin
-      enable_flow(70 + f, 0, 16'(f + 1));
-      seq[f] = 16'(urand(65536));
-    end
-    config_sync();
-    for (int n = 0; n < 120; n++) begin
-      int flow;
-      flow = n % 8;
-      spray(new_packet(70 + flow, seq[flow], 100 + urand(900), past_ts()), 30.0 * n);
-      seq[flow]++;
-    end
-    wait_ns(2000.0 + real'(urand(500)));
-
-    // Reset in mid-traffic, captures kept away from it
-    tod_next_edge = ptp_edges + 100000;
-    @(negedge core_clk);
-    fab_hold = 1;
-    pending.delete();
-    core_rst_n = 0;
-    $display("%0.1f ns core reset asserted with %0d packets held", $realtime, model.held);
-    cycles(40);
-    @(negedge core_clk);
-    core_rst_n = 1;
-    clear_pending = 1;
-
-    // First access: a template read, waiting with fab_valid high
-    void'(request(OP_TPL_READ, 70, 0));
-    fab_hold = 0;
-    last_accept_cycle = 0;
-    while (last_accept_cycle == 0) @(negedge core_clk);
-    accepted_cycle = last_accept_cycle;
-    if (accepted_cycle != ready_rise_cycle + 1) begin
-      fail($sformatf("first access after the core reset taken at cycle %0d, fab_ready rose before cycle %0d",
-                     accepted_cycle, ready_rise_cycle + 1));
-    end
-    $display("%0.1f ns first access after the core reset accepted", $realtime);
-
-    // Flows are disabled, registers and contexts are at their reset values
-    send(new_packet(70, seq[0], 200, past_ts()), 0.0);
-    void'(request(OP_REG_READ, REG_STATUS, 0));
-    for (int a = REG_MAC_HIGH; a <= REG_TR_OFFSET; a++) void'(request(OP_REG_READ, 16'(a), 0));
-    for (int f = 70; f < 78; f++) begin
-      void'(request(OP_RX_READ, 16'(f), 0));
-      void'(request(OP_REL_READ, 16'(f), 0));
-      void'(request(OP_OFFSET_READ, 16'(f), 0));
-      void'(request(OP_TPL_READ, 16'(f), 0));
-    end
-    wait_quiet();
-    check_counters();
-
-    // Time and traffic again
-    tod_next_edge = ptp_edges + 4;
-    wait_time_valid();
-    configure_port();
-    for (int f = 0; f < 8; f++) enable_flow(70 + f, 0, 16'(f + 1));
-    config_sync();
-    for (int n = 0; n < 60; n++) begin
-      int flow;
-      flow = n % 8;
-      if (n < 8) begin
-        send(new_packet(70 + flow, seq[flow], 100 + urand(900), past_ts()), 30.0 * n);
-      end else begin
-        spray(new_packet(70 + flow, seq[flow], 100 + urand(900), past_ts()), 1000.0 + 30.0 * n);
+      start_port();
+      check_late = 1;
+      write_register(REG_TR_OFFSET, 1500);
+      for (int f = 0; f < 8; f++) begin
+        enable_flow(f, release_row(0, 0, 1));
+        seq[f] = 16'(1000 * f);
       end
-      seq[flow]++;
-    end
-    finish_test();
-  endtask
+      config_sync();
 
-  // --------------------------------------------------------------------------
-  // PTP reset alone in mid-traffic
-  // --------------------------------------------------------------------------
+      for (int burst = 0; burst < 4; burst++) begin
+        size = (burst % 2 == 0) ? 4 : 9;
+        wait_media_phase();
+        ts = media_now(0);
+        out_before = packets_out;
+        for (int f = 0; f < 8; f++) begin
+          send(word_packet(f, seq[f], size, ts), 0.0);
+          seq[f]++;
+        end
+        while (packets_out < out_before + 1) @(posedge core_clk);
+        first_sop = released[released.size() - 1].t_released;
+        while (packets_out < out_before + 8) begin
+          @(posedge core_clk);
+          if ($realtime - first_sop > 5000.0) fail("a burst of flows 0-7 did not leave");
+        end
+        span = (last_out_end - first_sop) / period_ns;
+        $display("%0.1f ns burst %0d: 8 packets of %0d words left in %0d cycles", $realtime, burst, size, int'(span));
+        if (span > 8 * size + 40) begin
+          fail($sformatf("8 due packets of flows 0-7 took %0d cycles, more than %0d", int'(span), 8 * size + 40));
+        end
+        wait_quiet();
+      end
+      finish_test();
+    endtask
 
-  task automatic test_ptp_reset();
-    bit [15:0] seq [];
-    realtime fall;
-    int captures_before;
+    // --------------------------------------------------------------------------
+    // Release pacing across a second boundary
+    // --------------------------------------------------------------------------
 
-    seq = new[4];
-    start_port();
-    check_late = 1;
-    for (int i = 0; i < 4; i++) begin
-      enable_flow(80 + i, 0, 16'(i * 11));
-      seq[i] = 16'(urand(65536));
-    end
-    config_sync();
-    for (int i = 0; i < 4; i++) begin
-      send(new_packet(80 + i, seq[i], 200, past_ts()), 0.0);
-      seq[i]++;
-    end
-    wait_quiet();
-    reordered_pairs(80, 8, 0, seq);
+    task pacing_round(int base_flow, ref bit [15:0] seq []);
+      bit [31:0] ts90;
+      bit [31:0] ts48;
+      wait_media_phase();
+      ts90 = media_now(0);
+      ts48 = media_now(1);
+      for (int k = 0; k < 5; k++) begin
+        vxp_packet p;
+        p = new_packet(base_flow, seq[0], 200 + urand(800), ts90);
+        p.marker = (k == 4);
+        p.build();
+        send(p, 0.0);
+        seq[0]++;
+      end
+      send(new_packet(base_flow + 1, seq[1], 300, ts48), 0.0);
+      seq[1]++;
+      send(new_packet(base_flow + 2, seq[2], 300, ts90 + 32'd1), 0.0);
+      seq[2]++;
+      send(new_packet(base_flow + 3, seq[3], 300, past_ts()), 0.0);
+      seq[3]++;
+      void'(request(OP_REG_READ, REG_LOCAL_NS, 0));
+      void'(request(OP_REG_READ, REG_STATUS, 0));
+    endtask
 
-    // Reset with a capture inside it
-    @(negedge ptp_clk);
-    fall = $realtime;
-    ptp_rst_n = 0;
-    model.time_valid = 0;
-    model.mark_time_uncertain(fall, fall + 120.0);
-    tod_interval = 0;
-    tod_next_edge = ptp_edges + 6;
-    repeat (12) @(negedge ptp_clk);
-    ptp_rst_n = 1;
+    task test_pacing();
+      bit [15:0] seq [];
 
-    // First capture after the reset, on the third edge, is discarded
-    captures_before = captures;
-    tod_discard_next = 1;
-    tod_next_edge = ptp_edges + 3;
-    reordered_pairs(80, 4, 0, seq);
-    void'(request(OP_REG_READ, REG_STATUS, 0));
-    config_sync();
-    if (captures == captures_before) fail("no capture after the ptp reset");
-    reordered_pairs(80, 8, 0, seq);
-    wait_quiet();
-    void'(request(OP_REG_READ, REG_STATUS, 0));
-    config_sync();
+      seq = new[4];
+      start_port(1.0e9 - 20000.0);
+      check_late = 1;
+      write_register(REG_TR_OFFSET, 1000);
+      enable_flow(20, release_row(700, 0, 0));
+      enable_flow(21, release_row(0, 1, 1));
+      enable_flow(22, release_row(0, 0, 1));
+      enable_flow(23, release_row(0, 0, 1));
+      config_sync();
+      for (int i = 0; i < 4; i++) seq[i] = 16'(urand(65536));
 
-    // Second capture makes the time valid
-    tod_interval = 250;
-    tod_next_edge = ptp_edges + 5;
-    wait_time_valid();
-    void'(request(OP_REG_READ, REG_STATUS, 0));
-    reordered_pairs(80, 12, 0, seq);
-    finish_test();
-  endtask
+      for (int round = 0; round < 6; round++) begin
+        pacing_round(20, seq);
+        wait_ns(5000.0);
+      end
+      finish_test();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Time steps, run with a 50 ppm offset
+    // --------------------------------------------------------------------------
+
+    task hold_then_step(int base_flow, ref bit [15:0] seq [], input real delta);
+      realtime capture;
+      wait_media_phase();
+      for (int i = 0; i < 4; i++) begin
+        send(new_packet(base_flow + i, seq[i], 400, media_now(i % 2)), 0.0);
+        seq[i]++;
+      end
+      wait_ns(400.0);
+      model.step_time($realtime, delta);
+      tod_next_edge = ptp_edges + 3;
+      capture = $realtime + 12.0;
+      model.time_jump($realtime, capture + 200.0);
+      wait_quiet();
+      wait_ns(1000.0);
+      void'(request(OP_REG_READ, REG_LOCAL_NS, 0));
+      config_sync();
+    endtask
+
+    task test_timestep();
+      bit [15:0] seq [];
+
+      seq = new[4];
+      start_port();
+      check_late = 1;
+      write_register(REG_TR_OFFSET, 1500);
+      for (int i = 0; i < 4; i++) begin
+        enable_flow(24 + i, release_row(0, i % 2, 1));
+        seq[i] = 16'(urand(65536));
+      end
+      config_sync();
+
+      for (int round = 0; round < 2; round++) begin
+        wait_media_phase();
+        for (int i = 0; i < 4; i++) begin
+          send(new_packet(24 + i, seq[i], 300, media_now(i % 2)), 30.0 * i);
+          seq[i]++;
+        end
+        void'(request(OP_REG_READ, REG_LOCAL_NS, 0));
+        wait_ns(2500.0);
+      end
+
+      hold_then_step(24, seq, 300000.0);
+      for (int round = 0; round < 2; round++) begin
+        wait_media_phase();
+        for (int i = 0; i < 4; i++) begin
+          send(new_packet(24 + i, seq[i], 300, media_now(i % 2)), 30.0 * i);
+          seq[i]++;
+        end
+        wait_ns(2500.0);
+      end
+
+      hold_then_step(24, seq, -50000.0);
+      for (int round = 0; round < 2; round++) begin
+        wait_media_phase();
+        for (int i = 0; i < 4; i++) begin
+          send(new_packet(24 + i, seq[i], 300, media_now(i % 2)), 30.0 * i);
+          seq[i]++;
+        end
+        void'(request(OP_REG_READ, REG_LOCAL_NS, 0));
+        wait_ns(2500.0);
+      end
+      finish_test();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Slot accounting: 19 held packets leave fab_ready high, 20 drop it
+    // --------------------------------------------------------------------------
+
+    task check_slots(int first_flow);
+      bit [31:0] ts;
+      write_register(REG_TR_OFFSET, 1600);
+      for (int i = 0; i < 21; i++) enable_flow(first_flow + i, release_row(0, 0, 1));
+      config_sync();
+      wait_media_phase();
+      ts = media_now(0);
+      for (int i = 0; i < 19; i++) send(word_packet(first_flow + i, 16'(100 + i), 4, ts), 0.0);
+      while (pending.size() != 0 || current != null) @(posedge core_clk);
+      wait_ns(150.0);
+      repeat (30) begin
+        @(negedge core_clk);
+        if (fab_ready !== 1'b1) fail("fab_ready low with 19 slots held and 5 free");
+      end
+      send(word_packet(first_flow + 19, 16'd119, 4, ts), 0.0);
+      wait_ns(200.0);
+      repeat (30) begin
+        @(negedge core_clk);
+        if (fab_ready !== 1'b0) fail("fab_ready high with 20 slots held and 4 free");
+      end
+      send(word_packet(first_flow + 20, 16'd120, 4, ts), 0.0);
+      wait_quiet();
+      write_register(REG_TR_OFFSET, 0);
+      config_sync();
+      $display("%0.1f ns slot accounting held at 19 and 20 packets", $realtime);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Configuration of every resource, rows in use, flush
+    // --------------------------------------------------------------------------
+
+    task test_config();
+      bit [15:0] seq [4];
+      bit [127:0] value;
+
+      start_port(500000.0, 0);
+
+      // Reset values
+      void'(request(OP_REG_READ, REG_ID, 0));
+      void'(request(OP_REG_READ, REG_STATUS, 0));
+      for (int a = REG_MAC_HIGH; a <= REG_TR_OFFSET; a++) void'(request(OP_REG_READ, 16'(a), 0));
+      void'(request(OP_REG_READ, REG_LOCAL_NS, 0));
+      foreach (seq[i]) begin
+        int flow;
+        flow = (i == 3) ? 255 : 77 * i;
+        void'(request(OP_RX_READ, 16'(flow), 0));
+        void'(request(OP_REL_READ, 16'(flow), 0));
+        void'(request(OP_OFFSET_READ, 16'(flow), 0));
+      end
+      check_counters();
+
+      // Refused and unknown requests
+      write_register(REG_ID, 32'h1);
+      write_register(REG_STATUS, 32'h1);
+      write_register(REG_LOCAL_NS, 32'h1);
+      write_register(REG_COUNTERS + 3, 32'h1);
+      void'(request(OP_REG_READ, 16'h000A, 0));
+      void'(request(OP_REG_READ, 16'h0020, 0));
+      void'(request(OP_REG_WRITE, 16'h0100, 0));
+      void'(request(8'h00, 16'h0001, 0));
+      void'(request(8'h0C, 16'h0001, 0));
+      void'(request(8'h7F, 16'h0001, 0));
+      void'(request(8'h81, 16'h0001, 0));
+      void'(request(OP_TPL_READ, 16'h0100, 0));
+      void'(request(OP_OFFSET_WRITE, 16'hFFFF, 0));
+      void'(request(OP_FLUSH, 16'h0100, 0));
+      config_sync();
+
+      // Every register
+      write_register(REG_MAC_HIGH, 32'h0000_5AA5);
+      write_register(REG_MAC_LOW, 32'h1234_5678);
+      write_register(REG_SRC_IP, 32'hC0A8_0102);
+      write_register(REG_SRC_PORT, 32'h0000_C350);
+      write_register(REG_TOS_TTL, 32'h0000_2E11);
+      write_register(REG_VLAN, 32'h0001_A00B);
+      write_register(REG_TR_OFFSET, 32'h0000_0000);
+      for (int a = REG_MAC_HIGH; a <= REG_TR_OFFSET; a++) void'(request(OP_REG_READ, 16'(a), 0));
+      config_sync();
+
+      // Every flow of the template, offset and release context stores
+      for (int chunk = 0; chunk < 4; chunk++) begin
+        for (int f = 64 * chunk; f < 64 * chunk + 64; f++) begin
+          void'(request(OP_TPL_WRITE, 16'(f), template_of(f) ^ {64'(f) << 40, 64'(~f)}));
+          void'(request(OP_OFFSET_WRITE, 16'(f), {112'h0, 16'(f * 257 + 3)}));
+          void'(request(OP_REL_WRITE, 16'(f), {64'h0, 32'(f * 1000), 16'(f), 1'(f), 1'(f >> 1), 14'(f * 5)}));
+        end
+        config_sync();
+        for (int f = 64 * chunk; f < 64 * chunk + 64; f++) begin
+          void'(request(OP_TPL_READ, 16'(f), 0));
+          void'(request(OP_OFFSET_READ, 16'(f), 0));
+          void'(request(OP_REL_READ, 16'(f), 0));
+        end
+        config_sync();
+      end
+
+      // Traffic with the VLAN tag and the new header registers
+      for (int i = 0; i < 4; i++) begin
+        void'(request(OP_REL_WRITE, 16'(50 + i), 0));
+        seq[i] = 16'(urand(65536));
+      end
+      vary_headers = 1;
+      for (int n = 0; n < 8; n++) begin
+        for (int i = 0; i < 4; i++) begin
+          send(new_packet(50 + i, seq[i], 100 + urand(600), past_ts()), 60.0 * n);
+          seq[i]++;
+        end
+      end
+      wait_quiet();
+      write_register(REG_VLAN, 0);
+      config_sync();
+      vary_headers = 0;
+
+      // Accesses to a row that holds a packet waiting for a lost one
+      send(new_packet(50, seq[0] + 16'd1, 300, past_ts()), 0.0);
+      wait_ns(150.0);
+      void'(request(OP_RX_READ, 50, 0));
+      void'(request(OP_RX_WRITE, 50, 1234));
+      void'(request(OP_REL_READ, 50, 0));
+      void'(request(OP_TPL_WRITE, 50, template_of(50)));
+      void'(request(OP_OFFSET_WRITE, 50, 16'd7));
+      void'(request(OP_TPL_READ, 50, 0));
+      void'(request(OP_OFFSET_READ, 50, 0));
+      wait_quiet();
+      send(new_packet(50, seq[0], 300, past_ts()), 0.0);
+      seq[0] += 2;
+      wait_quiet();
+      void'(request(OP_RX_READ, 50, 0));
+      config_sync();
+
+      // Flush of a row that holds two packets
+      send(new_packet(51, seq[1] + 16'd1, 300, past_ts()), 0.0);
+      send(new_packet(51, seq[1] + 16'd2, 300, past_ts()), 0.0);
+      wait_ns(150.0);
+      void'(request(OP_FLUSH, 51, 0));
+      void'(request(OP_RX_READ, 51, 0));
+      config_sync();
+      wait_ns(800.0);
+      send(new_packet(51, seq[1], 300, past_ts()), 0.0);
+      send(new_packet(51, seq[1] + 16'd1, 300, past_ts()), 30.0);
+      seq[1] += 2;
+      wait_quiet();
+
+      // Flush that also disables, then a template write enables again
+      send(new_packet(52, seq[2] + 16'd1, 300, past_ts()), 0.0);
+      wait_ns(150.0);
+      void'(request(OP_FLUSH, 52, 1));
+      config_sync();
+      send(new_packet(52, seq[2] + 16'd2, 300, past_ts()), 0.0);
+      wait_quiet();
+      void'(request(OP_TPL_WRITE, 52, template_of(52)));
+      config_sync();
+      send(new_packet(52, seq[2] + 16'd3, 300, past_ts()), 0.0);
+      seq[2] += 4;
+      wait_quiet();
+
+      // Receive context write on an empty row, then a gap of 3
+      void'(request(OP_RX_WRITE, 53, 7000));
+      void'(request(OP_RX_READ, 53, 0));
+      config_sync();
+      send(new_packet(53, 16'd7003, 300, past_ts()), 0.0);
+      wait_quiet();
+      void'(request(OP_RX_READ, 53, 0));
+      config_sync();
+
+      // Flush racing the pick of a due packet
+      model.flush_lenient = 1;
+      write_register(REG_TR_OFFSET, 600);
+      for (int i = 0; i < 4; i++) void'(request(OP_REL_WRITE, 16'(54 + i), {64'h0, release_row(0, 0, 1)}));
+      config_sync();
+      for (int i = 0; i < 24; i++) begin
+        int flow;
+        flow = 54 + i % 4;
+        wait_media_phase();
+        send(new_packet(flow, 16'(i), 200, media_now(0)), 0.0);
+        void'(request(OP_FLUSH, 16'(flow), 0, 660.0 + 10.0 * (i - 12)));
+        wait_ns(2000.0);
+      end
+      wait_quiet();
+      model.flush_lenient = 0;
+
+      check_slots(100);
+
+      // Heavy traffic reusing every slot
+      vary_headers = 1;
+      for (int n = 0; n < 40; n++) begin
+        for (int i = 0; i < 4; i++) begin
+          send(new_packet(54 + i, 16'(1000 + n), 200 + urand(1200), past_ts()), 0.0);
+        end
+      end
+      finish_test();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Random mac_ready
+    // --------------------------------------------------------------------------
+
+    task test_mac_ready();
+      bit [15:0] seq [8];
+      start_port();
+      vary_headers = 1;
+      bubble_percent = 8;
+      junk_sideband = 1;
+      for (int f = 0; f < 8; f++) begin
+        enable_flow(60 + f, 0, 16'(urand(65536)));
+        seq[f] = 16'(urand(65536));
+      end
+      config_sync();
+      for (int mode = 1; mode <= 3; mode++) begin
+        ready_mode = mode;
+        for (int n = 0; n < 70; n++) begin
+          int flow;
+          flow = urand(8);
+          send(new_packet(60 + flow, seq[flow], 40 + urand(1000), past_ts()), 25.0 * n);
+          seq[flow]++;
+          if (n % 10 == 0) void'(request(OP_TPL_READ, 16'(60 + flow), 0, 25.0 * n));
+        end
+        wait_quiet(60000.0);
+      end
+      ready_mode = 0;
+      finish_test();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Drops by reason and full slots
+    // --------------------------------------------------------------------------
+
+    task test_errors();
+      vxp_packet p;
+      bit [15:0] seq;
+
+      start_port();
+      for (int f = 40; f < 46; f++) enable_flow(f);
+      config_sync();
+      seq = 500;
+
+      // IPv4 header checksum
+      p = new_packet(40, seq, 200, past_ts());
+      p.bad_ip_csum = 1;
+      p.build();
+      send(p, 0.0);
+
+      // Case 6: one payload bit flipped under a UDP checksum, and under none
+      p = new_packet(40, seq, 300, past_ts());
+      p.flip_bit = 1234;
+      p.build();
+      send(p, 50.0);
+      p = new_packet(40, seq, 300, past_ts());
+      p.udp_csum_on = 0;
+      p.flip_bit = 77;
+      p.build();
+      send(p, 100.0);
+      seq++;
+
+      // Truncated, error flag in mid-packet and on the last word
+      p = new_packet(40, seq, 400, past_ts());
+      p.udp_csum_on = 0;
+      p.cut_bytes = 10;
+      p.build();
+      send(p, 150.0);
+      p = new_packet(40, seq, 400, past_ts());
+      p.err_word = 2;
+      send(p, 200.0);
+      p = new_packet(40, seq, 40, past_ts());
+      p.err_word = 1;
+      send(p, 250.0);
+
+      // Unsupported headers
+      for (int kind = 0; kind < 6; kind++) begin
+        p = new_packet(41, 16'(900 + kind), 120, past_ts());
+        case (kind)
+          0: p.ethertype = 16'h86DD;
+          1: p.ip_version = 4'd6;
+          2: p.fragment = 16'h2000;
+          3: p.protocol = 8'd6;
+          4: p.rtp_version = 2'd1;
+          default: p.extension = 1;
+        endcase
+        p.build();
+        send(p, 300.0 + 40.0 * kind);
+      end
+      p = new_packet(41, 16'd910, 120, past_ts());
+      p.fragment = 16'h0010;
+      p.build();
+      send(p, 550.0);
+
+      // Lengths: UDP length, payload too long, padding kept short and too long
+      p = new_packet(40, seq, 200, past_ts());
+      p.udp_length_error = 4;
+      p.build();
+      send(p, 600.0);
+      p = new_packet(40, seq, 1540, past_ts());
+      send(p, 650.0);
+      p = new_packet(40, seq, 2, past_ts());
+      p.extra_bytes = 4;
+      p.build();
+      send(p, 700.0);
+      seq++;
+      p = new_packet(40, seq, 50, past_ts());
+      p.extra_bytes = 4;
+      p.build();
+      send(p, 750.0);
+
+      // A packet cut by the next sop, and a stray word
+      p = new_packet(40, seq, 300, past_ts());
+      p.no_eop = 1;
+      send(p, 800.0);
+      send(new_packet(40, seq, 300, past_ts()), 800.0);
+      seq++;
+      p = new_packet(40, seq, 20, past_ts());
+      p.no_sop = 1;
+      p.data = p.data[0:47];
+      send(p, 850.0);
+
+      // A flow never enabled
+      send(new_packet(46, 16'd1, 200, past_ts()), 900.0);
+      wait_quiet();
+
+      // Case 4: a duplicate inside the window, beyond the window, late
+      send(new_packet(42, 16'd100, 200, past_ts()), 0.0);
+      wait_ns(300.0);
+      send(new_packet(42, 16'd102, 200, past_ts()), 0.0);
+      send(new_packet(42, 16'd102, 250, past_ts()), 60.0);
+      send(new_packet(42, 16'd110, 250, past_ts()), 120.0);
+      send(new_packet(42, 16'd101, 200, past_ts()), 250.0);
+      wait_quiet();
+      send(new_packet(43, 16'd200, 200, past_ts()), 0.0);
+      wait_ns(300.0);
+      send(new_packet(43, 16'd202, 200, past_ts()), 0.0);
+      send(new_packet(43, 16'd212, 250, past_ts()), 100.0);
+      wait_quiet();
+      send(new_packet(43, 16'd201, 200, past_ts()), 0.0);
+      send(new_packet(43, 16'd203, 200, past_ts()), 100.0);
+      send(new_packet(43, 16'd203, 200, past_ts()), 500.0);
+      wait_quiet();
+
+      // Every slot that a drop took must be free again
+      check_slots(100);
+      finish_test();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Back-to-back minimum packets of one flow
+    // --------------------------------------------------------------------------
+
+    task test_min_packets();
+      bit [15:0] seq;
+      longint in_start;
+      longint out_start;
+      longint in_rate;
+      longint out_rate;
+
+      start_port();
+      enable_flow(9, 0, 16'd333);
+      config_sync();
+      seq = 16'hFF00;
+
+      for (int n = 0; n < 400; n++) begin
+        send(word_packet(9, seq, 4, past_ts()), 0.0);
+        seq++;
+      end
+      while (ingress_words < 200) @(posedge core_clk);
+      cycles(200);
+      in_start = ingress_words;
+      out_start = egress_words;
+      cycles(1000);
+      in_rate = ingress_words - in_start;
+      out_rate = egress_words - out_start;
+      $display("%0.1f ns one flow, 4-word packets: %0d words in and %0d out per kcycle", $realtime, in_rate, out_rate);
+      if (in_rate < 990 || out_rate < 990) fail("4-word packets of one flow do not reach line rate");
+      wait_quiet();
+
+      // Reordered pairs back to back
+      for (int n = 0; n < 60; n++) begin
+        send(word_packet(9, seq + 16'd1, 4, past_ts()), 0.0);
+        send(word_packet(9, seq, 4, past_ts()), 0.0);
+        seq += 2;
+      end
+      wait_quiet();
+
+      // Two- and three-word packets, some padded
+      for (int n = 0; n < 150; n++) begin
+        vxp_packet p;
+        int length;
+        length = (n % 3 == 0) ? 1 + urand(6) : 10 + urand(80);
+        p = new_packet(9, seq, length, past_ts());
+        if (p.data.size() < 60 && n % 2 == 0) begin
+          p.extra_bytes = 60 - p.data.size();
+          p.build();
+        end
+        send(p, 0.0);
+        seq++;
+      end
+      finish_test();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Case 1: reordered pairs while the time is not valid
+    // --------------------------------------------------------------------------
+
+    task reordered_pairs(int first_flow, int pairs, int ts_mode, ref bit [15:0] seq []);
+      for (int n = 0; n < pairs; n++) begin
+        int i;
+        bit [31:0] ts;
+        i = n % 4;
+        ts = (ts_mode == 0) ? past_ts() : media_now(0) + 32'd3;
+        send(new_packet(first_flow + i, seq[i] + 16'd1, 200 + urand(300), ts), 0.0);
+        send(new_packet(first_flow + i, seq[i], 200 + urand(300), ts), 100.0 + real'(urand(300)));
+        seq[i] += 2;
+        wait_ns(120.0);
+      end
+    endtask
+
+    task test_no_time();
+      bit [15:0] seq [];
+
+      seq = new[4];
+      tod_interval = 0;
+      start_port(500000.0, 1, 0);
+      check_late = 1;
+      for (int i = 0; i < 4; i++) begin
+        enable_flow(10 + i);
+        seq[i] = 16'(urand(65536));
+      end
+      void'(request(OP_REG_READ, REG_STATUS, 0));
+      config_sync();
+
+      // First packets, then pairs with no time
+      for (int i = 0; i < 4; i++) begin
+        send(new_packet(10 + i, seq[i], 200, past_ts()), 0.0);
+        seq[i]++;
+      end
+      wait_quiet();
+      reordered_pairs(10, 24, 0, seq);
+      wait_quiet();
+
+      // A lost head with no time waits 500 ns
+      send(new_packet(10, seq[0] + 16'd1, 200, past_ts()), 0.0);
+      seq[0] += 2;
+      wait_quiet();
+
+      // Time valid: heads far ahead, then in the past
+      tod_interval = 250;
+      tod_next_edge = ptp_edges + 4;
+      wait_time_valid();
+      void'(request(OP_REG_READ, REG_STATUS, 0));
+      reordered_pairs(10, 16, 1, seq);
+      wait_quiet();
+      reordered_pairs(10, 16, 0, seq);
+      finish_test();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Core reset alone in mid-traffic
+    // --------------------------------------------------------------------------
+
+    task test_core_reset();
+      bit [15:0] seq [8];
+      longint accepted_cycle;
+
+      start_port();
+      vary_headers = 1;
+      for (int f = 0; f < 8; f++) begin
+        enable_flow(70 + f, 0, 16'(f + 1));
+        seq[f] = 16'(urand(65536));
+      end
+      config_sync();
+      for (int n = 0; n < 120; n++) begin
+        int flow;
+        flow = n % 8;
+        spray(new_packet(70 + flow, seq[flow], 100 + urand(900), past_ts()), 30.0 * n);
+        seq[flow]++;
+      end
+      wait_ns(2000.0 + real'(urand(500)));
+
+      // Reset in mid-traffic, captures kept away from it
+      tod_next_edge = ptp_edges + 100000;
+      @(negedge core_clk);
+      fab_hold = 1;
+      pending.delete();
+      core_rst_n = 0;
+      $display("%0.1f ns core reset asserted with %0d packets held", $realtime, model.held);
+      cycles(40);
+      @(negedge core_clk);
+      core_rst_n = 1;
+      clear_pending = 1;
+
+      // First access: a template read, waiting with fab_valid high
+      void'(request(OP_TPL_READ, 70, 0));
+      fab_hold = 0;
+      last_accept_cycle = 0;
+      while (last_accept_cycle == 0) @(negedge core_clk);
+      accepted_cycle = last_accept_cycle;
+      if (accepted_cycle != ready_rise_cycle + 1) begin
+        fail($sformatf("first access after the core reset taken at cycle %0d, fab_ready rose before cycle %0d",
+                       accepted_cycle, ready_rise_cycle + 1));
+      end
+      $display("%0.1f ns first access after the core reset accepted", $realtime);
+
+      // Flows are disabled, registers and contexts are at their reset values
+      send(new_packet(70, seq[0], 200, past_ts()), 0.0);
+      void'(request(OP_REG_READ, REG_STATUS, 0));
+      for (int a = REG_MAC_HIGH; a <= REG_TR_OFFSET; a++) void'(request(OP_REG_READ, 16'(a), 0));
+      for (int f = 70; f < 78; f++) begin
+        void'(request(OP_RX_READ, 16'(f), 0));
+        void'(request(OP_REL_READ, 16'(f), 0));
+        void'(request(OP_OFFSET_READ, 16'(f), 0));
+        void'(request(OP_TPL_READ, 16'(f), 0));
+      end
+      wait_quiet();
+      check_counters();
+
+      // Time and traffic again
+      tod_next_edge = ptp_edges + 4;
+      wait_time_valid();
+      configure_port();
+      for (int f = 0; f < 8; f++) enable_flow(70 + f, 0, 16'(f + 1));
+      config_sync();
+      for (int n = 0; n < 60; n++) begin
+        int flow;
+        flow = n % 8;
+        if (n < 8) begin
+          send(new_packet(70 + flow, seq[flow], 100 + urand(900), past_ts()), 30.0 * n);
+        end else begin
+          spray(new_packet(70 + flow, seq[flow], 100 + urand(900), past_ts()), 1000.0 + 30.0 * n);
+        end
+        seq[flow]++;
+      end
+      finish_test();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // PTP reset alone in mid-traffic
+    // --------------------------------------------------------------------------
+
+    task test_ptp_reset();
+      bit [15:0] seq [];
+      realtime fall;
+      int captures_before;
+
+      seq = new[4];
+      start_port();
+      check_late = 1;
+      for (int i = 0; i < 4; i++) begin
+        enable_flow(80 + i, 0, 16'(i * 11));
+        seq[i] = 16'(urand(65536));
+      end
+      config_sync();
+      for (int i = 0; i < 4; i++) begin
+        send(new_packet(80 + i, seq[i], 200, past_ts()), 0.0);
+        seq[i]++;
+      end
+      wait_quiet();
+      reordered_pairs(80, 8, 0, seq);
+
+      // Reset with a capture inside it
+      @(negedge ptp_clk);
+      fall = $realtime;
+      ptp_rst_n = 0;
+      model.time_valid = 0;
+      model.mark_time_uncertain(fall, fall + 120.0);
+      tod_interval = 0;
+      tod_next_edge = ptp_edges + 6;
+      repeat (12) @(negedge ptp_clk);
+      ptp_rst_n = 1;
+
+      // First capture after the reset, on the third edge, is discarded
+      captures_before = captures;
+      tod_next_edge = ptp_edges + 3;
+      reordered_pairs(80, 4, 0, seq);
+      void'(request(OP_REG_READ, REG_STATUS, 0));
+      config_sync();
+      if (captures == captures_before) fail("no capture after the ptp reset");
+      reordered_pairs(80, 8, 0, seq);
+      wait_quiet();
+      void'(request(OP_REG_READ, REG_STATUS, 0));
+      config_sync();
+
+      // Second capture makes the time valid
+      tod_interval = 250;
+      tod_next_edge = ptp_edges + 5;
+      wait_time_valid();
+      void'(request(OP_REG_READ, REG_STATUS, 0));
+      reordered_pairs(80, 12, 0, seq);
+      finish_test();
+    endtask
+
+    task run();
+      check_early = 1;
+      check_late = 0;
+      plane_delay[0] = 0;
+      plane_delay[1] = 130;
+      plane_delay[2] = 260;
+      plane_delay[3] = 390;
+      case (test_name)
+        "workload":    test_workload();
+        "reorder":     test_reorder();
+        "one_row":     test_one_row();
+        "pacing":      test_pacing();
+        "timestep":    test_timestep();
+        "config":      test_config();
+        "mac_ready":   test_mac_ready();
+        "errors":      test_errors();
+        "min_packets": test_min_packets();
+        "no_time":     test_no_time();
+        "core_reset":  test_core_reset();
+        "ptp_reset":   test_ptp_reset();
+        default:       fail({"unknown test ", test_name});
+      endcase
+      fail("test returned without a verdict");
+    endtask
+
+  endclass
 
   initial begin
-    check_early = 1;
-    check_late = 0;
-    plane_delay[0] = 0;
-    plane_delay[1] = 130;
-    plane_delay[2] = 260;
-    plane_delay[3] = 390;
+    vxp_tests tests;
     #0.5;
-    case (test_name)
-      "workload":    test_workload();
-      "reorder":     test_reorder();
-      "one_row":     test_one_row();
-      "pacing":      test_pacing();
-      "timestep":    test_timestep();
-      "config":      test_config();
-      "mac_ready":   test_mac_ready();
-      "errors":      test_errors();
-      "min_packets": test_min_packets();
-      "no_time":     test_no_time();
-      "core_reset":  test_core_reset();
-      "ptp_reset":   test_ptp_reset();
-      default:       fail({"unknown test ", test_name});
-    endcase
-    fail("test returned without a verdict");
+    tests = new();
+    tests.run();
   end
 
 endmodule
