@@ -479,13 +479,25 @@ package vxp_ref_pkg;
       return khz48 ? 1.0e9 / 48000.0 : 1.0e9 / 90000.0;
     endfunction
 
+    // Time spent in the current media tick, in PTP ns
+    function real media_phase(input realtime t, input bit khz48);
+      longint sec;
+      real ns;
+      real rate_hz;
+      ptp_at(t, sec, ns);
+      rate_hz = khz48 ? 48000.0 : 90000.0;
+      return ns - $floor(ns * rate_hz / 1.0e9) * 1.0e9 / rate_hz;
+    endfunction
+
     function realtime media_release(vxp_packet h, bit khz48, realtime t, output int ticks);
       int difference;
+      real offset_ns;
       difference = int'($signed(h.rx_timestamp - media_at(t, khz48)));
       if (difference > 32767) difference = 32767;
       if (difference < -32767) difference = -32767;
       ticks = difference;
-      return t + real'(difference) * period_ns(khz48) / rate + real'($signed(tr_offset)) / rate;
+      offset_ns = real'(difference) * period_ns(khz48) - media_phase(t, khz48) + real'($signed(tr_offset));
+      return t + offset_ns / rate;
     endfunction
 
     // Class of a release time: 0 past, 1 timed, 2 more than the limit ahead

@@ -121,6 +121,12 @@ module vxp_tb;
     scan_in = 0;
   end
 
+  // Both resets are low from power-up, ahead of the first clock edge
+  initial begin
+    core_rst_n = 0;
+    ptp_rst_n = 0;
+  end
+
   always @(posedge core_clk) cycle <= cycle + 1;
 
   // ==========================================================================
@@ -720,13 +726,10 @@ module vxp_tb;
     // before the next, so packets sent now link within one tick.
     task wait_media_phase();
       for (int i = 0; i < 40000; i++) begin
-        longint sec;
-        real ns;
         real phase90;
         real phase48;
-        model.ptp_at($realtime, sec, ns);
-        phase90 = ns - $floor(ns / (1.0e9 / 90000.0)) * (1.0e9 / 90000.0);
-        phase48 = ns - $floor(ns / (1.0e9 / 48000.0)) * (1.0e9 / 48000.0);
+        phase90 = model.media_phase($realtime, 0);
+        phase48 = model.media_phase($realtime, 1);
         if (phase90 > 300.0 && phase90 < 10100.0 && phase48 > 300.0 && phase48 < 19800.0) return;
         #10.0;
       end
@@ -1084,13 +1087,18 @@ module vxp_tb;
     // Slot accounting: 19 held packets leave fab_ready high, 20 drop it
     // --------------------------------------------------------------------------
 
+    // A media head is released at the start of its tick plus the TR offset,
+    // so the offset is set from the phase now to hold every packet 1800 ns.
     task check_slots(int first_flow);
       bit [31:0] ts;
-      write_register(REG_TR_OFFSET, 1600);
+      real phase;
       for (int i = 0; i < 21; i++) enable_flow(first_flow + i, release_row(0, 0, 1));
       config_sync();
       wait_media_phase();
       ts = media_now(0);
+      phase = model.media_phase($realtime, 0);
+      write_register(REG_TR_OFFSET, 32'(1800 + int'(phase)));
+      config_sync();
       for (int i = 0; i < 19; i++) send(word_packet(first_flow + i, 16'(100 + i), 4, ts), 0.0);
       while (pending.size() != 0 || current != null) @(posedge core_clk);
       wait_ns(150.0);
@@ -1250,13 +1258,13 @@ module vxp_tb;
 
       // Flush racing the pick of a due packet
       model.flush_lenient = 1;
-      write_register(REG_TR_OFFSET, 600);
       for (int i = 0; i < 4; i++) void'(request(OP_REL_WRITE, 16'(54 + i), {64'h0, release_row(0, 0, 1)}));
       config_sync();
       for (int i = 0; i < 24; i++) begin
         int flow;
         flow = 54 + i % 4;
         wait_media_phase();
+        write_register(REG_TR_OFFSET, 32'(600 + int'(model.media_phase($realtime, 0))));
         send(new_packet(flow, 16'(i), 200, media_now(0)), 0.0);
         void'(request(OP_FLUSH, 16'(flow), 0, 660.0 + 10.0 * (i - 12)));
         wait_ns(2000.0);
@@ -1425,57 +1433,132 @@ module vxp_tb;
     endtask
 
     // --------------------------------------------------------------------------
-    // Back-to-back minimum packets of one flow
+    // Minimum packets: bursts of one flow, a window overrun, eight flows
     // --------------------------------------------------------------------------
 
+    task read_counter(int index, output longint value);
+      bit [127:0] data;
+      read_value(OP_REG_READ, 16'(REG_COUNTERS + index), data);
+      value = data[31:0];
+    endtask
+
     task test_min_packets();
-      bit [15:0] seq;
+      bit [15:0] seq [8];
+      int burst_packets;
+      int out_before;
       longint in_start;
       longint out_start;
       longint in_rate;
       longint out_rate;
+      longint count_before [16];
+      longint count_after [16];
+      longint delta [16];
+      bit [15:0] last_seq;
+      localparam int OVERRUN = 250;
+      localparam int WINDOW = 1000;
 
       start_port();
-      enable_flow(9, 0, 16'd333);
+      check_late = 1;
+      for (int f = 0; f < 8; f++) begin
+        enable_flow(9 + f, 0, 16'(333 + f));
+        seq[f] = 16'(16'hFFC0 + 16'(f * 4000));
+      end
       config_sync();
-      seq = 16'hFF00;
 
-      for (int n = 0; n < 400; n++) begin
-        send(word_packet(9, seq, 4, past_ts()), 0.0);
-        seq++;
+      // Bursts of one to eight packets of one flow, the last third in swapped pairs
+      for (int burst = 0; burst < 24; burst++) begin
+        burst_packets = 1 + burst % 8;
+        for (int n = 0; n < burst_packets; n++) begin
+          int position;
+          position = n;
+          if (burst >= 16 && (n ^ 1) < burst_packets) position = n ^ 1;
+          send(word_packet(9, seq[0] + 16'(position), 4, past_ts()), 0.0);
+        end
+        seq[0] += 16'(burst_packets);
+        wait_quiet();
       end
-      while (ingress_words < 200) @(posedge core_clk);
-      cycles(200);
-      in_start = ingress_words;
-      out_start = egress_words;
-      cycles(1000);
-      in_rate = ingress_words - in_start;
-      out_rate = egress_words - out_start;
-      $display("%0.1f ns one flow, 4-word packets: %0d words in and %0d out per kcycle", $realtime, in_rate, out_rate);
-      if (in_rate < 990 || out_rate < 990) fail("4-word packets of one flow do not reach line rate");
-      wait_quiet();
 
-      // Reordered pairs back to back
-      for (int n = 0; n < 60; n++) begin
-        send(word_packet(9, seq + 16'd1, 4, past_ts()), 0.0);
-        send(word_packet(9, seq, 4, past_ts()), 0.0);
-        seq += 2;
-      end
-      wait_quiet();
-
-      // Two- and three-word packets, some padded
-      for (int n = 0; n < 150; n++) begin
+      // Two- and three-word packets in bursts of eight, some padded
+      for (int n = 0; n < 144; n++) begin
         vxp_packet p;
         int length;
         length = (n % 3 == 0) ? 1 + urand(6) : 10 + urand(80);
-        p = new_packet(9, seq, length, past_ts());
+        p = new_packet(9, seq[0], length, past_ts());
         if (p.data.size() < 60 && n % 2 == 0) begin
           p.extra_bytes = 60 - p.data.size();
           p.build();
         end
         send(p, 0.0);
-        seq++;
+        seq[0]++;
+        if (n % 8 == 7) wait_quiet();
       end
+      check_counters();
+
+      // A long burst of one flow overruns its window, and the packets beyond
+      // it are dropped at linking. Counters are read from the port because the
+      // model cannot tell which packets the port dropped.
+      for (int i = 0; i < 16; i++) read_counter(i, count_before[i]);
+      out_before = packets_out;
+      in_start = ingress_words;
+      for (int n = 0; n < OVERRUN; n++) begin
+        send(word_packet(9, seq[0], 4, past_ts()), 0.0);
+        seq[0]++;
+      end
+      while (ingress_words < in_start + 40) @(posedge core_clk);
+      in_start = ingress_words;
+      out_start = packets_out;
+      cycles(800);
+      in_rate = (ingress_words - in_start) * 1000 / 800;
+      $display("%0.1f ns one flow, 4-word packets: %0d words in per kcycle, %0d packets out in 800 cycles", $realtime,
+               in_rate, packets_out - out_start);
+      if (in_rate < 990) fail($sformatf("fabric stalled by 4-word packets of one flow: %0d words per kcycle", in_rate));
+      wait_quiet();
+      for (int i = 0; i < 16; i++) begin
+        read_counter(i, count_after[i]);
+        delta[i] = count_after[i] - count_before[i];
+      end
+      $display("%0.1f ns overrun of %0d packets: %0d linked, %0d sent, %0d beyond the window", $realtime, OVERRUN,
+               delta[CNT_LINKED], delta[CNT_SENT], delta[CNT_BEYOND]);
+      for (int i = CNT_HEADER; i <= CNT_NO_SLOT; i++) begin
+        if (i != CNT_BEYOND && delta[i] != 0) fail($sformatf("overrun counted %0d as %s", delta[i], counter_name(i)));
+      end
+      if (delta[CNT_ACCEPTED] != OVERRUN || delta[CNT_LINKED] + delta[CNT_BEYOND] != OVERRUN) begin
+        fail($sformatf("overrun of %0d packets: %0d accepted, %0d linked, %0d beyond the window", OVERRUN,
+                       delta[CNT_ACCEPTED], delta[CNT_LINKED], delta[CNT_BEYOND]));
+      end
+      if (delta[CNT_SENT] != delta[CNT_LINKED] || packets_out - out_before != delta[CNT_SENT]) begin
+        fail($sformatf("overrun: %0d linked, %0d counted sent, %0d seen on the MAC", delta[CNT_LINKED],
+                       delta[CNT_SENT], packets_out - out_before));
+      end
+      for (int i = out_before; i < packets_out; i++) begin
+        if (released[i].flow != 9) fail($sformatf("%s left during the overrun of flow 9", released[i].describe()));
+        if (i > out_before && shortint'(released[i].rx_seq - last_seq) <= 0) begin
+          fail($sformatf("%s left after sequence %0d", released[i].describe(), last_seq));
+        end
+        last_seq = released[i].rx_seq;
+      end
+      void'(request(OP_RX_READ, 16'd9, 0));
+      config_sync();
+
+      // Every slot is free again
+      check_slots(100);
+
+      // Line rate over eight flows
+      for (int n = 0; n < 480; n++) begin
+        send(word_packet(9 + n % 8, seq[n % 8], 4, past_ts()), 0.0);
+        seq[n % 8]++;
+      end
+      in_start = ingress_words;
+      while (ingress_words < in_start + 200) @(posedge core_clk);
+      cycles(200);
+      in_start = ingress_words;
+      out_start = egress_words;
+      cycles(WINDOW);
+      in_rate = (ingress_words - in_start) * 1000 / WINDOW;
+      out_rate = (egress_words - out_start) * 1000 / WINDOW;
+      $display("%0.1f ns eight flows, 4-word packets: %0d words in and %0d out per kcycle", $realtime, in_rate,
+               out_rate);
+      if (in_rate < 990 || out_rate < 990) fail("4-word packets over eight flows do not reach line rate");
       finish_test();
     endtask
 
