@@ -403,10 +403,10 @@ module vxp_buffer
     end
   end
 
-  write_queue_overflow: assert property (@(posedge clk) disable iff (rst) !overflow)
+  write_queue_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !overflow)
     else $error("buffer write queue overflow");
 
-  read_starts_apart: assert property (@(posedge clk) disable iff (rst)
+  read_starts_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       read_start_last |-> !(buf_rd_valid && (buf_rd_word == 5'd0)))
     else $error("buffer reads start packets in consecutive cycles");
 

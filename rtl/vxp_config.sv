@@ -488,13 +488,13 @@ module vxp_config
   // Checks
   // ==========================================================================
 
-  queue_no_overflow : assert property (@(posedge clk) disable iff (rst)
+  queue_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     request_valid |-> queue_count < 3'(QUEUE_DEPTH));
 
-  one_access_at_a_time : assert property (@(posedge clk) disable iff (rst)
+  one_access_at_a_time : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0({cfg_rx_valid, cfg_rl_valid, cfg_tp_valid}));
 
-  done_only_when_waiting : assert property (@(posedge clk) disable iff (rst)
+  done_only_when_waiting : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     access_done |-> state == ACCESS);
 
 endmodule

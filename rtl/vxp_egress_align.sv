@@ -221,11 +221,11 @@ module vxp_egress_align
   // ==========================================================================
 
   // Read data arrives exactly with the payload tokens
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    buf_rd_data_valid == (delay_valid[4] && (delay_kind[4] == KIND_PAYLOAD)));
 
   // A flush only follows a payload word of the same packet
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    (delay_valid[4] && (delay_kind[4] == KIND_FLUSH)) |-> delay_eop[4]);
 
 endmodule

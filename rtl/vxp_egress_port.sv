@@ -262,12 +262,12 @@ module vxp_egress_port
 
   // No word lost: the queue never overflows, and the credits never run past
   // the storage behind the output register
-  assert property (@(posedge clk) disable iff (rst) !(queue_push && (queue_count == 3'(QUEUE_DEPTH)) && !queue_take));
-  assert property (@(posedge clk) disable iff (rst) occupancy <= 3'(CREDITS));
-  assert property (@(posedge clk) disable iff (rst) !(mac_valid && !port_open));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(queue_push && (queue_count == 3'(QUEUE_DEPTH)) && !queue_take));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) occupancy <= 3'(CREDITS));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(mac_valid && !port_open));
 
   // A response word is read while the response is still offered
-  assert property (@(posedge clk) disable iff (rst) resp_ready |-> resp_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) resp_ready |-> resp_valid);
 
   // First word within 9 cycles of the commit, not counting cycles in which
   // the MAC holds a word back. Items leave in commit order, so a queue of
@@ -316,8 +316,8 @@ module vxp_egress_port
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) bound_first |-> (bound_count != 4'd0));
-  assert property (@(posedge clk) disable iff (rst) bound_first |-> (bound_age[bound_head] <= 4'd9));
-  assert property (@(posedge clk) disable iff (rst) (bound_count != 4'd0) |-> (bound_age[bound_head] <= 4'd9));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) bound_first |-> (bound_count != 4'd0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) bound_first |-> (bound_age[bound_head] <= 4'd9));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (bound_count != 4'd0) |-> (bound_age[bound_head] <= 4'd9));
 
 endmodule

@@ -325,20 +325,20 @@ module vxp_ingress_align
     end
   end
 
-  one_word_per_cycle : assert property (@(posedge clk) disable iff (rst)
+  one_word_per_cycle : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0({mid_emit, arrival_hit, flush_hit, sop_hit}));
 
   // The parser's status for this word was written this cycle or the one before
-  status_ready : assert property (@(posedge clk) disable iff (rst)
+  status_ready : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     st1_valid && st1_last && st1_normal |-> end_valid || $past(end_valid));
 
-  fields_outside_start : assert property (@(posedge clk) disable iff (rst)
+  fields_outside_start : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pkt_valid |-> !(body_valid && body_sop));
 
-  payload_fits_slot : assert property (@(posedge clk) disable iff (rst)
+  payload_fits_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pay_valid |-> word_count < 6'(SLOT_WORDS));
 
-  first_opens_packet : assert property (@(posedge clk) disable iff (rst)
+  first_opens_packet : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pay_valid |-> pay_first == (word_count == 6'd0));
 
 endmodule

@@ -81,7 +81,7 @@ module vxp_ingress_port
   assign request_data = word_data[WORD_BITS-1 -: 160];
 
   // Checks
-  no_word_while_stalled : assert property (@(posedge clk) disable iff (rst)
+  no_word_while_stalled : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fab_valid && !fab_ready |=> !(word_valid || request_valid || ev_drop_request));
 
 endmodule

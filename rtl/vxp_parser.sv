@@ -969,19 +969,19 @@ module vxp_parser
   // ==========================================================================
 
   // The IPv4 sum read with the word 1 fields belongs to the same packet
-  ip_sum_with_fields : assert property (@(posedge clk) disable iff (rst)
+  ip_sum_with_fields : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     f4_valid |-> $past(s1_valid && s1_index == 6'd1, 3));
 
   // Packet fields meet word 1 of their packet on body_*
-  fields_with_word_one : assert property (@(posedge clk) disable iff (rst)
+  fields_with_word_one : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pkt_valid |-> body_valid && !body_sop && body_index == 6'd1);
 
   // The end status follows the last body word of its packet by one cycle
-  status_after_last_word : assert property (@(posedge clk) disable iff (rst)
+  status_after_last_word : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     end_valid |-> $past(body_valid && body_eop && body_index != 6'd0));
 
   // Status updates stay two cycles apart, so the aligner can read them late
-  status_holds : assert property (@(posedge clk) disable iff (rst)
+  status_holds : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     end_valid |=> !end_valid);
 
 endmodule

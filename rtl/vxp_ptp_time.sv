@@ -434,10 +434,10 @@ module vxp_ptp_time (
 
   // A capture arriving during the arithmetic is dropped, which tod_sync's
   // minimum spacing of 8 ptp_clk cycles rules out.
-  assert property (@(posedge clk) disable iff (rst || ptp_reset_sync)
+  assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (ptp_reset_sync !== 1'b0))
                    !(busy && capture_event));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    (increment >= INCREMENT_LOW) && (increment <= INCREMENT_HIGH));
 
 endmodule

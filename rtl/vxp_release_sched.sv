@@ -472,17 +472,17 @@ module vxp_release_sched
   // --------------------------------------------------------------------------
 
   // Every confirmation answers a pick, so credits never run out from under it
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    conf_valid |-> (credits_used != '0) && (unconfirmed != '0));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    credits_used <= CREDIT_BITS'(QUEUE_DEPTH));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    !(store_push && (store_count == STORE_BITS'(STORE_DEPTH)) && !store_pop));
 
   // A pick never names an entry that the table no longer holds
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    pick_fire |-> due_valid[pick_flow_next]);
 
 endmodule

@@ -732,15 +732,15 @@ module vxp_release_time
   // --------------------------------------------------------------------------
 
   // Notifications have no back-pressure, so the queue must never overflow
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    (request_count + COUNT_BITS'(push_count)) <= COUNT_BITS'(REQUEST_DEPTH) + COUNT_BITS'(pop_count));
 
   // The configuration slot never meets an update in flight
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    take_config |-> !conf_in_flight);
 
   // The write-back slot is never given to a request
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    write_back |-> !take_request && !take_config);
 
 endmodule

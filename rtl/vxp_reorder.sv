@@ -96,6 +96,8 @@ module vxp_reorder
   localparam int LINK_HOLD  = 3;
   localparam int PICK_DEPTH = 4;
   localparam int FREE_HOLD  = 4;
+  localparam int ORDER_BITS = 5;
+  localparam int FLUSH_WAIT = 31;
 
   localparam logic [1:0] KIND_LINK    = 2'd0;
   localparam logic [1:0] KIND_RELEASE = 2'd1;
@@ -151,6 +153,7 @@ module vxp_reorder
   logic [SLOTS-1:0] drop_mask;
   logic [SLOTS-1:0] drop_free;
   logic [SLOTS-1:0] context_free_mask;
+  logic [SLOTS-1:0] flush_free_mask;
   logic [SLOTS-1:0] egress_free_mask;
   logic [4:0]       next_free;
   logic             any_free;
@@ -181,7 +184,7 @@ module vxp_reorder
   // first payload word only selects between them
   always_comb begin
     egress_free_mask = egress_free_valid[2] ? slot_bit(egress_free_slot[2]) : '0;
-    returned   = drop_free | context_free_mask | egress_free_mask;
+    returned   = drop_free | context_free_mask | egress_free_mask | flush_free_mask;
     free_kept  = free_slots | returned;
     free_taken = (free_slots & ~slot_bit(next_free)) | returned;
   end
@@ -342,15 +345,20 @@ module vxp_reorder
   logic        stage_valid [1:4];
   logic        write_back;
 
+  logic [ORDER_BITS-1:0] order_next;
+  logic [ORDER_BITS-1:0] link_stamp;
+  logic [ORDER_BITS-1:0] pick_stamp;
+  logic [ORDER_BITS-1:0] config_stamp;
+
   // Links
   logic [7:0]  link_flow [LINK_DEPTH];
   logic [4:0]  link_slot [LINK_DEPTH];
   logic [15:0] link_seq  [LINK_DEPTH];
+  logic [ORDER_BITS-1:0] link_order [LINK_DEPTH];
   logic [2:0]  link_read;
   logic [2:0]  link_write;
   logic [3:0]  link_count;
   logic [3:0]  link_count_next;
-  logic        link_held [LINK_DEPTH];
 
   always_comb begin
     link_full       = (link_count == 4'(LINK_DEPTH));
@@ -362,9 +370,6 @@ module vxp_reorder
       link_read  <= '0;
       link_write <= '0;
       link_count <= '0;
-      for (int i = 0; i < LINK_DEPTH; i++) begin
-        link_held[i] <= 1'b0;
-      end
     end else begin
       link_count <= link_count_next;
       if (link_push) begin
@@ -372,13 +377,6 @@ module vxp_reorder
       end
       if (issue_link) begin
         link_read <= link_read + 3'd1;
-      end
-      for (int i = 0; i < LINK_DEPTH; i++) begin
-        if (link_push && (link_write == 3'(i))) begin
-          link_held[i] <= 1'b1;
-        end else if (issue_link && (link_read == 3'(i))) begin
-          link_held[i] <= 1'b0;
-        end
       end
     end
   end
@@ -388,6 +386,7 @@ module vxp_reorder
       link_flow[link_write] <= pay_flow;
       link_slot[link_write] <= word_slot;
       link_seq[link_write]  <= pay_seq;
+      link_order[link_write] <= link_stamp;
     end
   end
 
@@ -395,6 +394,7 @@ module vxp_reorder
   logic [7:0]  pick_queue_flow [PICK_DEPTH];
   logic [4:0]  pick_queue_slot [PICK_DEPTH];
   logic [31:0] pick_queue_time [PICK_DEPTH];
+  logic [ORDER_BITS-1:0] pick_queue_order [PICK_DEPTH];
   logic [1:0]  pick_read;
   logic [1:0]  pick_write;
   logic [2:0]  pick_count;
@@ -434,6 +434,7 @@ module vxp_reorder
       pick_queue_flow[pick_write] <= pick_flow;
       pick_queue_slot[pick_write] <= pick_slot;
       pick_queue_time[pick_write] <= pick_time;
+      pick_queue_order[pick_write] <= pick_stamp;
     end
   end
 
@@ -442,7 +443,7 @@ module vxp_reorder
   logic [1:0]  config_op;
   logic [7:0]  config_flow;
   logic [15:0] config_wdata;
-  logic [3:0]  config_wait;
+  logic [ORDER_BITS-1:0] config_order;
   logic        config_take;
 
   always_comb begin
@@ -464,6 +465,26 @@ module vxp_reorder
       config_op    <= cfg_rx_op;
       config_flow  <= cfg_rx_flow;
       config_wdata <= cfg_rx_wdata;
+      config_order <= config_stamp;
+    end
+  end
+
+  // Arrival order
+  // Every request is stamped in the order it reached reorder, and a link
+  // counts as older than a pick, and a pick older than a configuration
+  // access, that arrive in the same cycle. At most 13 requests wait, so the
+  // stamps compare by their 5-bit difference.
+  always_comb begin
+    link_stamp   = order_next;
+    pick_stamp   = order_next + ORDER_BITS'(link_push);
+    config_stamp = pick_stamp + ORDER_BITS'(pick_push);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_next <= '0;
+    end else begin
+      order_next <= config_stamp + ORDER_BITS'(config_take);
     end
   end
 
@@ -498,7 +519,6 @@ module vxp_reorder
   // cycles apart, which is what the forwarding below relies on.
   logic        issue_open;
   logic        link_ready;
-  logic        config_urgent;
   logic [31:0] slot_pending;
 
   always_comb begin
@@ -518,39 +538,46 @@ module vxp_reorder
     end
   end
 
-  // A release waits while a link of its flow is queued. The predecessor of a
-  // head that is not the expected packet may have just ended, and it must be
-  // linked first so that the release is discarded rather than the packet made
-  // late. A pick that finds the queue empty is issued at once.
-  logic [7:0] release_flow;
-  logic       release_blocked;
-  logic       release_waiting;
+  // Oldest request first
+  // A link whose words are still in the write queue holds back every younger
+  // request, so that no release or configuration access overtakes it. A pick
+  // that arrives with a packet's last word is younger than its link, so it
+  // does not bypass the queue in that cycle.
+  logic                  link_waiting;
+  logic                  release_waiting;
+  logic [ORDER_BITS-1:0] link_age;
+  logic [ORDER_BITS-1:0] release_age;
+  logic                  link_first;
+  logic                  release_first;
+  logic                  config_first;
+
+  function automatic logic older(input logic [ORDER_BITS-1:0] first, input logic [ORDER_BITS-1:0] second);
+    logic [ORDER_BITS-1:0] difference;
+    difference = first - second;
+    return difference[ORDER_BITS-1];
+  endfunction
 
   always_comb begin
-    release_flow    = (pick_count != 3'd0) ? pick_queue_flow[pick_read] : pick_flow;
-    release_blocked = 1'b0;
-    for (int i = 0; i < LINK_DEPTH; i++) begin
-      release_blocked = release_blocked || (link_held[i] && (link_flow[i] == release_flow));
-    end
-    release_waiting = ((pick_count != 3'd0) || pick_push) && !release_blocked;
+    link_waiting    = (link_count != 4'd0);
+    release_waiting = (pick_count != 3'd0) || pick_push;
+    link_age        = link_order[link_read];
+    release_age     = (pick_count != 3'd0) ? pick_queue_order[pick_read] : pick_stamp;
 
-    config_urgent = (config_wait == 4'd15);
-    issue_config  = issue_open && config_held
-                 && (config_urgent || (!release_waiting && !link_ready));
-    issue_release = issue_open && release_waiting && !issue_config;
-    issue_link    = issue_open && link_ready && !issue_release && !issue_config;
+    link_first    = link_waiting
+                 && !(release_waiting && older(release_age, link_age))
+                 && !(config_held && older(config_order, link_age));
+    release_first = release_waiting
+                 && !(link_waiting && older(link_age, release_age))
+                 && !(config_held && older(config_order, release_age))
+                 && !(link_push && (pick_count == 3'd0));
+    config_first  = config_held
+                 && !(link_waiting && older(link_age, config_order))
+                 && !(release_waiting && older(release_age, config_order));
+
+    issue_link    = issue_open && link_first && link_ready;
+    issue_release = issue_open && release_first;
+    issue_config  = issue_open && config_first;
     pick_bypass   = issue_release && (pick_count == 3'd0);
-  end
-
-  // Configuration takes free cycles, but a long wait takes the next one
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      config_wait <= '0;
-    end else if (issue_config || !config_held) begin
-      config_wait <= '0;
-    end else if (issue_open && !config_urgent) begin
-      config_wait <= config_wait + 4'd1;
-    end
   end
 
   // ==========================================================================
@@ -950,6 +977,7 @@ module vxp_reorder
   logic [1:0]  final_status;
   logic [63:0] final_rdata;
   logic [SLOTS-1:0] final_free;
+  logic             final_flush;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -979,12 +1007,82 @@ module vxp_reorder
       final_status    <= result_status;
       final_rdata     <= (stage_op[4] == OP_READ) ? decode_row : 64'd0;
       final_free      <= result_free;
+      final_flush     <= (stage_kind[4] == KIND_CONFIG) && (stage_op[4] == OP_FLUSH);
     end
   end
 
   always_comb begin
     write_back        = final_valid && final_write;
-    context_free_mask = final_valid ? final_free : '0;
+    context_free_mask = (final_valid && !final_flush) ? final_free : '0;
+  end
+
+  // ==========================================================================
+  // Flush hold
+  // ==========================================================================
+
+  // Slots freed by a flush stay out of the free list until the flush's head
+  // notification has cleared the due entry, and then until every release
+  // access in flight at that point has passed its modify stage. A pick made
+  // from the old due entry then meets an empty window or another slot and is
+  // discarded, rather than confirming a new packet that took the slot.
+  // FLUSH_WAIT covers the notification's path through release_time, which
+  // takes 11 cycles when its request queue is empty, with room for the queue.
+  // A later flush restarts the hold of every slot still held.
+  logic [SLOTS-1:0] flush_arrived;
+  logic [SLOTS-1:0] flush_held;
+  logic [SLOTS-1:0] flush_returning;
+  logic             flush_return;
+  logic [4:0]       flush_wait;
+  logic             flush_counting;
+  logic [3:0]       flush_picks;
+  logic [3:0]       picks_in_flight;
+  logic             release_modified;
+
+  always_comb begin
+    flush_arrived    = (final_valid && final_flush) ? final_free : '0;
+    release_modified = stage_valid[4] && (stage_kind[4] == KIND_RELEASE);
+    picks_in_flight  = 4'(pick_valid) + 4'(pick_count);
+    for (int k = 1; k <= 3; k++) begin
+      picks_in_flight = picks_in_flight + 4'(stage_valid[k] && (stage_kind[k] == KIND_RELEASE));
+    end
+    flush_free_mask = flush_return ? flush_returning : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_held     <= '0;
+      flush_return   <= 1'b0;
+      flush_wait     <= '0;
+      flush_counting <= 1'b0;
+      flush_picks    <= '0;
+    end else begin
+      flush_held   <= flush_held | flush_arrived;
+      flush_return <= 1'b0;
+      if (flush_arrived != '0) begin
+        flush_wait     <= 5'(FLUSH_WAIT);
+        flush_counting <= 1'b0;
+      end else if (flush_wait != 5'd0) begin
+        flush_wait <= flush_wait - 5'd1;
+        if (flush_wait == 5'd1) begin
+          flush_counting <= 1'b1;
+          flush_picks    <= picks_in_flight;
+        end
+      end else if (flush_counting) begin
+        if (flush_picks == 4'd0) begin
+          flush_counting <= 1'b0;
+          flush_held     <= '0;
+          flush_return   <= 1'b1;
+        end else if (release_modified) begin
+          flush_picks <= flush_picks - 4'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_counting && (flush_picks == 4'd0)) begin
+      flush_returning <= flush_held;
+    end
   end
 
   // Registered outputs
@@ -1066,34 +1164,35 @@ module vxp_reorder
   // Assertions
   // ==========================================================================
 
-  double_free: assert property (@(posedge clk) disable iff (rst)
+  double_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       ((free_slots & ~alloc_mask & returned) == '0)
       && ((drop_free & context_free_mask) == '0)
       && ((drop_free & egress_free_mask) == '0)
-      && ((context_free_mask & egress_free_mask) == '0))
+      && ((context_free_mask & egress_free_mask) == '0)
+      && ((flush_free_mask & (drop_free | context_free_mask | egress_free_mask)) == '0))
     else $error("slot freed twice");
 
-  alloc_not_free: assert property (@(posedge clk) disable iff (rst)
+  alloc_not_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       ((alloc_mask & ~free_slots) == '0))
     else $error("slot allocated while not free");
 
-  link_queue_overflow: assert property (@(posedge clk) disable iff (rst)
+  link_queue_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(word_last && word_has_slot && pay_ok && link_full))
     else $error("link queue full at a packet end");
 
-  pick_queue_overflow: assert property (@(posedge clk) disable iff (rst)
+  pick_queue_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(pick_store && (pick_count == 3'(PICK_DEPTH))))
     else $error("pick queue overflow");
 
-  port_collision: assert property (@(posedge clk) disable iff (rst)
+  port_collision: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(write_back && (issue_any || clearing)))
     else $error("receive context port used twice");
 
-  access_spacing: assert property (@(posedge clk) disable iff (rst)
+  access_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(issue_any && stage_valid[1]))
     else $error("accesses issued in consecutive cycles");
 
-  packet_order: assert property (@(posedge clk) disable iff (rst)
+  packet_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       pay_valid |-> (pay_first != packet_open))
     else $error("payload word outside packet order");
 

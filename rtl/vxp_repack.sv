@@ -809,19 +809,19 @@ module vxp_repack
   // ==========================================================================
 
   // Release and configuration never share a template cycle
-  assert property (@(posedge clk) disable iff (rst) !(dequeue && cfg_accept));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(dequeue && cfg_accept));
 
   // A response commit and a release are granted in different cycles
-  assert property (@(posedge clk) disable iff (rst) !(rq_ready && resp_commit));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rq_ready && resp_commit));
 
   // A configuration request stays valid while ready is high
-  assert property (@(posedge clk) disable iff (rst) cfg_tp_ready |-> cfg_tp_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) cfg_tp_ready |-> cfg_tp_valid);
 
   // Payload length within a slot
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    dequeue |-> (rq_len != 11'd0) && (rq_len <= 11'(MAX_PAYLOAD_BYTES)));
 
   // A record never finds both queue entries taken
-  assert property (@(posedge clk) disable iff (rst) stage2_valid |-> !(next_valid && !current_free));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) stage2_valid |-> !(next_valid && !current_free));
 
 endmodule
