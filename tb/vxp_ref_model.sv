@@ -351,11 +351,13 @@ package vxp_ref_pkg;
 
     // The port's row can lag the model by releases that are in flight, so every
     // state between the model's row and the row with all due heads released is
-    // tried. A packet whose verdict differs between them is linked as optional.
+    // tried. Optional packets may or may not be in the port's row, so the row
+    // without them and the row synchronized by each of them are tried as well.
+    // A packet whose verdict differs between them is linked as optional.
     function int link(vxp_packet p, int flow, realtime now);
       vxp_packet row[8];
-      bit [15:0] row_expected;
-      int verdict;
+      vxp_packet linked_only[8];
+      vxp_packet single[8];
       int first;
       bit differs;
       int position;
@@ -372,23 +374,25 @@ package vxp_ref_pkg;
         return VERDICT_OK;
       end
 
-      for (int i = 0; i < 8; i++) row[i] = window[flow][i];
-      row_expected = expected[flow];
-      first = classify(p.rx_seq, row_expected, row);
-      differs = 0;
-      for (int step = 0; step < 8; step++) begin
-        vxp_packet h;
-        h = null;
-        for (int d = 0; d < 8 && h == null; d++) begin
-          bit [15:0] seq;
-          seq = row_expected + 16'(d);
-          if (row[seq % 8] != null) h = row[seq % 8];
+      for (int i = 0; i < 8; i++) begin
+        row[i] = window[flow][i];
+        linked_only[i] = null;
+        if (row[i] != null) begin
+          if (!row[i].optional) linked_only[i] = row[i];
         end
-        if (h == null || !may_be_gone(h, now)) break;
-        row[h.rx_seq % 8] = null;
-        row_expected = h.rx_seq + 16'd1;
-        verdict = classify(p.rx_seq, row_expected, row);
-        if (verdict != first) differs = 1;
+      end
+      first = classify(p.rx_seq, expected[flow], row);
+      differs = verdict_differs(p, expected[flow], row, first, now);
+      if (verdict_differs(p, expected[flow], linked_only, first, now)) differs = 1;
+      for (int i = 0; i < deferred[flow].size(); i++) begin
+        vxp_packet other;
+        shortint d;
+        other = deferred[flow][i];
+        d = shortint'(other.rx_seq - expected[flow]);
+        if (d >= 0 && d <= 7) continue;
+        for (int k = 0; k < 8; k++) single[k] = null;
+        single[other.rx_seq % 8] = other;
+        if (verdict_differs(p, other.rx_seq, single, first, now)) differs = 1;
       end
 
       if (differs) begin
@@ -418,6 +422,28 @@ package vxp_ref_pkg;
       return VERDICT_OK;
     endfunction
 
+    // Whether any state from the given row to the row with its due heads
+    // released gives another verdict than the first
+    function bit verdict_differs(vxp_packet p, bit [15:0] row_expected, vxp_packet row[8], int first,
+                                 realtime now);
+      if (classify(p.rx_seq, row_expected, row) != first) return 1;
+      for (int step = 0; step < 8; step++) begin
+        vxp_packet h;
+        h = null;
+        for (int d = 0; d < 8; d++) begin
+          bit [15:0] seq;
+          seq = row_expected + 16'(d);
+          if (h == null) h = row[seq % 8];
+        end
+        if (h == null) return 0;
+        if (!may_be_gone(h, now)) return 0;
+        row[h.rx_seq % 8] = null;
+        row_expected = h.rx_seq + 16'd1;
+        if (classify(p.rx_seq, row_expected, row) != first) return 1;
+      end
+      return 0;
+    endfunction
+
     // Optional packets enter the row once their number fits the window
     function void drain(int flow);
       int i;
@@ -436,12 +462,26 @@ package vxp_ref_pkg;
       end
     endfunction
 
+    function bit has_optional();
+      for (int f = 0; f < 256; f++) begin
+        if (deferred[f].size() != 0) return 1;
+        for (int p = 0; p < 8; p++) begin
+          if (window[f][p] != null) begin
+            if (window[f][p].optional) return 1;
+          end
+        end
+      end
+      return 0;
+    endfunction
+
     // Optional packets still held when the port is quiet were dropped by it
     function void purge_optional();
       for (int f = 0; f < 256; f++) begin
         deferred[f].delete();
         for (int p = 0; p < 8; p++) begin
-          if (window[f][p] != null && window[f][p].optional) window[f][p] = null;
+          if (window[f][p] != null) begin
+            if (window[f][p].optional) window[f][p] = null;
+          end
         end
         current_head[f] = null;
       end
@@ -740,6 +780,7 @@ package vxp_ref_pkg;
     function vxp_packet take_output(input bytes_t got, input int flow, input realtime t_sop,
                                     output string reason);
       vxp_packet h;
+      vxp_packet match;
       int gap;
       bytes_t want;
       string difference;
@@ -747,26 +788,38 @@ package vxp_ref_pkg;
       reason = verify_checksums(got);
       if (reason != "") return null;
 
-      forever begin
-        drain(flow);
-        h = head(flow, gap);
-        if (h == null) break;
+      drain(flow);
+      h = head(flow, gap);
+      difference = "";
+      if (h != null) begin
         want = build_output(h, flow);
         difference = compare(got, want);
         if (difference == "") begin
           release_head(h, flow, gap, t_sop);
           return h;
         end
-        if (!h.optional || !optional_behind(h, flow, got)) break;
-        window[flow][h.rx_seq % 8] = null;
-        current_head[flow] = null;
       end
 
-      foreach (flushed[flow][i]) begin
+      // A later packet of the flow, when every packet ahead of it is optional
+      match = later_match(flow, got);
+      if (match != null) begin
+        reason = skip_to(match, flow);
+        if (reason != "") return null;
+        h = head(flow, gap);
+        if (h != match) begin
+          reason = $sformatf("%s left but is not the head after the skip", match.describe());
+          return null;
+        end
+        current_head[flow] = null;
+        update_head(flow, last_release[flow] - 100.0, t_sop);
+        release_head(match, flow, gap, t_sop);
+        return match;
+      end
+
+      for (int i = 0; i < flushed[flow].size(); i++) begin
         bytes_t alternative;
         alternative = build_output(flushed[flow][i], flow);
         if (compare(got, alternative) == "") begin
-          vxp_packet match;
           match = flushed[flow][i];
           flushed[flow].delete(i);
           count[CNT_SENT]++;
@@ -778,28 +831,78 @@ package vxp_ref_pkg;
       if (h == null) begin
         reason = $sformatf("flow %0d holds no packet in the model", flow);
       end else begin
-        reason = $sformatf("expected %s as head (gap %0d): %s", h.describe(), gap, difference);
+        reason = $sformatf("output sequence %0d, expected %s as head (gap %0d): %s", output_seq(got, flow),
+                           h.describe(), gap, difference);
       end
       return null;
     endfunction
 
-    // An optional head may be skipped only when the output is a later packet of the row
-    function bit optional_behind(vxp_packet h, int flow, bytes_t got);
-      foreach (deferred[flow][i]) begin
-        bytes_t want;
-        want = build_output(deferred[flow][i], flow);
-        if (compare(got, want) == "") return 1;
-      end
+    // Received sequence number of an output packet
+    function bit [15:0] output_seq(bytes_t got, int flow);
+      int at;
+      at = vlan[16] ? 48 : 44;
+      if (got.size() < at + 2) return 0;
+      return get16(got, at) - offset[flow];
+    endfunction
+
+    // A packet of the row or of the optional queue that the output matches
+    function vxp_packet later_match(int flow, bytes_t got);
       for (int i = 0; i < 8; i++) begin
         vxp_packet other;
         other = window[flow][i];
-        if (other != null && other != h) begin
-          bytes_t want;
-          want = build_output(other, flow);
-          if (compare(got, want) == "") return 1;
+        if (other != null) begin
+          if (compare(got, build_output(other, flow)) == "") return other;
         end
       end
-      return 0;
+      for (int i = 0; i < deferred[flow].size(); i++) begin
+        if (compare(got, build_output(deferred[flow][i], flow)) == "") return deferred[flow][i];
+      end
+      return null;
+    endfunction
+
+    // The port dropped every optional packet numbered up to the one that left.
+    // The row then follows the port: the packet was linked with its distance
+    // as gap when it fitted the window, else it synchronized an empty row.
+    function string skip_to(vxp_packet match, int flow);
+      shortint d;
+      vxp_packet keep[$];
+
+      // A null check stands apart from any use of the handle, because the
+      // simulator may evaluate both sides of a logical and.
+      for (int i = 0; i < 8; i++) begin
+        vxp_packet other;
+        other = window[flow][i];
+        if (other == null || other == match) continue;
+        if (shortint'(other.rx_seq - match.rx_seq) > 0) continue;
+        if (!other.optional) return $sformatf("%s left ahead of the linked %s", match.describe(), other.describe());
+        window[flow][i] = null;
+      end
+      for (int i = 0; i < deferred[flow].size(); i++) begin
+        vxp_packet other;
+        other = deferred[flow][i];
+        if (other != match && shortint'(other.rx_seq - match.rx_seq) > 0) keep.push_back(other);
+      end
+      deferred[flow] = keep;
+      window[flow][match.rx_seq % 8] = null;
+
+      d = shortint'(match.rx_seq - expected[flow]);
+      if (d < 0 || d > 7) begin
+        expected[flow] = match.rx_seq;
+        for (int i = 0; i < 8; i++) begin
+          vxp_packet other;
+          other = window[flow][i];
+          if (other == null) continue;
+          if (shortint'(other.rx_seq - match.rx_seq) <= 7) continue;
+          if (!other.optional) return $sformatf("%s left, though the linked %s lies beyond its window",
+                                                match.describe(), other.describe());
+          window[flow][i] = null;
+          deferred[flow].push_back(other);
+        end
+      end
+      window[flow][match.rx_seq % 8] = match;
+      synced[flow] = 1;
+      drain(flow);
+      return "";
     endfunction
 
     function void release_head(vxp_packet h, int flow, int gap, realtime t_sop);
@@ -809,6 +912,7 @@ package vxp_ref_pkg;
 
       window[flow][h.rx_seq % 8] = null;
       expected[flow] = h.rx_seq + 16'd1;
+      drain(flow);
       count[CNT_SENT]++;
       count[CNT_LOST] += gap;
       if (!h.at_once_known) count_exact[CNT_AT_ONCE] = 0;
@@ -971,7 +1075,7 @@ package vxp_ref_pkg;
               window[flow][p] = null;
             end
           end
-          foreach (deferred[flow][i]) flushed[flow].push_back(deferred[flow][i]);
+          for (int i = 0; i < deferred[flow].size(); i++) flushed[flow].push_back(deferred[flow][i]);
           deferred[flow].delete();
           synced[flow] = 0;
           row_idle[flow] = 0;

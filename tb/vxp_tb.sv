@@ -250,9 +250,11 @@ module vxp_tb;
       fab_valid = 1'b0;
     end else if (!(fab_valid && !fab_ready_seen)) begin
       drive = 0;
-      if (current == null && pending.size() != 0 && pending[0].t_ready <= now) begin
-        current = pending.pop_front();
-        word_index = 0;
+      if (current == null && pending.size() != 0) begin
+        if (pending[0].t_ready <= now) begin
+          current = pending.pop_front();
+          word_index = 0;
+        end
       end
       if (current != null && (bubble_percent == 0 || urand(100) >= bubble_percent)) begin
         drive = 1;
@@ -327,7 +329,10 @@ module vxp_tb;
       end
       if (out_open) fail($sformatf("response inside a data packet of flow %0d", out_flow));
       reason = model.check_response(word, now, r);
-      if (reason != "") fail({"configuration response: ", reason});
+      if (reason != "") begin
+        fail({"configuration response: ", reason});
+        return;
+      end
       response_data[r.tag] = 0;
       for (int i = 0; i < 16; i++) response_data[r.tag][127 - 8 * i -: 8] = word[4 + i];
       response_status[r.tag] = word[20];
@@ -367,6 +372,7 @@ module vxp_tb;
     if (h == null) begin
       fail($sformatf("output packet of flow %0d (%0d bytes, sop at %0.1f ns) does not match: %s", out_flow,
                      out_bytes.size(), out_sop_time, reason));
+      return;
     end
     checks++;
     packets_out++;
@@ -698,6 +704,11 @@ module vxp_tb;
         end
       end
       wait_ns(300.0);
+
+      // Optional packets that the port linked leave at the flow's release
+      // rate or after a 500 ns wait, so the port must stay idle for longer
+      // than that before the rest are taken as dropped.
+      while (model.has_optional() && $realtime - last_out_end < 700.0) @(posedge core_clk);
       model.purge_optional();
     endtask
 
@@ -1455,6 +1466,7 @@ module vxp_tb;
       longint delta [16];
       bit [15:0] last_seq;
       localparam int OVERRUN = 250;
+      localparam int RELEASE_CYCLES = 40;
       localparam int WINDOW = 1000;
 
       start_port();
@@ -1495,8 +1507,10 @@ module vxp_tb;
       check_counters();
 
       // A long burst of one flow overruns its window, and the packets beyond
-      // it are dropped at linking. Counters are read from the port because the
-      // model cannot tell which packets the port dropped.
+      // it are dropped at linking. The model cannot tell which ones the port
+      // dropped, so it takes them as optional and the counters are read from
+      // the port. Releases must go on while the burst arrives, at no less than
+      // half the flow's rate of one per 20 cycles.
       for (int i = 0; i < 16; i++) read_counter(i, count_before[i]);
       out_before = packets_out;
       in_start = ingress_words;
@@ -1512,6 +1526,11 @@ module vxp_tb;
       $display("%0.1f ns one flow, 4-word packets: %0d words in per kcycle, %0d packets out in 800 cycles", $realtime,
                in_rate, packets_out - out_start);
       if (in_rate < 990) fail($sformatf("fabric stalled by 4-word packets of one flow: %0d words per kcycle", in_rate));
+      if (pending.size() == 0 && current == null) fail("overrun ended before the release rate was measured");
+      if (packets_out - out_start < 800 / RELEASE_CYCLES) begin
+        fail($sformatf("%0d packets of one flow left in 800 cycles of its overrun, fewer than one per %0d cycles",
+                       packets_out - out_start, RELEASE_CYCLES));
+      end
       wait_quiet();
       for (int i = 0; i < 16; i++) begin
         read_counter(i, count_after[i]);
