@@ -5,6 +5,10 @@
 
 THREADS  ?= 6
 OPENROAD ?= openroad
+KLAYOUT  ?= klayout
+SIGNOFF  ?= signoff
+
+STAMP_DIR ?= build/stamps
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -17,6 +21,21 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
+# Stage stamps
+# ------------------------------------------------------------------------------
+# A checkout has new file dates, so stages are redone by content instead. Each
+# stamp holds a hash of the stage's inputs (stage_inputs_NAME, the stamp of the
+# stage before among them) and settings (stage_settings_NAME), and is rewritten
+# only when that hash changes. A stage's outputs depend on its stamp alone.
+.PHONY: FORCE
+FORCE:
+
+$(STAMP_DIR)/%.stamp: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(stage_inputs_$*) /dev/null; echo '$(stage_settings_$*)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$*: inputs changed"; fi
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
@@ -26,7 +45,54 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 ci-flow: synth floorplan ir global
 
 # ------------------------------------------------------------------------------
-# Own checks and pictures
+# GDS
+# ------------------------------------------------------------------------------
+# The cell layouts are merged in; the SRAMs have no layout and stay empty.
+$(PNR_DIR)/6_final.gds: $(STAMP_DIR)/6_final_gds.stamp | $(PNR_DIR)/6_final.odb
+	$(KLAYOUT) -zz -r flow/stream_gds.py \
+	  -rd platform=$(PLATFORM_DIR) -rd def_file=$(PNR_DIR)/6_final.def -rd gds_file=$@ \
+	  > $(PNR_REPORTS)/6_final_gds.log 2>&1 || (tail -20 $(PNR_REPORTS)/6_final_gds.log && false)
+	tail -2 $(PNR_REPORTS)/6_final_gds.log
+
+.PHONY: final handoff
+final: $(PNR_DIR)/6_final.gds $(PNR_DIR)/final.png
+handoff: $(HANDOFF_DIR)/dunedin_vxp.lef
+
+# ------------------------------------------------------------------------------
+# Sign-off and own checks
+# ------------------------------------------------------------------------------
+# The layout's own figures: skew and insertion at three corners on extracted
+# wires, hold cells, Vt share, utilization, the floorplan and the scan chains.
+OWN_CHECKS_DIR ?= build/checks
+FINAL_DEF      := $(PNR_DIR)/6_final.def
+FINAL_SPEF     := $(PNR_DIR)/6_final.spef
+
+.PHONY: signoff own-checks
+signoff: final handoff
+	status=0; \
+	$(SIGNOFF) run signoff/dunedin_vxp.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: final
+	mkdir -p $(OWN_CHECKS_DIR)
+	status=0; \
+	for corner in SS TT FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CORNER=$$corner \
+	    $(OPENROAD) -exit scripts/clock_report.tcl > $(OWN_CHECKS_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	  grep -h "^core_clk at\|^skew\|^insertion\|^clock_report" $(OWN_CHECKS_DIR)/clock_$$corner.log; \
+	done; \
+	for script in hold_share vt_share utilization check_floorplan; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(FINAL_DEF) \
+	    $(OPENROAD) -exit scripts/$$script.tcl > $(OWN_CHECKS_DIR)/$$script.log 2>&1 || status=1; \
+	  grep -h "PASS\|FAIL\|^check_floorplan:" $(OWN_CHECKS_DIR)/$$script.log; \
+	done; \
+	tools/scan_shift.sh $(PNR_DIR)/dunedin_vxp.v $(PNR_DIR)/scan_chains.txt || status=1; \
+	tools/reset_check.sh $(PNR_DIR)/dunedin_vxp.v || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Pictures and floorplan check
 # ------------------------------------------------------------------------------
 
 CHECK_DEF ?= $(PNR_DIR)/2_place.def
@@ -52,3 +118,7 @@ picture: $(PNR_DIR)/place.png
 $(PNR_DIR)/place.png: $(PICTURE_DEF) flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $@) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(PNR_REPORTS)/picture.log 2>&1
+
+$(PNR_DIR)/final.png: $(STAMP_DIR)/6_final_gds.stamp flow/picture.tcl | $(PNR_DIR)/6_final.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(PNR_REPORTS)/final_picture.log 2>&1

@@ -12,6 +12,10 @@ set_layers
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Every switching port gets a buffer of its own, so that no port wire meets
+# logic directly.
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -228,3 +228,20 @@ foreach members $chains {
   lappend lengths [llength $members]
 }
 puts "Scan chains: $chain_count, flops $total, lengths [lsort -integer -unique $lengths], lockup latches $lockups"
+
+# ----------------------------------------------------------------------------
+# Chain record
+# ----------------------------------------------------------------------------
+# One line per flop in shift order: chain, position and instance. Lockup
+# latches are not listed.
+set channel [open $results/scan_chains.txt w]
+set chain 0
+foreach members $chains {
+  set position 0
+  foreach flop $members {
+    puts $channel "$chain $position [[lindex $flop 2] getName]"
+    incr position
+  }
+  incr chain
+}
+close $channel

@@ -24,19 +24,61 @@ proc read_physical_views {} {
 }
 
 # ----------------------------------------------------------------------------
-# Slow corner (SS, 0.63 V, 100 C)
+# Timing corners
 # ----------------------------------------------------------------------------
-proc read_timing_views {} {
+# SS is 0.63 V and 100 C, FF 0.77 V and 0 C. A stage that repairs hold loads
+# SS and FF together; one corner alone is read without a corner name. The SRAMs
+# have one typical view, which stands in at every corner.
+proc corner_libraries {corner} {
   global lib_dir
+  set files {}
   foreach vt {LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
   }
-  read_liberty $lib_dir/fakeram_256x128.lib
-  read_liberty $lib_dir/fakeram_256x64.lib
+  lappend files $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib
+  return $files
+}
+
+proc read_timing_views {{corners SS}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach file [corner_libraries $corner] {
+      read_liberty {*}$scope $file
+    }
+  }
+}
+
+# Sign-off's modes and corners as scenes. The libraries of every corner are
+# read without corner names, and each scene takes its own. Parasitics must
+# have been read under the corner's name. A mode gets its scenes before its
+# constraints, so that the port budgets find the tree of that mode.
+proc read_scene_libraries {corners} {
+  set done [dict create]
+  foreach corner $corners {
+    foreach file [corner_libraries $corner] {
+      if {![dict exists $done $file]} {
+        read_liberty $file
+        dict set done $file 1
+      }
+    }
+  }
+}
+
+proc define_mode_scenes {modes corners} {
+  foreach {mode sdc} $modes {
+    set_mode $mode
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner] -spef $corner
+    }
+    read_sdc -mode $mode $sdc
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -58,9 +100,11 @@ proc read_constraints {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DFFASR* ICG* DHL* DLL*}
 }
 
-# Signals stay on M2 to M7, because M8 and M9 belong to the chip grid.
+# Signals stay on M2 to M7, because M8 and M9 belong to the chip grid. Clock
+# trunks take M6 and M7, whose 12 ohm/um beat the 19 of M5 and took about
+# 20 ps off the insertion delay at SS.
 proc set_layers {} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_routing_layers -signal M2-M7 -clock M6-M7
 }
 
 # ----------------------------------------------------------------------------
@@ -74,9 +118,9 @@ proc scan_twin {master_name} {
   return ""
 }
 
-proc stage_start {} {
+proc stage_start {{corners SS}} {
   read_physical_views
-  read_timing_views
+  read_timing_views $corners
 }
 
 proc write_stage {name} {
@@ -85,4 +129,27 @@ proc write_stage {name} {
   write_def $results/$name.def
   write_verilog $results/$name.v
   file copy -force $results/$name.v $results/$design.v
+}
+
+# ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+# Slack is given for each corner that the stage loaded, setup and hold, and
+# the worst paths of both kinds follow.
+proc report_stage {name corners} {
+  global reports
+  set timing $reports/${name}_timing.rpt
+  report_design_area > $reports/${name}_area.rpt
+  report_cell_usage  > $reports/${name}_cells.rpt
+  tee -file $timing -quiet {report_tns}
+  tee -file $timing -append -quiet {report_tns -min}
+  foreach corner $corners {
+    tee -file $timing -append -quiet [list report_check_types -scenes $corner \
+      -max_delay -min_delay -max_slew -max_capacitance -max_fanout]
+  }
+  report_checks -path_delay max -group_path_count 5 -fields {net fanout slew cap} > $reports/${name}_paths.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {net fanout slew cap} >> $reports/${name}_paths.rpt
+  report_clock_skew       > $reports/${name}_skew.rpt
+  report_clock_skew -hold >> $reports/${name}_skew.rpt
+  report_clock_latency    >> $reports/${name}_skew.rpt
 }
