@@ -11,45 +11,133 @@ PNR_NETLIST     ?= $(SYNTH_NETLIST)
 PNR_SDC         ?= constraints/dunedin_vxp_flow.sdc
 FLOOR_CELL_AREA ?=
 
+# The tree builder spends skew on data paths unless a limit bounds it, and
+# aims its leaves at the slew given here (SS, ps).
+CTS_ARGS ?= -max_skew 30 -max_slew 55
+
+# Parasitics of the last sign-off run, read by the ECO when present. The
+# ECO's hold repair pads only the ends that miss, where the router's repair
+# would also keep slack in hand at thousands of ends that meet.
+ECO_SPEF_DIR    ?= build/signoff/dunedin_vxp/parasitics
+ECO_REPAIR_ARGS ?= -hold_missed_only
+
+# Sign-off's modes, which the ECO times as scenes at SS and FF
+MODE_SDCS ?= func $(CURDIR)/constraints/dunedin_vxp_func.sdc shift $(CURDIR)/constraints/dunedin_vxp_shift.sdc
+
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) \
   RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) NETLIST=$(PNR_NETLIST) \
-  SDC_FILE=$(PNR_SDC) FLOOR_CELL_AREA=$(FLOOR_CELL_AREA)
+  SDC_FILE=$(PNR_SDC) FLOOR_CELL_AREA=$(FLOOR_CELL_AREA) CTS_ARGS="$(CTS_ARGS)" \
+  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" MODE_SDCS="$(MODE_SDCS)"
 
-PNR_SETUP := flow/setup.tcl $(PNR_SDC) $(wildcard constraints/*.sdc)
+PNR_SETUP := flow/setup.tcl $(PNR_SDC) $(sort $(wildcard constraints/*.sdc))
 
 # A stage's log is kept in the reports, and its tail shown when it fails.
 define run_pnr
 	mkdir -p $(PNR_DIR) $(PNR_REPORTS)
-	$(PNR_ENV) $(PNR) -exit $(1) > $(PNR_REPORTS)/$(2).log 2>&1 \
+	$(PNR_ENV) $(3) $(PNR) -exit $(1) > $(PNR_REPORTS)/$(2).log 2>&1 \
 	  || (grep -h "CHECK FAILED\|ERROR\|Error" $(PNR_REPORTS)/$(2).log | tail -20 && false)
 endef
 
 # ------------------------------------------------------------------------------
-# Stages
+# Stage inputs
 # ------------------------------------------------------------------------------
+# Each stage has a stamp that changes only with the content of its inputs, its
+# settings and the stamp of the stage before it (see the Makefile).
+stage_inputs_1_floorplan  = $(PNR_NETLIST) $(PNR_SETUP) flow/floorplan.tcl flow/macros.tcl \
+                            flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+stage_settings_1_floorplan = $(PLATFORM_DIR) $(PNR) $(FLOOR_CELL_AREA)
+stage_inputs_1_floorplan_ir = $(STAMP_DIR)/1_floorplan.stamp flow/ir.tcl
+stage_inputs_2_1_global   = $(STAMP_DIR)/1_floorplan.stamp flow/global_place.tcl \
+                            flow/scan_stitch.tcl flow/checks.tcl
+stage_inputs_2_place      = $(STAMP_DIR)/2_1_global.stamp flow/place.tcl
+stage_inputs_3_cts        = $(STAMP_DIR)/2_place.stamp flow/cts.tcl
+stage_settings_3_cts      = $(CTS_ARGS)
+stage_inputs_4_route      = $(STAMP_DIR)/3_cts.stamp flow/route.tcl
+stage_inputs_5_eco        = $(STAMP_DIR)/4_route.stamp flow/eco.tcl \
+                            $(sort $(wildcard $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef))
+stage_settings_5_eco      = $(ECO_REPAIR_ARGS)
+stage_inputs_6_final      = $(STAMP_DIR)/5_eco.stamp flow/finish.tcl
+stage_inputs_6_final_gds  = $(STAMP_DIR)/6_final.stamp flow/stream_gds.py
+stage_settings_6_final_gds = $(KLAYOUT)
+stage_inputs_handoff      = $(STAMP_DIR)/6_final_gds.stamp flow/handoff.tcl $(HANDOFF_SDC)
 
-$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_SETUP) flow/floorplan.tcl flow/macros.tcl \
-    flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(STAMP_DIR)/1_floorplan.stamp: $(PNR_NETLIST)
+$(STAMP_DIR)/1_floorplan_ir.stamp: $(STAMP_DIR)/1_floorplan.stamp
+$(STAMP_DIR)/2_1_global.stamp: $(STAMP_DIR)/1_floorplan.stamp
+$(STAMP_DIR)/2_place.stamp: $(STAMP_DIR)/2_1_global.stamp
+$(STAMP_DIR)/3_cts.stamp: $(STAMP_DIR)/2_place.stamp
+$(STAMP_DIR)/4_route.stamp: $(STAMP_DIR)/3_cts.stamp
+$(STAMP_DIR)/5_eco.stamp: $(STAMP_DIR)/4_route.stamp
+$(STAMP_DIR)/6_final.stamp: $(STAMP_DIR)/5_eco.stamp
+$(STAMP_DIR)/6_final_gds.stamp: $(STAMP_DIR)/6_final.stamp
+$(STAMP_DIR)/handoff.stamp: $(STAMP_DIR)/6_final_gds.stamp
+
+# ------------------------------------------------------------------------------
+# Floorplan and placement
+# ------------------------------------------------------------------------------
+$(PNR_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.stamp
 	$(call run_pnr,flow/floorplan.tcl,1_floorplan)
 	grep -h "^Outline\|^Core L\|^Macro channels\|^Scan flops" $(PNR_REPORTS)/1_floorplan.log
 
-$(PNR_REPORTS)/1_floorplan_ir.rpt: $(PNR_DIR)/1_floorplan.odb flow/ir.tcl
+$(PNR_REPORTS)/1_floorplan_ir.rpt: $(STAMP_DIR)/1_floorplan_ir.stamp | $(PNR_DIR)/1_floorplan.odb
 	$(call run_pnr,flow/ir.tcl,1_floorplan_ir)
 	cat $@
 
-$(PNR_DIR)/2_1_global.odb: $(PNR_DIR)/1_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl
+$(PNR_DIR)/2_1_global.odb: $(STAMP_DIR)/2_1_global.stamp | $(PNR_DIR)/1_floorplan.odb
 	$(call run_pnr,flow/global_place.tcl,2_1_global)
 	grep -h "^Scan chains\|^Flow checks" $(PNR_REPORTS)/2_1_global.log
 
-$(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_1_global.odb flow/place.tcl
+$(PNR_DIR)/2_place.odb: $(STAMP_DIR)/2_place.stamp | $(PNR_DIR)/2_1_global.odb
 	$(call run_pnr,flow/place.tcl,2_place)
 	cat $(PNR_REPORTS)/2_place_area.rpt
 	head -3 $(PNR_REPORTS)/2_place_timing.rpt
 
-$(PNR_DIR)/2_place.def: $(PNR_DIR)/2_place.odb
+# ------------------------------------------------------------------------------
+# Clock tree, routing and ECO
+# ------------------------------------------------------------------------------
+$(PNR_DIR)/3_cts.odb: $(STAMP_DIR)/3_cts.stamp | $(PNR_DIR)/2_place.odb
+	$(call run_pnr,flow/cts.tcl,3_cts)
+	cat $(PNR_REPORTS)/3_cts_clock_arrivals.rpt
+	grep -h "^tns" $(PNR_REPORTS)/3_cts_timing.rpt
 
-.PHONY: floorplan ir global place
+$(PNR_DIR)/4_route.odb: $(STAMP_DIR)/4_route.stamp | $(PNR_DIR)/3_cts.odb
+	$(call run_pnr,flow/route.tcl,4_route)
+	grep -h "GRT-0096\|Total  \|DRT-0199\|violations" $(PNR_REPORTS)/4_route.log | tail -6
+	grep -h "^tns" $(PNR_REPORTS)/4_route_timing.rpt
+
+$(PNR_DIR)/5_eco.odb: $(STAMP_DIR)/5_eco.stamp | $(PNR_DIR)/4_route.odb
+	$(call run_pnr,flow/eco.tcl,5_eco)
+	grep -h "^ECO" $(PNR_REPORTS)/5_eco.log
+	grep -h "^tns" $(PNR_REPORTS)/5_eco_timing.rpt
+
+# ------------------------------------------------------------------------------
+# Final database, hand-off views
+# ------------------------------------------------------------------------------
+$(PNR_DIR)/6_final.odb: $(STAMP_DIR)/6_final.stamp | $(PNR_DIR)/5_eco.odb
+	$(call run_pnr,flow/finish.tcl,6_final)
+	grep -h "^tns" $(PNR_REPORTS)/6_final_timing.rpt
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SDC ?= constraints/dunedin_vxp_func.sdc
+HANDOFF_ENV  = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(CURDIR)/$(HANDOFF_SDC)
+
+# Each corner's Liberty view is written in a session of its own, because with
+# several corners loaded the fast view takes the slow clock-to-output.
+$(HANDOFF_DIR)/dunedin_vxp.lef: $(STAMP_DIR)/handoff.stamp | $(PNR_DIR)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
+	$(call run_pnr,flow/handoff.tcl,handoff_constraints,$(HANDOFF_ENV) HANDOFF_VIEW=constraints)
+	$(call run_pnr,flow/handoff.tcl,handoff_SS,$(HANDOFF_ENV) HANDOFF_VIEW=SS)
+	$(call run_pnr,flow/handoff.tcl,handoff_TT,$(HANDOFF_ENV) HANDOFF_VIEW=TT)
+	$(call run_pnr,flow/handoff.tcl,handoff_FF,$(HANDOFF_ENV) HANDOFF_VIEW=FF)
+	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/dunedin_vxp.gds
+	cp $(PNR_DIR)/dunedin_vxp.v $(HANDOFF_DIR)/dunedin_vxp.v
+	ls -l $(HANDOFF_DIR)
+
+.PHONY: floorplan ir global place cts route eco
 floorplan: $(PNR_DIR)/1_floorplan.odb
 ir:        $(PNR_REPORTS)/1_floorplan_ir.rpt
 global:    $(PNR_DIR)/2_1_global.odb
 place:     $(PNR_DIR)/2_place.odb
+cts:       $(PNR_DIR)/3_cts.odb
+route:     $(PNR_DIR)/4_route.odb
+eco:       $(PNR_DIR)/5_eco.odb
