@@ -3,13 +3,17 @@
 # Sign-off configuration of the flat block
 # ==============================================================================
 
-include = "signoff/dunedin_vxp.limits.toml"
+include = ["signoff/dunedin_vxp.limits.toml", "signoff/dunedin_vxp.power.toml"]
 design = "design.json"
 
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/pnr"
+
 [files]
-synth = "build/synth/dunedin_vxp.v"
-def   = "build/pnr/6_final.def"
-gds   = "build/pnr/6_final.gds"
+synth = "$synth_dir/dunedin_vxp.v"
+def   = "$layout_dir/6_final.def"
+gds   = "$layout_dir/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
