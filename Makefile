@@ -44,6 +44,46 @@ $(STAMP_DIR)/%.stamp: FORCE
 .PHONY: ci-flow
 ci-flow: synth floorplan ir global
 
+# The test command: the function checks of sign-off, the flow through
+# placement with its own checks, the equivalence of the placed netlist with
+# the RTL and the early sign-off of the placed DEF. Every step runs whatever
+# failed before it, and the last line counts them.
+CI_STEPS = ci-function ci-flow place equiv-layout ci-early check-floorplan \
+  check-floorplan-bad ci-own-bad
+CI_OUT  ?= build/ci
+
+.PHONY: ci ci-function ci-early ci-own-bad print-tools
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	$(SIGNOFF) run signoff/dunedin_vxp.toml --only lock,design,bench,coverage,mutants -j 8 \
+	  --out $(CI_OUT)/function
+
+ci-early: $(PNR_DIR)/2_place.odb
+	$(SIGNOFF) run signoff/dunedin_vxp.toml --early $(PNR_DIR)/2_place.def --out $(CI_OUT)/early
+
+# Each own layout check refuses its small bad input.
+ci-own-bad:
+	mkdir -p $(CI_OUT)
+	for script in vt_share hold_share utilization; do \
+	  if PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=tests/cases/tiny_block.def \
+	    $(OPENROAD) -exit scripts/$$script.tcl > $(CI_OUT)/bad_$$script.log 2>&1; then \
+	    echo "$$script passed a bad input"; exit 1; fi; \
+	  grep -q FAIL $(CI_OUT)/bad_$$script.log || { echo "$$script did not say FAIL"; exit 1; }; \
+	done
+
+print-tools:
+	@echo $(SYNTH) $(PNR) $(EQUIV) $(SIM)
+
 # ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------

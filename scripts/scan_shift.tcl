@@ -32,7 +32,7 @@ proc complain {message} {
 # Each scan flop turns SI into QN, so it inverts; lockup latches do not. A
 # repair buffer or inverter may stand on any link.
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 proc chain_input {iterm} {
@@ -70,7 +70,7 @@ proc next_link {net} {
       if {[chain_input $iterm]} {
         lappend links [list pin $iterm $inversions]
       } elseif {[is_repeater $inst] && [set output [out_iterm $inst]] ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend pending [list [$output getNet] [expr {$inversions + [string match INV* [[$inst getMaster] getName]]}]]
+        lappend pending [list [$output getNet] [expr {$inversions + [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]}]]
       }
     }
   }
