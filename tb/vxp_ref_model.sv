@@ -88,6 +88,7 @@ package vxp_ref_pkg;
     response_t  responses[$];
     int         held;
     bit         flush_lenient;
+    bit         slot_uncertain;
     int         ambiguous;
 
     // PTP time base, identified with simulation time plus an anchor
@@ -395,9 +396,11 @@ package vxp_ref_pkg;
         if (verdict_differs(p, other.rx_seq, single, first, now)) differs = 1;
       end
 
-      if (differs) begin
+      // A burst that may run out of slots makes each of its packets optional
+      if (differs || slot_uncertain) begin
         p.optional = 1;
         ambiguous++;
+        if (slot_uncertain) count_exact[CNT_NO_SLOT] = 0;
         count_exact[CNT_LINKED] = 0;
         count_exact[CNT_LATE] = 0;
         count_exact[CNT_DUPLICATE] = 0;

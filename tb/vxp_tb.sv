@@ -358,6 +358,11 @@ module vxp_tb;
       return;
     end
     if (valid_bytes < 1 || valid_bytes > 48) fail($sformatf("last word carries %0d bytes", valid_bytes));
+    for (int k = valid_bytes; k < 48; k++) begin
+      if (word[k] != 0) begin
+        fail($sformatf("byte %0d after the %0d valid bytes of a last word is 0x%02h", k, valid_bytes, word[k]));
+      end
+    end
     for (int k = 0; k < valid_bytes; k++) out_bytes.push_back(word[k]);
     out_open = 0;
     packet_done(now);
@@ -974,7 +979,120 @@ module vxp_tb;
         end
         wait_quiet();
       end
+      sweep_rows();
       finish_test();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Due flows in every row while other rows hold waiting entries
+    // --------------------------------------------------------------------------
+
+    // Flows of some rows wait about 1800 ns, so those rows stay occupied while
+    // one due flow in each other row must leave at once. A sweep that skips a
+    // row or keeps returning to one leaves due flows behind the waiting ones.
+    task sweep_rows();
+      localparam int SWEEP_LIMIT_NS = 400;
+      bit [15:0] seq [256];
+      bit [31:0] ts;
+      real phase;
+      int first;
+      int flow;
+      realtime latency;
+
+      for (int f = 8; f < 256; f++) begin
+        enable_flow(f, release_row(0, 0, 1));
+        seq[f] = 16'(f * 101);
+      end
+      for (int f = 0; f < 8; f++) seq[f] = 16'(5000 + f);
+      config_sync();
+
+      // Passes 0 to 7 wait in rows 0 and 16, passes 8 to 11 in every fourth row
+      for (int pass = 0; pass < 12; pass++) begin
+        bit waiting_row [32];
+        int lane;
+        foreach (waiting_row[row]) waiting_row[row] = (pass < 8) ? (row % 16 == 0) : (row % 4 == pass % 4);
+        lane = (pass < 8) ? pass : 1 + 2 * (pass % 4);
+        wait_media_phase();
+        ts = media_now(0);
+        phase = model.media_phase($realtime, 0);
+        write_register(REG_TR_OFFSET, 32'(1800 + int'(phase)));
+        config_sync();
+        for (int row = 0; row < 32; row++) begin
+          if (!waiting_row[row]) continue;
+          flow = (row == 16) ? 131 : 8 * row;
+          send(word_packet(flow, seq[flow], 2, ts), 0.0);
+          seq[flow]++;
+        end
+        wait_ns(150.0);
+        first = released.size();
+        for (int row = 1; row < 32; row++) begin
+          if (waiting_row[row]) continue;
+          flow = 8 * row + lane;
+          send(word_packet(flow, seq[flow], 2, past_ts()), 12.0 * row);
+          seq[flow]++;
+        end
+        wait_quiet();
+        for (int i = first; i < released.size(); i++) begin
+          flow = released[i].flow;
+          if (waiting_row[flow / 8] && (flow % 8 == 0 || flow == 131)) continue;
+          latency = released[i].t_released - released[i].t_eop_in;
+          if (latency > SWEEP_LIMIT_NS) begin
+            fail($sformatf("%s left %0.1f ns after its last word while other rows held waiting entries",
+                           released[i].describe(), latency));
+          end
+        end
+        checks++;
+      end
+      slot_burst(seq);
+      write_register(REG_TR_OFFSET, 32'd1500);
+      config_sync();
+    endtask
+
+    // Back-to-back two-word packets behind eight waiting ones can find every
+    // slot taken, because the reserve behind fab_ready assumes longer packets.
+    // The model cannot tell which were dropped, so they are optional, and the
+    // port's counters must account for each of them.
+    task slot_burst(ref bit [15:0] seq [256]);
+      bit [31:0] ts;
+      real phase;
+      int flow;
+      longint count_before [16];
+      longint count_after [16];
+      longint delta [16];
+
+      for (int i = 0; i < 16; i++) read_counter(i, count_before[i]);
+      wait_media_phase();
+      ts = media_now(0);
+      phase = model.media_phase($realtime, 0);
+      write_register(REG_TR_OFFSET, 32'(1800 + int'(phase)));
+      config_sync();
+      for (int row = 0; row < 32; row += 4) begin
+        flow = (row == 16) ? 131 : 8 * row;
+        send(word_packet(flow, seq[flow], 2, ts), 0.0);
+        seq[flow]++;
+      end
+      wait_ns(150.0);
+      model.slot_uncertain = 1;
+      for (int row = 1; row < 32; row++) begin
+        if (row % 4 == 0) continue;
+        flow = 8 * row + 2;
+        send(word_packet(flow, seq[flow], 2, past_ts()), 0.0);
+        seq[flow]++;
+      end
+      while (pending.size() != 0 || current != null) @(posedge core_clk);
+      model.slot_uncertain = 0;
+      wait_quiet();
+      for (int i = 0; i < 16; i++) begin
+        read_counter(i, count_after[i]);
+        delta[i] = count_after[i] - count_before[i];
+      end
+      $display("%0.1f ns burst behind waiting rows: %0d accepted, %0d linked, %0d sent, %0d without a slot", $realtime,
+               delta[CNT_ACCEPTED], delta[CNT_LINKED], delta[CNT_SENT], delta[CNT_NO_SLOT]);
+      if (delta[CNT_ACCEPTED] != 32 || delta[CNT_LINKED] + delta[CNT_NO_SLOT] != 32
+          || delta[CNT_SENT] != delta[CNT_LINKED]) begin
+        fail($sformatf("8 waiting and 24 burst packets: %0d accepted, %0d linked, %0d sent, %0d without a slot",
+                       delta[CNT_ACCEPTED], delta[CNT_LINKED], delta[CNT_SENT], delta[CNT_NO_SLOT]));
+      end
     endtask
 
     // --------------------------------------------------------------------------
@@ -1005,6 +1123,37 @@ module vxp_tb;
       void'(request(OP_REG_READ, REG_STATUS, 0));
     endtask
 
+    // A 48 kHz head linked early in its tick is held to the tick start plus
+    // the TR offset. A frame of flow 24 loses its third packet, so the fourth
+    // leaves one interval of 704 ns (bits 6 to 9 set) after the second would.
+    task paced_gaps(ref bit [15:0] seq []);
+      bit [15:0] frame_seq;
+      bit [31:0] ts;
+      vxp_packet p;
+
+      enable_flow(24, release_row(704, 0, 0));
+      config_sync();
+      frame_seq = 16'(urand(65536));
+      for (int round = 0; round < 3; round++) begin
+        while (model.media_phase($realtime, 1) < 150.0 || model.media_phase($realtime, 1) > 450.0) #10.0;
+        send(new_packet(21, seq[1], 300, media_now(1)), 0.0);
+        seq[1]++;
+        wait_ns(3000.0);
+
+        while (model.media_phase($realtime, 0) < 300.0 || model.media_phase($realtime, 0) > 600.0) #10.0;
+        ts = media_now(0);
+        for (int k = 0; k < 5; k++) begin
+          if (k == 2) continue;
+          p = new_packet(24, frame_seq + 16'(k), 200 + urand(400), ts);
+          p.marker = (k == 4);
+          p.build();
+          send(p, 0.0);
+        end
+        frame_seq += 16'd5;
+        wait_ns(5000.0);
+      end
+    endtask
+
     task test_pacing();
       bit [15:0] seq [];
 
@@ -1023,6 +1172,7 @@ module vxp_tb;
         pacing_round(20, seq);
         wait_ns(5000.0);
       end
+      paced_gaps(seq);
       finish_test();
     endtask
 
@@ -1440,7 +1590,52 @@ module vxp_tb;
 
       // Every slot that a drop took must be free again
       check_slots(100);
+      flush_reuse(100);
       finish_test();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Flush and duplicate among held slots, then reuse of the freed slots
+    // --------------------------------------------------------------------------
+
+    // Sixteen packets are held about 1800 ns and a flow of three packets is
+    // flushed, once below the held slots and once above them. Its numbers
+    // fill window positions 6, 7 and 0. New packets then take the freed slots
+    // while the held ones wait, so a slot freed while held corrupts a held
+    // packet.
+    task flush_reuse(int first_flow);
+      localparam int HELD = 16;
+      bit [31:0] ts;
+      real phase;
+      int flushed_flow;
+
+      flushed_flow = first_flow + 21;
+      for (int f = flushed_flow; f < flushed_flow + 8; f++) enable_flow(f, release_row(0, 0, 1));
+      config_sync();
+      for (int pass = 0; pass < 2; pass++) begin
+        wait_media_phase();
+        ts = media_now(0);
+        phase = model.media_phase($realtime, 0);
+        write_register(REG_TR_OFFSET, 32'(1800 + int'(phase)));
+        config_sync();
+        if (pass == 0) begin
+          for (int k = 0; k < 3; k++) send(word_packet(flushed_flow, 16'(400 * pass + 6 + k), 4, ts), 0.0);
+        end
+        for (int i = 0; i < HELD; i++) send(word_packet(first_flow + i, 16'(200 + 100 * pass + i), 4, ts), 0.0);
+        if (pass == 1) begin
+          for (int k = 0; k < 3; k++) send(word_packet(flushed_flow, 16'(400 * pass + 6 + k), 4, ts), 0.0);
+        end
+        send(word_packet(first_flow, 16'(200 + 100 * pass), 3, ts), 0.0);
+        while (pending.size() != 0 || current != null) @(posedge core_clk);
+        wait_ns(100.0);
+        void'(request(OP_FLUSH, 16'(flushed_flow), 0));
+        config_sync();
+        for (int i = 1; i < 8; i++) send(word_packet(flushed_flow + i, 16'(10 * pass), 4, past_ts()), 0.0);
+        wait_quiet();
+      end
+      write_register(REG_TR_OFFSET, 0);
+      config_sync();
+      $display("%0.1f ns flushed and duplicate slots reused while 16 packets were held", $realtime);
     endtask
 
     // --------------------------------------------------------------------------
@@ -1658,7 +1853,18 @@ module vxp_tb;
         spray(new_packet(70 + flow, seq[flow], 100 + urand(900), past_ts()), 30.0 * n);
         seq[flow]++;
       end
-      wait_ns(2000.0 + real'(urand(500)));
+      wait_ns(1500.0 + real'(urand(500)));
+
+      // Flows 46 and 79 wait for a lost packet when the reset comes, so their
+      // due entries are valid
+      enable_flow(46);
+      enable_flow(79);
+      config_sync();
+      send(new_packet(46, 16'd7, 200, past_ts()), 0.0);
+      send(new_packet(79, 16'd7, 200, past_ts()), 0.0);
+      send(new_packet(46, 16'd9, 200, past_ts()), 150.0);
+      send(new_packet(79, 16'd9, 200, past_ts()), 150.0);
+      wait_ns(400.0);
 
       // Reset in mid-traffic, captures kept away from it
       tod_next_edge = ptp_edges + 100000;
