@@ -152,7 +152,10 @@ synchronized the flow are dropped as late when they arrive.
 fab_ready is low while 4 or fewer of the 24 slots are free, while the
 context clear after a core_clk reset runs, while the link queue or the
 configuration request queue is nearly full, and during reset. A packet that
-still finds no slot is dropped (no slot). Packets of fewer than 4 words may
+still finds no slot is dropped (no slot). The reserve covers the packets in
+flight only when they are 4 words or longer, so back-to-back packets of 2 or
+3 words can be dropped for no slot while most slots are held. Packets of
+fewer than 4 words may
 be back-pressured, because line rate is specified for packets of 4 words or
 more. One flow on its own is released at most about once every 20 cycles, so
 a single flow keeps line rate only with packets of about 20 words or more;
@@ -215,7 +218,8 @@ payload sum. A computed 0 is sent as 0xFFFF.
 An output data word has flow = the packet's flow, cfg = 0, sop on the first
 word, eop on the last, bytes = 48 except on the last word, and err = 0. A
 packet of N = 54 + L bytes (58 + L with VLAN) takes ceil(N / 48) words, and
-its last word has bytes = N - 48 x (words - 1).
+its last word has bytes = N - 48 x (words - 1). The bytes of the last word
+after its valid count are 0.
 
 4.4 Release
 -----------

@@ -14,8 +14,8 @@ flows, holds each packet until its release time against PTP time, and sends
 it to the MAC with a new header.
 
 The block is one flat level, ``dunedin_vxp``, in ASAP7 at a core_clk of
-1.125 GHz. It contains 12 SRAM macros and about 50,000 standard-cell
-instances. No unit is hardened separately, because a flat block of this size
+1.125 GHz. It contains 12 SRAM macros and about 136,000 standard-cell
+instances after synthesis, 41,500 of them flops (section 15.4). No unit is hardened separately, because a flat block of this size
 can be placed, routed and signed off as one level and needs no budgets
 between levels.
 
@@ -389,7 +389,13 @@ single-cycle loop in the block. The sweep holds on a row while the row has a
 due flow not yet picked and the release queue has room, where room counts
 picks still on their way to reorder. A pick invalidates the entry and sends
 the flow, slot and time to reorder. A confirmed release enters the release
-queue of 2 entries.
+queue, which holds 16 entries (32 at RELEASE_LANES = 4) so that flows sharing
+one row keep egress busy.
+
+While the release queue has room, a due head is picked within one sweep of
+the occupied rows, so a packet whose release time has passed leaves within
+400 ns of the later of its release time and its arrival, unless other
+released packets stand before it at the MAC.
 
 At a confirmed release, the release context is updated: next_release becomes
 the base time plus the interval, and the position becomes 0 after a marker,
@@ -405,15 +411,25 @@ is high, as the table below shows.
 =======  ==============================================================
 Cycle    Step
 =======  ==============================================================
-0        slot and flow leave the release queue, descriptor read
-1        buffer read address, template SRAM address
-2        SRAM access
-3        bank output register beside the bank
-4        read register at the elbow, template data registered
-5-6      header merge, checksums from descriptor and template
-7        egress_align
-8        output register, mac_data valid
+0        slot and flow leave the release queue; descriptor, template
+         address and sequence offset lookup registered
+1        template SRAM access, offset lookup, IPv4 and UDP partial sums
+2        template output register, word count, sequence + offset
+3        template registered, first output token decided
+4        header token issued (word 0 needs no buffer data)
+5        first payload read issued to the buffer
+6-7      checksum folds, complement, 0 sent as 0xFFFF
+8        header token at egress_align, word 0 into the output register
+9        word 0 on mac_data; word j on mac_data in cycle 9 + j
 =======  ==============================================================
+
+Word 0 holds only header bytes, so it needs no payload. The first buffer read
+is therefore issued in cycle 5, and its data, four cycles later, meets
+egress_align just in time for word 1. The output words are issued against
+credits: a token is issued only while fewer than 7 words stand between the
+issue decision and mac_data, and a 6-entry queue behind the output register
+catches the words in flight when mac_ready falls, because a buffer read
+cannot stall.
 
 A configuration response is loaded into the output register only in a cycle
 in which the egress pipeline holds no packet. A packet decided in that cycle
@@ -568,8 +584,8 @@ corners.
 =======
 
 Scan replaces every flop. Sixteen chains are stitched by location after
-global placement and balanced within one flop. With about 17,000 flops a
-chain holds about 1,060, and one load takes about 10.6 us at 100 MHz. A
+global placement and balanced within one flop. With 41,521 flops a chain
+holds 2,595 flops, and one load takes about 26 us at 100 MHz. A
 lockup latch is placed at each change of clock domain. No chain ends on the
 first stage of a synchronizer, and the SRAMs are in no chain.
 
@@ -638,12 +654,20 @@ Item                                   Area
 =====================================  ============================================
 10 x 256x128 (16.72 x 84 um)           14,045 um2
 2 x 256x64 (16.72 x 42 um)             1,404 um2
-cells with 17,000 scan flops           about 10,000 um2, set at RTL freeze from
-                                       trial synthesis
-L area at 52%                          about 49,000 um2
-H (L area = 1.5 H^2)                   about 181 um
-W = 2H                                 about 362 um
+cells with 41,521 scan flops           24,372 um2 (trial synthesis)
+L area at 52%                          76,788 um2 (core)
+H (L area = 1.5 H^2)                   228.42 um
+W = 2H                                 456.84 um
 =====================================  ============================================
 
-The outline figures are set at RTL freeze from trial synthesis and then
-fixed.
+The plan estimated 17,000 flops and 10,000 um2 of cells, which gave an L of
+49,000 um2 (181 by 362 um). The trial synthesis at RELEASE_LANES = 8 gave
+136,040 instances and 41,521 flops, because the design carries more state
+than the plan counted. The due table alone holds 256 x 39 bits (9,984
+flops), the sequence offsets 4,096, the slot descriptors about 3,400, the
+buffer's bank, queue and elbow registers about 3,900, and the pipeline,
+queue and skid stages of the 384-bit data path on both sides about 11,000.
+About 35,000 of the instances are inverters, because the kit's flops have
+only an inverted output. RELEASE_LANES of 4 and 16 gave 140,022 and 137,523
+instances, so 8 comes nearest the planned size. The outline above follows
+from these figures, and is fixed at RTL freeze.

@@ -95,3 +95,22 @@ reason = "capture toggle and ptp reset state, each through a two-stage synchroni
 scheme = "qualified"
 from = ["u_ptp_time.capture_hold", "u_ptp_time.capture_hold_valid"]
 reason = "the captured time of day is held from the toggle edge and read only once the synchronized toggle has changed"
+
+# ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["fab_side[18]", "fab_side[19]", "fab_side[20]", "fab_side[21]", "fab_side[22]", "fab_side[23]", "fab_side[24]", "fab_side[25]", "fab_side[26]", "fab_side[27]", "fab_side[28]", "fab_side[29]", "fab_side[30]", "fab_side[31]"]
+reason = "reserved sideband bits, ignored on input by the interface's definition"
+
+[[allow]]
+what = "unread_input"
+names = ["tod_time[64]", "tod_time[65]", "tod_time[66]", "tod_time[67]", "tod_time[68]", "tod_time[69]", "tod_time[70]", "tod_time[71]", "tod_time[72]", "tod_time[73]", "tod_time[74]", "tod_time[75]", "tod_time[76]", "tod_time[77]", "tod_time[78]", "tod_time[79]"]
+reason = "seconds above bit 31 change no linear time modulo 2^32, so the top 16 bits of the time of day are not read"
