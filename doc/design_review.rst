@@ -10,7 +10,8 @@ readers who had no part in it. Each finding was shown with a failing case.
 R1 to R15 come from the first review and S1 to S6 from a second reading of
 the plan. The table below gives each failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Bench runs are
-named by their test argument. A run marked planned has not been run yet.
+named by their test argument; all twelve pass on the RTL of 9709c13 with the
+bench of efe9725. A run marked planned has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -28,21 +29,21 @@ named by their test argument. A run marked planned has not been run yet.
      - serious
      - The sweep holds on a row while it has an unpicked due flow and the
        release queue (2 entries) has room.
-     - test=workload with all flows in one row, at 8 and 4 lanes (planned)
+     - test=one_row at 8 lanes; 4 lanes not run, because the bench may not override parameters (planned as a run of its own)
    * - R2
      - The first word needed the slot pointer from the context SRAM and a
        checksum over the whole payload, so it left at cycle 12 or 13, not 9.
      - serious
      - The due entry carries the head slot, and a 24-entry descriptor table
        holds length, payload sum and RTP fields.
-     - 9-cycle assertion in every run, test=pacing (planned)
+     - 9-cycle assertion in the RTL, active in every run; test=pacing
    * - R3
      - A failed head never got a due entry, its flow held 7 slots for good,
        and four such flows stopped the port. An empty window never advanced.
      - serious
      - The due entry follows the oldest packet present, its release counts
        the gap as lost, and an empty window resynchronizes.
-     - reorder_messages (run, no error), test=reorder (planned)
+     - reorder_messages (run, no error), test=reorder
    * - R4
      - The nanoseconds field wraps at 10^9, local time drifted 50 us between
        captures, and a ptp_clk reset loaded 0 or a stale time.
@@ -50,124 +51,124 @@ named by their test argument. A run marked planned has not been run yet.
      - Linear time mod 2^32 with signed compare, trimmed increment, time
        valid, first capture after a ptp_clk reset discarded.
      - test=pacing across a second boundary, a time step and 50 ppm,
-       test=ptp_reset (planned)
+       test=ptp_reset
    * - R5
      - A row read at start of packet and written at its end restored an old
        expected number over a release, so one slot was released twice.
      - serious
      - One ordered RMW pipeline for every context access, with forwarding
        of the newest row. Line rate from 4-word packets.
-     - rmw_pipeline (run, no error), test=onerow, test=minpkt (planned)
+     - rmw_pipeline (run, no error), test=one_row, test=min_packets
    * - R6
      - After a core_clk reset the free list was full but rows kept old
        pointers, so a new packet and an old window owned one slot.
      - serious
      - Every receive and release context row is cleared in 256 cycles before
        fab_ready rises.
-     - test=core_reset (planned)
+     - test=core_reset
    * - R7
      - A configuration write between a packet's read and write of its row
        was lost, and a write that cleared a bitmap leaked its slots.
      - serious
      - Configuration accesses use the RMW pipeline, never change a bitmap or
        pointer, and a flush frees a flow's slots.
-     - both models (run, no error), test=config (planned)
+     - both models (run, no error), test=config
    * - R8
      - With scan_en held at 1 the timer passes no clock through the gates,
        so gated registers got no shift-mode hold repair.
      - serious
      - The flow's SDC leaves scan_en and scan_mode free, and sign-off sets
        them by case analysis.
-     - sign-off in mode shift at three corners (planned)
+     - sign-off slack in mode shift at SS, TT and FF (run G, passed)
    * - R9
      - The banks draw about 2.4 W/mm2, which gives about 4% drop over a bank
        with point feeds at 50 um.
      - serious
      - Rails are fed over the bump footprints, M5 straps cover every macro,
        and the drop is checked at the floorplan.
-     - IR analysis at the floorplan and at sign-off (planned)
+     - IR analysis at the floorplan (run P1, 2.60%); sign-off ir (run H)
    * - R10
      - A registered mac_ready loads one more word after the MAC stalls, so a
        word is lost or reordered.
      - serious
      - mac_ready drives the output load enable and skid select in the same
        cycle.
-     - test=macready (planned)
+     - test=mac_ready
    * - R11
      - With headers stored and one write per cycle, reordered releases held
        ingress at 975 words per kcycle.
      - minor
      - Headers are stripped, and the write queue writes two entries a cycle.
-     - test=workload (planned)
+     - test=workload (1000 and 1000 words per kcycle)
    * - R12
      - The latency table started at the pick, but a pick can wait behind a
        27-cycle packet.
      - minor
      - The release decision is the dequeue from the release queue.
-     - 9-cycle assertion, test=pacing (planned)
+     - 9-cycle assertion, test=pacing
    * - R13
      - With a synchronized reset, fab_ready and mac_valid cannot fall when
        the pin falls.
      - minor
      - The reset acts at the third edge, and the clock runs during reset.
-     - test=core_reset, test=ptp_reset (planned)
+     - test=core_reset, test=ptp_reset
    * - R14
      - 17,000 scan flops take 6,200 um2, so the 8,000 um2 of cells assumed
        for the outline was low, and narrow macro channels get no taps.
      - minor
      - Outline from trial synthesis, due table in the northwest tile, no
        cells in macro channels.
-     - trial synthesis and placement, early sign-off (planned)
+     - trial synthesis (runs S1 to S3), placement (run P1), early sign-off in CI
    * - R15
      - From a south-edge root the farthest sink was 348 um away, and the
        insertion estimate reached 360 ps against 350 ps.
      - minor
      - core_clk enters beside the elbow (about 260 um), with balanced leaves
        for the port registers.
-     - clock tree run and the skew and insertion script (planned)
+     - clock tree runs A to H and the skew and insertion script
    * - S1
      - With time not valid, packet 101 arrives before 100 and is released
        at once, so 100 arrives 0.3 us later and is dropped as late.
      - serious
      - A head that is not the expected packet waits 500 ns after its
        arrival, and release at once applies to expected heads only.
-     - reorder_messages (run, no error), test=reorder, test=ptp_reset
-       (planned)
+     - reorder_messages (run, no error), test=reorder, test=ptp_reset,
+       test=no_time
    * - S2
      - A flow starting at 40000 after reset is 25,536 below the idle row's
        expected 0 and is dropped as late until the number wraps.
      - serious
      - An unsynchronized row (pointer 0 = 31) takes the first packet, and an
        empty window resynchronizes 8 or more away in either direction.
-     - reorder_messages (run, no error), test=reorder (planned)
+     - reorder_messages (run, no error), test=reorder
    * - S3
      - A flush runs while a pick of its head is on its way, slot 7 goes to
        another flow, and the stale pick sends that flow's payload.
      - serious
      - The release access confirms the pick against the row's head and
        otherwise discards it. The models added the flush hold (M2).
-     - both models (run, no error), test=stale (planned)
+     - both models (run, no error), test=config (flush race)
    * - S4
      - A second packet 101 overwrites pointer 3 with pointer 9, so slot 3 is
        in no row, and 24 such packets stop the port.
      - serious
      - A duplicate, or a packet 8 or more ahead of a non-empty window, is
        dropped and counted and its slot freed.
-     - reorder_messages (run, no error), test=errors (planned)
+     - reorder_messages (run, no error), test=errors
    * - S5
      - With 102 lost, the output number has no rule and no storage, and
        numbering consecutively would hide the loss.
      - minor
      - Output number = received number + a 16-bit offset per flow, kept in
        4,096 flops counted in the outline.
-     - test=reorder and test=config (planned)
+     - test=reorder and test=config
    * - S6
      - One flipped payload bit under a correct IPv4 checksum gets a new,
        valid UDP checksum, and the receiver accepts damaged video.
      - serious
      - A non-zero received UDP checksum is verified from the payload sum,
        and a failing packet is dropped and counted.
-     - test=errors with one flipped payload bit (planned)
+     - test=errors with one flipped payload bit
 
 2 Model counterexamples
 =======================
@@ -191,17 +192,17 @@ as listed below.
      - serious
      - Context accesses are served in arrival order, and in one cycle link,
        release, configuration.
-     - reorder_messages (run, no error), test=reorder (planned)
+     - reorder_messages (run, no error), test=reorder
    * - M2
      - A due entry written before a flush is picked after the flushed slot
        has become the head of a new packet of the flow, which leaves early.
      - serious
      - Flushed slots are held until the flush has reached the due table and
        older picks have passed.
-     - both models (run, no error), test=stale, test=config (planned)
+     - both models (run, no error), test=config
    * - M3
      - Two accesses of one flow issued two cycles apart: the younger read
        misses the older write, which has left the write register.
      - serious
      - The modify stage also forwards the row written at the previous edge.
-     - rmw_pipeline (run, no error), test=onerow (planned)
+     - rmw_pipeline (run, no error), test=one_row

@@ -184,6 +184,9 @@ proc remove_unloaded {net} {
   }
 }
 
+set scan_out_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+
 set lockups 0
 set chain 0
 foreach members $chains {
@@ -213,10 +216,22 @@ foreach members $chains {
     set previous $flop
   }
 
+  # The chain's end reaches scan_out through an AND with scan_en, so the pin
+  # is a constant 0 in mode func, as in the RTL, and needs no budget there.
+  set last_inst [lindex $previous 2]
+  set gate [odb::dbInst_create $block $scan_out_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect [output_net $last_inst QN]
+  [$gate findITerm B] connect $scan_en_net
+  set gate_net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+  [$gate findITerm Y] connect $gate_net
+  set box [$last_inst getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect [output_net [lindex $previous 2] QN]
+  $scan_out connect $gate_net
   if {$old_net ne "NULL"} {
     remove_unloaded $old_net
   }

@@ -233,7 +233,8 @@ proc clock_domain {net} {
 }
 
 # Repair may have put buffers, inverters and their clock-cell variants into a
-# scan connection, so the next link is searched through them.
+# scan connection, so the next link is searched through them and through the
+# AND with scan_en at each chain's end.
 proc next_link {net} {
   set frontier [list $net]
   for {set depth 0} {$depth < 32 && [llength $frontier] > 0} {incr depth} {
@@ -245,7 +246,9 @@ proc next_link {net} {
         if {($pin eq "SI" && [string match SDF* $master]) || ($pin eq "D" && [string match DLL* $master])} {
           return $iterm
         }
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
+        set repeater [regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]
+        set end_gate [string match scan_out_gate_* [[$iterm getInst] getName]]
+        if {[$iterm isInputSignal] && ($repeater || $end_gate)} {
           foreach output [[$iterm getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend further [$output getNet]

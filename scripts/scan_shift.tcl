@@ -30,8 +30,12 @@ proc complain {message} {
 # Trace from scan_in to scan_out
 # ----------------------------------------------------------------------------
 # Each scan flop turns SI into QN, so it inverts; lockup latches do not. A
-# repair buffer or inverter may stand on any link.
+# repair buffer or inverter may stand on any link, and each chain ends in an
+# AND with scan_en before its scan_out pin.
 proc is_repeater {inst} {
+  if {[string match scan_out_gate_* [$inst getName]]} {
+    return 1
+  }
   return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 

@@ -1,0 +1,62 @@
+# Dunedin-VXP
+
+Dunedin-VXP is the ST 2110 reorder and repacketizing egress port of a broadcast IP router ASIC. Packets
+arrive from the switch fabric over four planes, up to 0.5 us out of order. The port checks their
+Ethernet, IPv4, UDP and RTP headers, stores the payload in a 768-word buffer, restores the RTP sequence
+order of each of 256 flows, holds each packet until its release time against local PTP time, and sends
+it to the MAC with new headers, one 384-bit word per cycle each way. The block is one flat level,
+`dunedin_vxp`, in ASAP7 at 1.125 GHz, with 12 SRAM macros on an L-shaped die whose notch holds the
+port's MAC.
+
+![Routed layout of dunedin_vxp](doc/layout.png)
+
+The design is not signed off. The table below gives each target of the specification against the
+latest measured figure, with the run that made it (runs are listed in `runs/runs.rst`).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| core_clk setup at SS, func and shift | slack >= 0 with 27 ps uncertainty, 5% OCV | +81.2 ps (func), +708.2 ps (shift) | sign-off slack, run G |
+| hold at SS, TT, FF, both modes | slack >= 0 with 10 ps uncertainty | +1.9 ps worst (shift, FF) | sign-off slack, run G |
+| core_clk skew over all sinks, SS | 80 ps (design target 60) | 69.4 ps (run G), 80.3 ps (run H) | `scripts/clock_report.tcl` |
+| core_clk insertion delay, SS | 350 ps (design target 300) | 312.3 ps (run G), 325.7 ps (run H) | `scripts/clock_report.tcl` |
+| SLVT share of instances | 25% | 5.4% | `scripts/vt_share.tcl`, run G |
+| hold and delay cells, share of cell area | under 10% | 5.51% | `scripts/hold_share.tcl`, run G |
+| static IR drop per rail | 3% | 2.60% VDD, 2.29% VSS at the floorplan (estimate) | `flow/ir.tcl`, run P1 |
+| ingress and egress words per 1000 cycles | 1000 | 1000 and 1000 | bench `test=workload` |
+| bench runs | all pass | 12 of 12 | sign-off bench check |
+| mutants caught | 26 of 30, 14 of 20 | 23 of 30, 18 of 20 | sign-off mutants, bench at efe9725 |
+| coverage of lines and branches | 90% | 98.6% lines, 96.6% branches | sign-off coverage, CI test of fe305fa |
+
+Hold cells by endpoint group in run G: SRAM input pins 0.69%, scan paths within one domain 3.70%,
+functional paths 1.12%, cross-domain scan paths 0%. The synthesized design holds 136,040 instances and
+41,521 flops, against the plan's estimate of about 50,000 and 17,000; the specification (section 15.4)
+gives the reasons and the outline that follows from them (456.84 by 228.42 um).
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, with the SRAM, clock-gate, clock-mux and synchronizer wrappers |
+| `tb/` | the self-checking top-level bench and its reference model |
+| `model/` | Murphi models of the reorder window and its read-modify-write pipeline (`make -f model/Makefile model`) |
+| `constraints/` | SDC for modes func and shift, and the flow's own |
+| `flow/` | layout scripts: floorplan, power grid, scan, placement, clock tree, routing, ECO, final and hand-off |
+| `scripts/` | own measurements: clock skew and insertion, Vt share, hold cells, utilization, floorplan and scan checks |
+| `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
+| `doc/` | the specification, the interface, the design review table |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tests/` | small bad inputs that the own checks must refuse, and the scan and reset benches |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
+
+## Building and testing
+
+The project needs the `signoff` command installed on the machine; only its verdict SIGNOFF PASS signs
+the block off. The other tools are listed in `tools/README.rst`.
+
+- `make ci` is the test command: sign-off's function checks (design, bench, coverage, mutants), synthesis
+  and the flow through placement with its own checks, equivalence of the placed netlist with the RTL,
+  the early sign-off of the placed layout, and each own layout check on its bad input.
+- `make final` builds the routed block and its GDS; `make handoff` writes GDS, LEF, Liberty, netlist,
+  SPEF and SDC; `make signoff` rebuilds everything and runs `signoff run signoff/dunedin_vxp.toml` and the
+  own checks.
+- A stage is redone when the content of its inputs changes, so `build/` may be kept between checkouts.
