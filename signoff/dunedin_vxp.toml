@@ -81,12 +81,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ptp_rst_n"]
-modes = ["shift"]
-reason = "scan_mode holds both internal resets inactive in shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ptp_time.capture_toggle", "u_ptp_time.ptp_reset_state"]
 reason = "capture toggle and ptp reset state, each through a two-stage synchronizer into core_clk"
