@@ -57,8 +57,8 @@ and of flushes whose slots are reused at once brought this to 23 of 30 and 18
 of 20. Of the seven survivors, four change nothing seen at the ports: a mask
 comparator whose flipped bit never moves the compare, a hold path of the
 release context's output register that is never read, a fraction bit of
-2^-18 ns, and a write-back of an unchanged row. Sign-off's proof of these was
-cut short when its solver ran out of memory beside another run, so they were
-counted as survivors. The other three need a stale pick to meet a reused
+2^-18 ns, and a write-back of an unchanged row. Sign-off's proof did not settle
+them, neither in a run where its solver was killed for memory beside another
+run nor in the CI test of f35f4a0, so they count as survivors. The other three need a stale pick to meet a reused
 slot within one or two cycles, or two queued writes to one buffer address,
 which no test reaches yet. The miss stands in signoff/pending.
