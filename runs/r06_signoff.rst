@@ -64,6 +64,39 @@ four-state reset check             control outputs known        -
 Hold cells by endpoint group: SRAM input pins 0.63%, scan paths within one
 domain 3.89%, functional paths 1.03%, cross-domain scan paths 0%.
 
+Sign-off then judged run I by groups, because a whole run needs the machine
+to itself. The lines below are from those runs.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        35 of 36 items passed
+           fail hold/shift/FF: -0.001243 ns (at least 0), tod_time[7] to
+           u_ptp_time.tod_nanoseconds_port[7]$_DFF_P_/D; 10 of 84487 endpoints
+           miss, by 0.006492 ns in all
+   PASS  structure    7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  grid         7 of 7 items passed
+   ERROR ir           0 of 2 items passed
+           error drop/VDD: power.sources: ['M9', 213.58, 229.0] lies on no wire
+
+The worst slack of each mode and corner is given in the table below, in ps.
+
+=====  ===============  ===============  ===============
+Mode   SS setup / hold  TT setup / hold  FF setup / hold
+=====  ===============  ===============  ===============
+func   +83.0 / +13.0    +223.5 / +8.3    +266.3 / +0.6
+shift  +768.3 / +13.0   +797.0 / +8.3    +814.4 / -1.2
+=====  ===============  ===============  ===============
+
+The ten hold misses are the time-of-day inputs in mode shift at FF, which
+the ECO stage had timed at or above 0; its next round repairs them with a
+margin. The IR check refused two feed points of the top bump row that lay
+past the end of their strap; the generator now keeps only points inside the
+die (a6658b1), and the IR drop of the routed block is still to be judged.
+
 3 Open: skew at SS
 ==================
 

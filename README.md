@@ -15,22 +15,29 @@ latest measured figure, with the run that made it (runs are listed in `runs/runs
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, func and shift | slack >= 0 with 27 ps uncertainty, 5% OCV | +81.2 ps (func), +708.2 ps (shift) | sign-off slack, run G |
-| hold at SS, TT, FF, both modes | slack >= 0 with 10 ps uncertainty | +1.9 ps worst (shift, FF) | sign-off slack, run G |
-| core_clk skew over all sinks, SS | 80 ps (design target 60) | 69.4 ps (run G), 80.3 ps (run H) | `scripts/clock_report.tcl` |
-| core_clk insertion delay, SS | 350 ps (design target 300) | 312.3 ps (run G), 325.7 ps (run H) | `scripts/clock_report.tcl` |
-| SLVT share of instances | 25% | 5.4% | `scripts/vt_share.tcl`, run G |
-| hold and delay cells, share of cell area | under 10% | 5.51% | `scripts/hold_share.tcl`, run G |
+| setup at SS, func and shift | slack >= 0 with 27 ps uncertainty, 5% OCV | +83.0 ps (func), +768.3 ps (shift) | sign-off slack, run I |
+| hold at SS, TT, FF, both modes | slack >= 0 with 10 ps uncertainty | +0.6 ps worst in func (FF); **-1.2 ps in shift at FF on 10 time-of-day inputs (miss)** | sign-off slack, run I |
+| slew, capacitance, fanout, port buffers | no violation | 13 of 13 items pass | sign-off electrical, run I |
+| LVS, supply grid, crossings, netlist structure, power | pass | all pass | sign-off, run I |
+| core_clk skew over all sinks | 80 ps (design target 60) | **90.1 ps at SS (miss)**, 71.8 at TT, 61.6 at FF | `scripts/clock_report.tcl`, run I |
+| core_clk insertion delay | 350 ps (design target 300) | 328.1 ps at SS, 249.6 at TT, 206.3 at FF | `scripts/clock_report.tcl`, run I |
+| SLVT share of instances | 25% | 5.8% of 165,263 | `scripts/vt_share.tcl`, run I |
+| hold and delay cells, share of cell area | under 10% | 5.55% | `scripts/hold_share.tcl`, run I |
 | static IR drop per rail | 3% | 2.60% VDD, 2.29% VSS at the floorplan (estimate) | `flow/ir.tcl`, run P1 |
 | ingress and egress words per 1000 cycles | 1000 | 1000 and 1000 | bench `test=workload` |
 | bench runs | all pass | 12 of 12 | sign-off bench check |
-| mutants caught | 26 of 30, 14 of 20 | 23 of 30, 18 of 20 | sign-off mutants, bench at efe9725 |
-| coverage of lines and branches | 90% | 98.6% lines, 96.6% branches | sign-off coverage, CI test of fe305fa |
+| coverage of lines and branches | 90% | 98.6% lines, 96.6% branches | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 | **23 of 30 (miss)**, 18 of 20 | sign-off mutants, bench of efe9725 |
+| global-route overflow, router markers | 0 | 0, 0 | run I |
 
-Hold cells by endpoint group in run G: SRAM input pins 0.69%, scan paths within one domain 3.70%,
-functional paths 1.12%, cross-domain scan paths 0%. The synthesized design holds 136,040 instances and
+Hold cells by endpoint group in run I: SRAM input pins 0.63%, scan paths within one domain 3.89%,
+functional paths 1.03%, cross-domain scan paths 0%. The synthesized design holds 136,040 instances and
 41,521 flops, against the plan's estimate of about 50,000 and 17,000; the specification (section 15.4)
-gives the reasons and the outline that follows from them (456.84 by 228.42 um).
+gives the reasons and the outline that follows from them (456.84 by 228.42 um). Run I is the layout of
+commit 0bcd76c; `runs/r06_signoff.rst` records it and the whole sign-off run of run H before it. The
+open items stand in `signoff/pending`. Sign-off's DRC and its IR drop on the routed block have not yet
+been judged: a whole run of the routed block needs about 40 GB and was stopped by the out-of-memory
+killer when a CI test ran beside it.
 
 ## Contents
 
