@@ -79,6 +79,9 @@ to itself. The lines below are from those runs.
    PASS  lvs          7 of 7 items passed
    PASS  crossings    5 of 5 items passed
    PASS  grid         7 of 7 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  routing      5 of 5 items passed
+   figures: wire_length_um=1.5627e+06 power_mw=169.52
    ERROR ir           0 of 2 items passed
            error drop/VDD: power.sources: ['M9', 213.58, 229.0] lies on no wire
 

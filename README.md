@@ -18,7 +18,7 @@ latest measured figure, with the run that made it (runs are listed in `runs/runs
 | setup at SS, func and shift | slack >= 0 with 27 ps uncertainty, 5% OCV | +83.0 ps (func), +768.3 ps (shift) | sign-off slack, run I |
 | hold at SS, TT, FF, both modes | slack >= 0 with 10 ps uncertainty | +0.6 ps worst in func (FF); **-1.2 ps in shift at FF on 10 time-of-day inputs (miss)** | sign-off slack, run I |
 | slew, capacitance, fanout, port buffers | no violation | 13 of 13 items pass | sign-off electrical, run I |
-| LVS, supply grid, crossings, netlist structure, power | pass | all pass | sign-off, run I |
+| LVS, supply grid, macros, routing, crossings, netlist structure, power | pass | all pass; 169.5 mW on the workload | sign-off, run I |
 | core_clk skew over all sinks | 80 ps (design target 60) | **90.1 ps at SS (miss)**, 71.8 at TT, 61.6 at FF | `scripts/clock_report.tcl`, run I |
 | core_clk insertion delay | 350 ps (design target 300) | 328.1 ps at SS, 249.6 at TT, 206.3 at FF | `scripts/clock_report.tcl`, run I |
 | SLVT share of instances | 25% | 5.8% of 165,263 | `scripts/vt_share.tcl`, run I |
