@@ -947,9 +947,12 @@ module vxp_tb;
       realtime first_sop;
       realtime span;
       bit [31:0] ts;
+      int rate;
+      int lowest_rate;
 
       start_port();
       check_late = 1;
+      lowest_rate = 1000;
       write_register(REG_TR_OFFSET, 1500);
       for (int f = 0; f < 8; f++) begin
         enable_flow(f, release_row(0, 0, 1));
@@ -973,12 +976,16 @@ module vxp_tb;
           if ($realtime - first_sop > 5000.0) fail("a burst of flows 0-7 did not leave");
         end
         span = (last_out_end - first_sop) / period_ns;
-        $display("%0.1f ns burst %0d: 8 packets of %0d words left in %0d cycles", $realtime, burst, size, int'(span));
+        rate = 8 * size * 1000 / (int'(span) + 1);
+        if (rate < lowest_rate) lowest_rate = rate;
+        $display("%0.1f ns burst %0d: 8 packets of %0d words left in %0d cycles, %0d words per kcycle", $realtime, burst,
+                 size, int'(span), rate);
         if (span > 8 * size + 40) begin
           fail($sformatf("8 due packets of flows 0-7 took %0d cycles, more than %0d", int'(span), 8 * size + 40));
         end
         wait_quiet();
       end
+      $display("one_row %0d words per kcycle", lowest_rate);
       sweep_rows();
       finish_test();
     endtask
@@ -1432,6 +1439,7 @@ module vxp_tb;
       end
       wait_quiet();
       model.flush_lenient = 0;
+      flush_slot_reuse(58);
 
       check_slots(100);
 
@@ -1636,6 +1644,44 @@ module vxp_tb;
       write_register(REG_TR_OFFSET, 0);
       config_sync();
       $display("%0.1f ns flushed and duplicate slots reused while 16 packets were held", $realtime);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Flushed slot taken by the next packet of the flow
+    // --------------------------------------------------------------------------
+
+    // The flush arrives as a head's 500 ns wait ends, so the head can be picked
+    // just before the flush empties the row. The next packet of the flow follows
+    // the flush and waits about 700 ns for its release time, and that stale pick
+    // must not confirm it early. Each pass moves the flush by 3 ns.
+    task flush_slot_reuse(int flow);
+      bit [31:0] ts;
+      real phase;
+      bit [15:0] base;
+      realtime flush_at;
+
+      model.flush_lenient = 1;
+      enable_flow(flow, release_row(0, 0, 1));
+      config_sync();
+      for (int pass = 0; pass < 6; pass++) begin
+        base = 16'(100 * pass);
+        void'(request(OP_RX_WRITE, 16'(flow), {112'h0, base}));
+        config_sync();
+        wait_media_phase();
+        phase = model.media_phase($realtime, 0);
+        write_register(REG_TR_OFFSET, 32'(1200 + int'(phase)));
+        config_sync();
+        ts = media_now(0);
+        flush_at = 488.0 + 3.0 * pass;
+        send(word_packet(flow, base + 16'd1, 2, past_ts()), 0.0);
+        void'(request(OP_FLUSH, 16'(flow), 0, flush_at));
+        send(word_packet(flow, base + 16'd50, 2, ts), flush_at);
+        wait_quiet();
+      end
+      write_register(REG_TR_OFFSET, 0);
+      config_sync();
+      model.flush_lenient = 0;
+      $display("%0.1f ns flushed slot reuse checked over 6 flush times", $realtime);
     endtask
 
     // --------------------------------------------------------------------------
@@ -1919,7 +1965,77 @@ module vxp_tb;
         end
         seq[flow]++;
       end
+      stale_due_reset();
       finish_test();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Due entries across a core reset
+    // --------------------------------------------------------------------------
+
+    // Flows 40 to 47 hold waiting heads when the core reset comes. PTP time is
+    // stepped first so that their due times lie just past a wrap of linear time,
+    // which local time reaches again about 1.8 us after the reset, because it
+    // restarts from 0 and captures are held off. New waiting heads of the same
+    // flows link just before that, so a due entry kept over the reset would
+    // confirm one of them early. Each pass moves the new heads by 4 ns.
+    task stale_due_reset();
+      localparam int FIRST = 40;
+      localparam int COUNT = 8;
+      vxp_packet heads [COUNT];
+      bit [31:0] linear;
+      bit [31:0] stale;
+      realtime target;
+      realtime released;
+
+      for (int pass = 0; pass < 4; pass++) begin
+        wait_quiet();
+        for (int i = 0; i < COUNT; i++) begin
+          enable_flow(FIRST + i, release_row(0, 0, 1));
+          void'(request(OP_RX_WRITE, 16'(FIRST + i), {112'h0, 16'd500}));
+        end
+        config_sync();
+
+        // Step to linear time 1300 ns when the heads are sent
+        target = $realtime + 1500.0;
+        linear = model.linear_at(target);
+        model.step_time($realtime, real'($signed(32'd1300 - linear)));
+        tod_next_edge = ptp_edges + 3;
+        model.time_jump($realtime, $realtime + 212.0);
+        while ($realtime < target) @(negedge core_clk);
+        for (int i = 0; i < COUNT; i++) begin
+          heads[i] = word_packet(FIRST + i, 16'd501, 2, past_ts());
+          send(heads[i], 0.0);
+        end
+        wait_ns(150.0);
+        stale = model.linear_at(heads[0].t_eop_in) + 32'(int'(REORDER_WAIT_NS));
+
+        // Reset with every head waiting
+        tod_next_edge = ptp_edges + 100000;
+        @(negedge core_clk);
+        core_rst_n = 0;
+        cycles(8);
+        @(negedge core_clk);
+        core_rst_n = 1;
+        released = $realtime;
+        clear_pending = 1;
+        while (fab_ready !== 1'b1) @(negedge core_clk);
+
+        // New heads of the same flows, linked just before the old due times
+        for (int i = 0; i < COUNT; i++) begin
+          void'(request(OP_TPL_WRITE, 16'(FIRST + i), template_of(FIRST + i)));
+          void'(request(OP_RX_WRITE, 16'(FIRST + i), {112'h0, 16'd700}));
+        end
+        config_sync();
+        while ($realtime < released + real'(stale) - real'(1 + 4 * pass)) @(negedge core_clk);
+        for (int i = 0; i < COUNT; i++) send(word_packet(FIRST + i, 16'd701, 2, past_ts()), 0.0);
+        wait_quiet();
+
+        tod_next_edge = ptp_edges + 4;
+        wait_time_valid();
+        configure_port();
+      end
+      $display("%0.1f ns no due entry outlived 4 core resets", $realtime);
     endtask
 
     // --------------------------------------------------------------------------
