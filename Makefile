@@ -12,6 +12,7 @@ STAMP_DIR ?= build/stamps
 
 include tools/synth.mk
 include tools/pnr.mk
+include tests/lanes/lanes.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -44,11 +45,12 @@ $(STAMP_DIR)/%.stamp: FORCE
 .PHONY: ci-flow
 ci-flow: synth floorplan ir global
 
-# The test command: the function checks of sign-off, the flow through
-# placement with its own checks, the equivalence of the placed netlist with
-# the RTL and the early sign-off of the placed DEF. Every step runs whatever
-# failed before it, and the last line counts them.
-CI_STEPS = ci-function ci-flow place equiv-layout ci-early check-floorplan \
+# The test command: the function checks of sign-off, the sustained-rate runs
+# at 4 and 8 release lanes, the flow through placement with its own checks,
+# the equivalence of the placed netlist with the RTL and the early sign-off of
+# the placed DEF. Every step runs whatever failed before it, and the last line
+# counts them.
+CI_STEPS = ci-function lanes ci-flow place equiv-layout ci-early check-floorplan \
   check-floorplan-bad ci-own-bad
 CI_OUT  ?= build/ci
 

@@ -11,7 +11,7 @@ R1 to R15 come from the first review and S1 to S6 from a second reading of
 the plan. The table below gives each failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Bench runs are
 named by their test argument; all twelve pass on the RTL of 9709c13 with the
-bench of efe9725. A run marked planned has not been run yet.
+bench of aad7a00.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ bench of efe9725. A run marked planned has not been run yet.
      - serious
      - The sweep holds on a row while it has an unpicked due flow and the
        release queue (2 entries) has room.
-     - test=one_row at 8 lanes; 4 lanes not run, because the bench may not override parameters (planned as a run of its own)
+     - test=one_row at 8 lanes, and make lanes, which runs test=one_row and test=workload with the top built at 4 and at 8 lanes: 1000 words per kcycle out at both (bench of aad7a00)
    * - R2
      - The first word needed the slot pointer from the context SRAM and a
        checksum over the whole payload, so it left at cycle 12 or 13, not 9.

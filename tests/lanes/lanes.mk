@@ -1,0 +1,12 @@
+# ==============================================================================
+# lanes.mk
+# Sustained-rate bench runs at 4 and 8 release lanes
+# ==============================================================================
+
+LANES_DIR ?= build/lanes
+
+# Sign-off's bench keeps the default lane count, so the 4-lane build runs here
+.PHONY: lanes
+lanes:
+	tests/lanes/run.sh 4 $(LANES_DIR)/lanes4
+	tests/lanes/run.sh 8 $(LANES_DIR)/lanes8
