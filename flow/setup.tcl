@@ -108,6 +108,90 @@ proc set_layers {} {
 }
 
 # ----------------------------------------------------------------------------
+# Changes on a routed database
+# ----------------------------------------------------------------------------
+# Standing cells are locked, so that only new and resized cells move, and the
+# nets whose pins changed or moved are routed again.
+proc instance_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getId] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $state
+}
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set ids {}
+    foreach iterm [$net getITerms] {
+      lappend ids [$iterm getId]
+    }
+    dict set pins [$net getId] [lsort -integer $ids]
+  }
+  return $pins
+}
+
+proc begin_routed_changes {} {
+  set standing [list [instance_state] [net_pins]]
+  remove_fillers
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  return $standing
+}
+
+proc end_routed_changes {standing drc_report} {
+  set block [ord::get_db_block]
+  lassign $standing old_state old_pins
+  detailed_placement
+
+  set touched_nets [dict create]
+  foreach inst [$block getInsts] {
+    set id [$inst getId]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $old_state $id] || [dict get $old_state $id] ne $now} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          dict set touched_nets [[$iterm getNet] getId] 1
+        }
+      }
+    }
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  dict for {id ids} [net_pins] {
+    if {![dict exists $old_pins $id] || [dict get $old_pins $id] ne $ids} {
+      dict set touched_nets $id 1
+    }
+  }
+  foreach id [dict keys $touched_nets] {
+    set net [odb::dbNet_getNet $block $id]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $drc_report \
+    -verbose 1
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  global_connect
+  check_placement -verbose
+  return [dict size $touched_nets]
+}
+
+# ----------------------------------------------------------------------------
 # Scan twins
 # ----------------------------------------------------------------------------
 # Every rising-edge flop has a scan twin of the same drive with only QN.
