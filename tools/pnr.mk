@@ -15,10 +15,12 @@ FLOOR_CELL_AREA ?=
 # aims its leaves at the slew given here (SS, ps).
 CTS_ARGS ?= -max_skew 30 -max_slew 55
 
-# Parasitics of the last sign-off run, read by the ECO when present. The
-# ECO's hold repair pads only the ends that miss, where the router's repair
-# would also keep slack in hand at thousands of ends that meet.
-ECO_SPEF_DIR    ?= build/signoff/dunedin_vxp/parasitics
+# The ECO extracts the routed database itself. A folder of sign-off's
+# parasitics (SS.spef, FF.spef) may be given instead, but only for the same
+# routed database. The ECO's hold repair pads only the ends within its margin,
+# where the router's repair would also keep slack in hand at thousands of
+# ends that meet.
+ECO_SPEF_DIR    ?=
 ECO_REPAIR_ARGS ?= -hold_missed_only
 
 # Sign-off's modes, which the ECO times as scenes at SS and FF
@@ -53,7 +55,8 @@ stage_inputs_2_place      = $(STAMP_DIR)/2_1_global.stamp flow/place.tcl
 stage_inputs_3_cts        = $(STAMP_DIR)/2_place.stamp flow/cts.tcl
 stage_settings_3_cts      = $(CTS_ARGS)
 stage_inputs_4_route      = $(STAMP_DIR)/3_cts.stamp flow/route.tcl
-stage_inputs_5_eco        = $(STAMP_DIR)/4_route.stamp flow/eco.tcl \
+stage_inputs_4_balance    = $(STAMP_DIR)/4_route.stamp flow/clock_balance.tcl
+stage_inputs_5_eco        = $(STAMP_DIR)/4_balance.stamp flow/eco.tcl \
                             $(sort $(wildcard $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef))
 stage_settings_5_eco      = $(ECO_REPAIR_ARGS)
 stage_inputs_6_final      = $(STAMP_DIR)/5_eco.stamp flow/finish.tcl
@@ -67,7 +70,8 @@ $(STAMP_DIR)/2_1_global.stamp: $(STAMP_DIR)/1_floorplan.stamp
 $(STAMP_DIR)/2_place.stamp: $(STAMP_DIR)/2_1_global.stamp
 $(STAMP_DIR)/3_cts.stamp: $(STAMP_DIR)/2_place.stamp
 $(STAMP_DIR)/4_route.stamp: $(STAMP_DIR)/3_cts.stamp
-$(STAMP_DIR)/5_eco.stamp: $(STAMP_DIR)/4_route.stamp
+$(STAMP_DIR)/4_balance.stamp: $(STAMP_DIR)/4_route.stamp
+$(STAMP_DIR)/5_eco.stamp: $(STAMP_DIR)/4_balance.stamp
 $(STAMP_DIR)/6_final.stamp: $(STAMP_DIR)/5_eco.stamp
 $(STAMP_DIR)/6_final_gds.stamp: $(STAMP_DIR)/6_final.stamp
 $(STAMP_DIR)/handoff.stamp: $(STAMP_DIR)/6_final_gds.stamp
@@ -105,7 +109,11 @@ $(PNR_DIR)/4_route.odb: $(STAMP_DIR)/4_route.stamp | $(PNR_DIR)/3_cts.odb
 	grep -h "GRT-0096\|Total  \|DRT-0199\|violations" $(PNR_REPORTS)/4_route.log | tail -6
 	grep -h "^tns" $(PNR_REPORTS)/4_route_timing.rpt
 
-$(PNR_DIR)/5_eco.odb: $(STAMP_DIR)/5_eco.stamp | $(PNR_DIR)/4_route.odb
+$(PNR_DIR)/4_balance.odb: $(STAMP_DIR)/4_balance.stamp | $(PNR_DIR)/4_route.odb
+	$(call run_pnr,flow/clock_balance.tcl,4_balance)
+	grep -h "^Clock balance" $(PNR_REPORTS)/4_balance.log
+
+$(PNR_DIR)/5_eco.odb: $(STAMP_DIR)/5_eco.stamp | $(PNR_DIR)/4_balance.odb
 	$(call run_pnr,flow/eco.tcl,5_eco)
 	grep -h "^ECO" $(PNR_REPORTS)/5_eco.log
 	grep -h "^tns" $(PNR_REPORTS)/5_eco_timing.rpt
@@ -133,11 +141,12 @@ $(HANDOFF_DIR)/dunedin_vxp.lef: $(STAMP_DIR)/handoff.stamp | $(PNR_DIR)/6_final.
 	cp $(PNR_DIR)/dunedin_vxp.v $(HANDOFF_DIR)/dunedin_vxp.v
 	ls -l $(HANDOFF_DIR)
 
-.PHONY: floorplan ir global place cts route eco
+.PHONY: floorplan ir global place cts route balance eco
 floorplan: $(PNR_DIR)/1_floorplan.odb
 ir:        $(PNR_REPORTS)/1_floorplan_ir.rpt
 global:    $(PNR_DIR)/2_1_global.odb
 place:     $(PNR_DIR)/2_place.odb
 cts:       $(PNR_DIR)/3_cts.odb
 route:     $(PNR_DIR)/4_route.odb
+balance:   $(PNR_DIR)/4_balance.odb
 eco:       $(PNR_DIR)/5_eco.odb
