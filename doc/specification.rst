@@ -542,9 +542,11 @@ edge, or 0.29 um each, so it uses two layers on each notch edge.
 ===========================
 
 The grid has M1 and M2 rails, M5 and M6 straps (M5 over every macro, tying
-each macro's M4 supply rows), M7 straps, and M8 and M9 straps at the pitch of
-the chip grid, with the block's supply pins on M9. M8 and M9 belong to the
-chip grid, and signals route on M1 to M7.
+each macro's M4 supply rows), M7 straps, M9 straps at the pitch of the chip
+grid (each rail every 50 um) and M8 straps at a quarter of it (each rail every
+12.5 um), with the block's supply pins on M9. M8 and M9 belong to the chip
+grid, and signals route on M1 to M7. The M8 straps carry the current of the
+east bank, whose last macro stands 34 um past the last column of VDD bumps.
 
 The static IR drop limit is 3% per rail. The block is one flat level, so the
 whole 3% is its own: 18.9 mV at the slow corner's 0.63 V. The IR analysis
@@ -671,3 +673,25 @@ About 35,000 of the instances are inverters, because the kit's flops have
 only an inverted output. RELEASE_LANES of 4 and 16 gave 140,022 and 137,523
 instances, so 8 comes nearest the planned size. The outline above follows
 from these figures, and is fixed at RTL freeze.
+
+16 RTL freeze
+=============
+
+The RTL is frozen at commit 9709c13, the RTL from which every layout since
+run H has been built. From then on an RTL change needs a reason from a
+report, a review or a failing test, and is recorded with it.
+
+The outline is fixed with the freeze. It follows from the 52% starting
+utilization of section 15.4 and is given below in um, with the origin at the
+southwest corner of the die.
+
+=====================================  ============================================
+Item                                   Value
+=====================================  ============================================
+L polygon (die)                        (0, 0), (456.84, 0), (456.84, 114.21),
+                                       (228.42, 114.21), (228.42, 228.42), (0, 228.42)
+bounding box                           456.84 x 228.42 um, 104,351 um2
+die area of the L                      78,264 um2
+core area of the L                     76,788 um2
+macros and cells at freeze             39,821 um2, 51.9% of the core
+=====================================  ============================================
