@@ -576,6 +576,13 @@ setup uncertainty        27 ps       27 ps
 hold uncertainty         10 ps       10 ps
 =======================  ==========  ==========
 
+Skew is the latest late arrival minus the earliest early arrival over all
+core_clk sinks (registers, latches and SRAM clock pins), with the 5% derates.
+A sink's own late and early arrivals already lie about 14% of its latency
+apart, so the tree itself may spread by only about 40 ps. Leaf and branch
+buffers are therefore resized on the routed block, one step at a time,
+until the spread stops shrinking.
+
 The SRAM inputs need 50 ps of hold, which makes them the largest group of
 hold repair. Their drivers sit beside the macro, and the SRAM clock pins may
 be clocked a little early within the skew limit. Hold buffers and delay

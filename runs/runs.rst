@@ -26,13 +26,16 @@ F      74cf9b8   GDS, ECO         -       0    -11.8/0 0         0    55.6% of t
 G      74cf9b8   GDS, ECO         +75.6   0    +2.7    0         0    55.6% of the L          r05_eco_modes
 H      9709c13   GDS, ECO         +43.9   0    +2.5    0         0    -                       r06_signoff
 I      9709c13   GDS, ECO         +12.9   0    +1.5    0         0    55.7% of the L          r06_signoff
+J      9709c13   GDS, balance     +79.9   0    +2.1    0         0    55.7% of the L          r08_clock_balance
 =====  ========  ===============  ======  ===  ======  ========  ===  ======================  ==================
 
 Runs P1 to H used layout scripts from the working tree before they were
 committed in 2a7ba6e, and P1 to E added input delays on the two reset pins to
 the flow constraints, which 79c467a then committed. Run H is the first made
 entirely from committed scripts (RTL 9709c13, flow 2a7ba6e), and run I adds
-the scan_out gates of 0bcd76c. For S1 and S2,
+the scan_out gates of 0bcd76c. Run J adds the clock balance stage, the ECO's
+hold margin and denser M8 straps (flow of 7fd9028), and its setup and hold
+are sign-off's. For S1 and S2,
 setup is the synthesis report with ideal clocks and no wire
 buffering, and area gives cells and instances. For E and F, hold is before
 and after the ECO stage (shift mode at FF).
@@ -52,3 +55,4 @@ fix that followed and the figures before and after.
    r05_eco_modes
    r06_signoff
    r07_bench
+   r08_clock_balance

@@ -1,0 +1,104 @@
+==============================================================================
+r08: clock balance, ECO hold margin and denser M8 (run J)
+==============================================================================
+
+1 Causes
+========
+
+Run I missed three targets on its routed block: core_clk skew at SS (90.1 ps
+against 80), hold in mode shift at FF on ten time-of-day inputs (-1.2 ps),
+and sign-off's IR drop on VDD (3.45% against 3%). Run J is run I's netlist
+and placement with the three fixes below, built by ``make final`` from the
+flow of 7fd9028.
+
+The skew figure is the latest late arrival minus the earliest early
+arrival over all core_clk sinks, derates included. A sink's own late and
+early arrivals lie about 14% of its latency apart, some 40 ps at SS, so the
+tree may spread by only about 40 ps more. The tree builder balanced its own
+estimate to 30 ps, and routing spread it further. The latest sinks were the
+slot-descriptor registers behind their clock gates, and the earliest were
+plain-enable registers of repack and the egress queue on leaves that drive
+32 registers each.
+
+The IR miss lay at the last macro of the east bank, 34 um past the last
+column of VDD bumps. Its current reaches it along the M8 straps, which ran
+each rail every 25 um.
+
+2 Fixes
+=======
+
+A clock balance stage now runs on the routed and extracted block, between
+routing and the ECO. It takes the leaves within 3 ps of the latest or the
+earliest arrival and moves each one step: a late leaf, or the highest
+buffer above it whose leaves are all late, goes one size up in SLVT, and an
+early one goes to LVT at its size or one size down. A round is kept only if
+the spread shrinks, and a round that widens it is tried again one change at
+a time. The changed cells are then placed and routed again.
+
+The ECO now pads every end within 5 ps of hold in sign-off's modes, and M8
+carries each rail every 12.5 um.
+
+3 Results
+=========
+
+The lines below are from the balance stage and the ECO of run J.
+
+.. code-block:: text
+
+   Clock balance start: latest 327.9, earliest 237.6, spread 90.3 ps
+   Clock balance round 16: 153 of 153 changes kept, latest 324.3, earliest 251.5, spread 72.9 ps
+   Clock balance: 307 cells changed, 373 nets routed again, spread 90.3 ps before, 70.0 ps by the routed estimate
+   Clock balance after routing: latest 325.4, earliest 253.4, spread 72.1 ps
+   ECO worst slack and limit misses before: setup 76.41 hold -5.46 limits 0
+   ECO nets routed again: 248
+   ECO worst slack and limit misses after: setup 76.41 hold 5.13 limits 0
+
+Global routing ended with no overflow, and detailed routing, the balance
+stage and the ECO each with no violation. The own checks on run J's
+extracted layout gave the figures below, against run I.
+
+==================================  =======================  =======================  ===========
+Check                               Run I                    Run J                    Limit
+==================================  =======================  =======================  ===========
+core_clk skew, SS / TT / FF         90.1 / 71.8 / 61.6       73.0 / 62.2 / 59.6       80 ps
+core_clk insertion, SS / TT / FF    328.1 / 249.6 / 206.3    326.2 / 249.3 / 210.0    350 ps
+hold and delay cells                5.55%                    5.59%                    under 10%
+SLVT share                          5.8%                     5.7% of 165,393          25%
+utilization over the L              55.7%                    55.7%                    -
+IR at the floorplan, VDD / VSS      2.60 / 2.29%             2.02 / 1.71%             3%
+==================================  =======================  =======================  ===========
+
+Hold cells by endpoint group in run J: SRAM input pins 0.64%, scan paths
+within one domain 3.93%, functional paths 1.02%, cross-domain scan paths 0%.
+The floorplan check, the scan trace and shift of all 16 chains and the
+four-state reset check passed.
+
+The balance stage judges skew at SS only. TT and FF stayed under the limit,
+but with LVT and SLVT buffers now mixed in the tree their spreads move
+differently from the slow corner's, so each layout is checked at all three.
+
+4 Sign-off timing
+=================
+
+Sign-off's slack and electrical groups judged run J (build/signoff/J-slack).
+Every mode and corner meets setup and hold, and the ten time-of-day ends of
+run I now meet hold in shift at FF. The worst slack of each is given below,
+in ps.
+
+=====  ===============  ===============  ===============
+Mode   SS setup / hold  TT setup / hold  FF setup / hold
+=====  ===============  ===============  ===============
+func   +79.9 / +10.8    +202.9 / +8.0    +252.8 / +2.1
+shift  +773.0 / +10.8   +801.4 / +8.0    +818.5 / +2.1
+=====  ===============  ===============  ===============
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2512 s
+   FAIL  slack        36 of 37 items passed, 2516 s
+           fail pending/hold/shift/FF: nothing fails under the pending row
+           dunedin_vxp:slack:hold/shift/FF: remove the row
+   figures: period_ns=0.8889 setup_slack_ns=0.079901 hold_slack_ns=0.002096
+
+The one failure was the pending row of run I's hold miss, which was then
+removed.

@@ -11,33 +11,32 @@ port's MAC.
 ![Routed layout of dunedin_vxp](doc/layout.png)
 
 The design is not signed off. The table below gives each target of the specification against the
-latest measured figure, with the run that made it (runs are listed in `runs/runs.rst`).
+latest measured figure, with the run that made it (runs are listed in `runs/runs.rst`). Run J is the
+layout of RTL 9709c13, at which the RTL is frozen (specification section 16), built with the flow of
+7fd9028.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup at SS, func and shift | slack >= 0 with 27 ps uncertainty, 5% OCV | +83.0 ps (func), +768.3 ps (shift) | sign-off slack, run I |
-| hold at SS, TT, FF, both modes | slack >= 0 with 10 ps uncertainty | +0.6 ps worst in func (FF); **-1.2 ps in shift at FF on 10 time-of-day inputs (miss)** | sign-off slack, run I |
-| slew, capacitance, fanout, port buffers | no violation | 13 of 13 items pass | sign-off electrical, run I |
-| LVS, supply grid, macros, routing, crossings, netlist structure, power | pass | all pass; 169.5 mW on the workload | sign-off, run I |
-| core_clk skew over all sinks | 80 ps (design target 60) | **90.1 ps at SS (miss)**, 71.8 at TT, 61.6 at FF | `scripts/clock_report.tcl`, run I |
-| core_clk insertion delay | 350 ps (design target 300) | 328.1 ps at SS, 249.6 at TT, 206.3 at FF | `scripts/clock_report.tcl`, run I |
-| SLVT share of instances | 25% | 5.8% of 165,263 | `scripts/vt_share.tcl`, run I |
-| hold and delay cells, share of cell area | under 10% | 5.55% | `scripts/hold_share.tcl`, run I |
-| static IR drop per rail | 3% | 2.60% VDD, 2.29% VSS at the floorplan (estimate) | `flow/ir.tcl`, run P1 |
-| ingress and egress words per 1000 cycles | 1000 | 1000 and 1000 | bench `test=workload` |
-| bench runs | all pass | 12 of 12 | sign-off bench check |
-| coverage of lines and branches | 90% | 98.6% lines, 96.6% branches | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 | **23 of 30 (miss)**, 18 of 20 | sign-off mutants, bench of efe9725 |
-| global-route overflow, router markers | 0 | 0, 0 | run I |
+| setup at SS, func and shift | slack >= 0 with 27 ps uncertainty, 5% OCV | +79.9 ps (func), +773.0 ps (shift) | sign-off slack, run J |
+| hold at SS, TT, FF, both modes | slack >= 0 with 10 ps uncertainty | +2.1 ps worst (FF, both modes) | sign-off slack, run J |
+| slew, capacitance, fanout, port buffers | no violation | 13 of 13 items pass | sign-off electrical, run J |
+| core_clk skew over all sinks | 80 ps (design target 60) | 73.0 ps at SS, 62.2 at TT, 59.6 at FF | `scripts/clock_report.tcl`, run J |
+| core_clk insertion delay | 350 ps (design target 300) | 326.2 ps at SS, 249.3 at TT, 210.0 at FF | `scripts/clock_report.tcl`, run J |
+| SLVT share of instances | 25% | 5.7% of 165,393 | `scripts/vt_share.tcl`, run J |
+| hold and delay cells, share of cell area | under 10% | 5.59% | `scripts/hold_share.tcl`, run J |
+| static IR drop per rail | 3% | 2.02% VDD, 1.71% VSS at the floorplan (estimate) | `flow/ir.tcl`, run J |
+| ingress and egress words per 1000 cycles | 1000 | 1000 and 1000; 1000 out with all flows in one row at 4 and 8 lanes | bench `test=workload`, `make lanes` |
+| bench runs | all pass | 12 of 12 | sign-off bench check, bench of aad7a00 |
+| coverage of lines and branches | 90% | 98.6% lines, 96.4% branches | sign-off coverage, bench of aad7a00 |
+| mutants caught | 26 of 30, 14 of 20 | **25 of 30 (miss)**, 18 of 20 | sign-off mutants, bench of aad7a00 |
+| global-route overflow, router markers | 0 | 0, 0 | run J |
 
-Hold cells by endpoint group in run I: SRAM input pins 0.63%, scan paths within one domain 3.89%,
-functional paths 1.03%, cross-domain scan paths 0%. The synthesized design holds 136,040 instances and
+Hold cells by endpoint group in run J: SRAM input pins 0.64%, scan paths within one domain 3.93%,
+functional paths 1.02%, cross-domain scan paths 0%. The synthesized design holds 136,040 instances and
 41,521 flops, against the plan's estimate of about 50,000 and 17,000; the specification (section 15.4)
-gives the reasons and the outline that follows from them (456.84 by 228.42 um). Run I is the layout of
-commit 0bcd76c; `runs/r06_signoff.rst` records it and the whole sign-off run of run H before it. The
-open items stand in `signoff/pending`. Sign-off's DRC and its IR drop on the routed block have not yet
-been judged: a whole run of the routed block needs about 40 GB and was stopped by the out-of-memory
-killer when a CI test ran beside it.
+gives the reasons, and section 16 the frozen outline (an L in a 456.84 by 228.42 um box, 104,351 um2,
+with 76,788 um2 of core). `runs/r08_clock_balance.rst` records run J. The open items stand in
+`signoff/pending`.
 
 ## Contents
 
@@ -47,7 +46,7 @@ killer when a CI test ran beside it.
 | `tb/` | the self-checking top-level bench and its reference model |
 | `model/` | Murphi models of the reorder window and its read-modify-write pipeline (`make -f model/Makefile model`) |
 | `constraints/` | SDC for modes func and shift, and the flow's own |
-| `flow/` | layout scripts: floorplan, power grid, scan, placement, clock tree, routing, ECO, final and hand-off |
+| `flow/` | layout scripts: floorplan, power grid, scan, placement, clock tree, routing, clock balance, ECO, final and hand-off |
 | `scripts/` | own measurements: clock skew and insertion, Vt share, hold cells, utilization, floorplan and scan checks |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | the specification, the interface, the design review table |
@@ -60,9 +59,10 @@ killer when a CI test ran beside it.
 The project needs the `signoff` command installed on the machine; only its verdict SIGNOFF PASS signs
 the block off. The other tools are listed in `tools/README.rst`.
 
-- `make ci` is the test command: sign-off's function checks (design, bench, coverage, mutants), synthesis
-  and the flow through placement with its own checks, equivalence of the placed netlist with the RTL,
-  the early sign-off of the placed layout, and each own layout check on its bad input.
+- `make ci` is the test command: sign-off's function checks (design, bench, coverage, mutants), the
+  sustained-rate runs at 4 and 8 release lanes (`make lanes`), synthesis and the flow through placement
+  with its own checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed
+  layout, and each own layout check on its bad input.
 - `make final` builds the routed block and its GDS; `make handoff` writes GDS, LEF, Liberty, netlist,
   SPEF and SDC; `make signoff` rebuilds everything and runs `signoff run signoff/dunedin_vxp.toml` and the
   own checks.
