@@ -24,6 +24,28 @@ The IR miss lay at the last macro of the east bank, 34 um past the last
 column of VDD bumps. Its current reaches it along the M8 straps, which ran
 each rail every 25 um.
 
+Settings of the tree builder were tried first, each on run I's placement.
+The spread below is the router's own, derates included, on the estimated
+wires of the clock tree stage, where run I's tree gave 72.0 ps (and 90.1 ps
+once routed).
+
+=======================================  ==========  ===================
+Setting                                  Spread      Latency range
+=======================================  ==========  ===================
+run I's (-max_skew 30 -max_slew 55)      72.0 ps     264.3 to 294.4 ps
+clock gates as ICGx4 in SLVT             73.0 ps     260.5 to 289.5 ps
+-clone_clock_gates (no gate was copied)  72.0 ps     264.3 to 294.4 ps
+-max_skew 12                             63.4 ps     332.8 to 349.2 ps
+-max_skew 20 -max_slew 40                64.5 ps     309.2 to 327.3 ps
+-max_skew 0                              72.0 ps     264.3 to 294.4 ps
+clusters of up to 80 um                  68.3 ps     273.9 to 297.5 ps
+clusters of 60 um, ICGx4 in SLVT         80.3 ps     266.4 to 303.7 ps
+=======================================  ==========  ===================
+
+Routing added 18 ps to run I's spread. A tighter limit bought its skew by
+delaying the whole tree to the latest branch, which brought insertion to
+the 350 ps limit, and no other setting left room for those 18 ps.
+
 2 Fixes
 =======
 
