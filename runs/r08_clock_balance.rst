@@ -124,3 +124,65 @@ shift  +773.0 / +10.8   +801.4 / +8.0    +818.5 / +2.1
 
 The one failure was the pending row of run I's hold miss, which was then
 removed.
+
+5 Whole sign-off
+================
+
+A whole run (``signoff run signoff/dunedin_vxp.toml -j 2 --record``) judged
+run J with the machine to itself. After 9,830 s the kernel's out-of-memory
+killer stopped it during its DRC step: sign-off's own process held 39 GB,
+and a 10 GB timing process ran beside it on this 47 GB machine. Every group
+that it had finished passed, as below.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 60 s
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 106 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 465 s
+   PASS  crossings    5 of 5 items passed, 1049 s
+   PASS  grid         7 of 7 items passed, 1366 s
+   PASS  placement    4 of 4 items passed, 1405 s
+   PASS  bench        17 of 17 items passed, 1832 s
+   PASS  coverage     3 of 3 items passed, 2232 s
+   PASS  rtl          7 of 7 items passed, 2864 s
+   PASS  power        4 of 4 items passed, 2948 s
+   PASS  gatesim      24 of 24 items passed, 3350 s
+   PASS  macros       11 of 11 items passed, 3503 s
+   PASS  ir           2 of 2 items passed, 3675 s
+   PASS  electrical   13 of 13 items passed, 5395 s
+   PASS  parasitics   3 of 3 items passed, 5395 s
+   PASS  slack        36 of 36 items passed, 5400 s
+   PASS  corners      11 of 11 items passed, 5400 s
+   PASS  lvs          7 of 7 items passed, 5708 s
+   PASS  exceptions   3 of 3 items passed, 9827 s
+   PASS  constrained  19 of 19 items passed, 9829 s
+   PASS  clocks       13 of 13 items passed, 9829 s
+   PASS  sdc          24 of 24 items passed, 9830 s
+
+The IR check gave 2.06% on VDD and 2.20% on VSS (run I: 3.45% and 2.74%).
+The rtl check rests 46 of 126,521 compare points, all in the parser's UDP
+checksum stage, on 20,000 random cycles rather than a proof.
+
+DRC, routing and the figures' record then ran on their own
+(``--only drc,routing,levels,goals,faults -j 14 --record``,
+build/signoff/J-drc), where sign-off's process stayed small.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1055 s
+           note: the deck ran on 212 of the die's 1058 windows; --seed draws others
+           note: 178595 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  routing      5 of 5 items passed, 1134 s
+   figures: wire_length_um=1.5632e+06
+
+The goals, which read the bench's rate figures, could not be judged in that
+run. They passed with the design, bench and coverage groups in another
+(``--only design,bench,coverage,goals -j 8 --record``, build/signoff/J-goals),
+with 1000 words per kcycle in and out.
+Mutants were judged in CI (25 of 30, open). A whole run of this block does
+not fit in this machine's memory, so run J is signed off group by group and
+no run has given the verdict of all groups together. The pending row
+signoff_whole_run says so.

@@ -40,6 +40,11 @@ setup is the synthesis report with ideal clocks and no wire
 buffering, and area gives cells and instances. For E and F, hold is before
 and after the ECO stage (shift mode at FF).
 
+``runs/signoff.csv`` is written by ``signoff run --record``. It holds the
+figures that sign-off records from the runs of run J that reached their end:
+the wire length from the drc and routing run, and the bench's rates from the
+run of the goals (record r08, section 5).
+
 2 Records
 =========
 

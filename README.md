@@ -24,19 +24,23 @@ layout of RTL 9709c13, at which the RTL is frozen (specification section 16), bu
 | core_clk insertion delay | 350 ps (design target 300) | 326.2 ps at SS, 249.3 at TT, 210.0 at FF | `scripts/clock_report.tcl`, run J |
 | SLVT share of instances | 25% | 5.7% of 165,393 | `scripts/vt_share.tcl`, run J |
 | hold and delay cells, share of cell area | under 10% | 5.59% | `scripts/hold_share.tcl`, run J |
-| static IR drop per rail | 3% | 2.02% VDD, 1.71% VSS at the floorplan (estimate) | `flow/ir.tcl`, run J |
+| static IR drop per rail | 3% | 2.06% VDD, 2.20% VSS on the routed block, 169 mW | sign-off ir, run J |
+| equivalence, gate-level bench, LVS, supply grid, macros, crossings, netlist structure, power, constraints, clocks | pass | all pass | whole sign-off run, run J |
 | ingress and egress words per 1000 cycles | 1000 | 1000 and 1000; 1000 out with all flows in one row at 4 and 8 lanes | bench `test=workload`, `make lanes` |
 | bench runs | all pass | 12 of 12 | sign-off bench check, bench of aad7a00 |
 | coverage of lines and branches | 90% | 98.6% lines, 96.4% branches | sign-off coverage, bench of aad7a00 |
 | mutants caught | 26 of 30, 14 of 20 | **25 of 30 (miss)**, 18 of 20 | sign-off mutants, bench of aad7a00 |
 | global-route overflow, router markers | 0 | 0, 0 | run J |
+| DRC, routing | no marker beyond a stock block's | pass (212 of 1,058 windows drawn), 5 of 5 | sign-off drc and routing, run J |
 
 Hold cells by endpoint group in run J: SRAM input pins 0.64%, scan paths within one domain 3.93%,
 functional paths 1.02%, cross-domain scan paths 0%. The synthesized design holds 136,040 instances and
 41,521 flops, against the plan's estimate of about 50,000 and 17,000; the specification (section 15.4)
 gives the reasons, and section 16 the frozen outline (an L in a 456.84 by 228.42 um box, 104,351 um2,
 with 76,788 um2 of core). `runs/r08_clock_balance.rst` records run J. The open items stand in
-`signoff/pending`.
+`signoff/pending`: mutants (25 of 30 against 26), and the whole sign-off run, which the out-of-memory
+killer stopped after 24 groups had passed, because sign-off's own process needs 39 GB at this size. The
+remaining groups passed in runs of their own, so every group has been judged, but no single run has.
 
 ## Contents
 
