@@ -70,4 +70,8 @@ the block off. The other tools are listed in `tools/README.rst`.
 - `make final` builds the routed block and its GDS; `make handoff` writes GDS, LEF, Liberty, netlist,
   SPEF and SDC; `make signoff` rebuilds everything and runs `signoff run signoff/dunedin_vxp.toml` and the
   own checks.
+- At this size a whole sign-off run needs more than the 47 GB of the machine that built run J, because
+  sign-off's own process holds 39 GB beside its tools. There the groups were run with `--only` and a
+  folder of their own each (`--out`), as `runs/r08_clock_balance.rst` lists; only a whole run's verdict
+  signs the block off.
 - A stage is redone when the content of its inputs changes, so `build/` may be kept between checkouts.
