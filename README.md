@@ -25,7 +25,7 @@ layout of RTL 9709c13, at which the RTL is frozen (specification section 16), bu
 | SLVT share of instances | 25% | 5.7% of 165,393 | `scripts/vt_share.tcl`, run J |
 | hold and delay cells, share of cell area | under 10% | 5.59% | `scripts/hold_share.tcl`, run J |
 | static IR drop per rail | 3% | 2.06% VDD, 2.20% VSS on the routed block, 169 mW | sign-off ir, run J |
-| equivalence, gate-level bench, LVS, supply grid, macros, crossings, netlist structure, power, constraints, clocks | pass | all pass | whole sign-off run, run J |
+| equivalence, gate-level bench, LVS, supply grid, macros, crossings, netlist structure, power, constraints, clocks | pass | all pass | whole sign-off run of run J, before it was stopped at DRC |
 | ingress and egress words per 1000 cycles | 1000 | 1000 and 1000; 1000 out with all flows in one row at 4 and 8 lanes | bench `test=workload`, `make lanes` |
 | bench runs | all pass | 12 of 12 | sign-off bench check, bench of aad7a00 |
 | coverage of lines and branches | 90% | 98.6% lines, 96.4% branches | sign-off coverage, bench of aad7a00 |
