@@ -74,3 +74,8 @@ min = 1000
 [[goal]]
 figure = "bench_egress_words_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: the L in a 456.84 x 228.42 um box at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 104352
