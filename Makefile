@@ -117,8 +117,22 @@ OWN_CHECKS_DIR ?= build/checks
 FINAL_DEF      := $(PNR_DIR)/6_final.def
 FINAL_SPEF     := $(PNR_DIR)/6_final.spef
 
-.PHONY: signoff own-checks
-signoff: final handoff
+# A whole sign-off run of this block peaks near 50 GB (record r09), so it
+# needs memory and swap of about 80 GB together; a run without them is killed
+# in its DRC step.
+SIGNOFF_MEMORY_GB ?= 80
+
+.PHONY: signoff own-checks signoff-memory
+signoff-memory:
+	@total=$$(awk '/^(MemTotal|SwapTotal):/ {sum += $$2} END {print int(sum / 1048576)}' /proc/meminfo); \
+	if [ $$total -lt $(SIGNOFF_MEMORY_GB) ]; then \
+	  echo "signoff: this machine has $$total GB of memory and swap together, and a whole run needs $(SIGNOFF_MEMORY_GB) GB."; \
+	  echo "signoff: add swap (see the README, section on sign-off) or run on a larger machine."; \
+	  exit 1; \
+	fi; \
+	echo "signoff: $$total GB of memory and swap"
+
+signoff: signoff-memory final handoff
 	status=0; \
 	$(SIGNOFF) run signoff/dunedin_vxp.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -158,6 +172,7 @@ check-floorplan-bad:
 	mkdir -p $(PNR_REPORTS)
 	! PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=tests/cases/bad_floorplan.def $(OPENROAD) -exit \
 	  scripts/check_floorplan.tcl > $(PNR_REPORTS)/check_floorplan_bad.log 2>&1
+	grep "^outline  *FAIL" $(PNR_REPORTS)/check_floorplan_bad.log
 	grep "FAIL" $(PNR_REPORTS)/check_floorplan_bad.log
 
 PICTURE_DEF ?= $(PNR_DIR)/2_place.def

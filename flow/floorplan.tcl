@@ -22,11 +22,15 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Outline size
+# Outline
 # ----------------------------------------------------------------------------
-# The core is the macro area plus the cell area with every flop counted as its
-# scan twin, at the planned utilization. FLOOR_CELL_AREA freezes the figure.
-set utilization 0.52
+# The L was frozen with the RTL: a 456.84 x 228.42 um box with its elbow at
+# (228.42, 114.21), sized from the cell area with every flop counted as its
+# scan twin at 52% utilization. It no longer follows the netlist.
+set height      228.42
+set width       456.84
+set elbow_x     228.42
+set elbow_y     114.21
 set margin      1.08
 set row_height  0.27
 set site_width  0.054
@@ -46,22 +50,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-if {[info exists ::env(FLOOR_CELL_AREA)] && $::env(FLOOR_CELL_AREA) ne ""} {
-  set cell_area $::env(FLOOR_CELL_AREA)
-}
-set core_target [expr {($macro_area + $cell_area) / $utilization}]
 
-# The core is the die L of height H shrunk by the margin m, with an area of
-# 1.5 H^2 - 6 m H + 4 m^2. H is solved for and rounded up to two rows, so that
-# the elbow lies on a row edge.
-set height_exact [expr {(6.0 * $margin + sqrt(12.0 * $margin * $margin + 6.0 * $core_target)) / 3.0}]
-set height [expr {ceil($height_exact / (2 * $row_height)) * 2 * $row_height}]
-set width  [expr {2 * $height}]
-set elbow_x [expr {$width / 2}]
-set elbow_y [expr {$height / 2}]
-
-puts [format "Outline: macros %.0f um2, cells %.0f um2, core target %.0f um2, die %.2f x %.2f um" \
-  $macro_area $cell_area $core_target $width $height]
+puts [format "Outline: macros %.0f um2, cells %.0f um2, die %.2f x %.2f um (frozen)" \
+  $macro_area $cell_area $width $height]
 
 # ----------------------------------------------------------------------------
 # L die and core

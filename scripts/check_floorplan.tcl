@@ -39,13 +39,25 @@ set margin [um [expr {[$core xMin] - [$die xMin]}]]
 set elbow_x [expr {$width / 2}]
 set elbow_y [expr {$height / 2}]
 
-# The database gives no corner list to Tcl, so the DEF statement is read.
+# The database gives no corner list to Tcl, so the DEF statement is read. The
+# die must be the L frozen with the RTL, corner for corner.
+set frozen_die {0 0  0 228420  228420 228420  228420 114210  456840 114210  456840 0}
 set channel [open $::env(CHECK_DEF)]
-regexp {DIEAREA([^;]*);} [read $channel] -> die_statement
+set def_text [read $channel]
 close $channel
-set corners [regexp -all {\(} $die_statement]
-set outline_ok [expr {$corners == 6 && abs($width - 2 * $height) < 0.01}]
-verdict outline $outline_ok [format "%d corners, %.2f x %.2f um" $corners $width $height]
+regexp {DIEAREA([^;]*);} $def_text -> die_statement
+regexp {UNITS DISTANCE MICRONS (\d+)} $def_text -> def_units
+set die_corners [regsub -all {[()]} [string trim $die_statement] {}]
+set die_corners [regexp -all -inline {\S+} $die_corners]
+set units [expr {$def_units / 1000.0}]
+set outline_ok [expr {[llength $die_corners] == [llength $frozen_die]}]
+foreach value $die_corners frozen $frozen_die {
+  if {$outline_ok && abs($value / $units - $frozen) > 0.5} {
+    set outline_ok 0
+  }
+}
+verdict outline $outline_ok [format "%d corners, %.2f x %.2f um (frozen L 456.84 x 228.42 um, elbow 228.42, 114.21)" \
+  [expr {[llength $die_corners] / 2}] $width $height]
 
 # ----------------------------------------------------------------------------
 # Utilization over the L
