@@ -9,7 +9,6 @@ PNR_DIR         ?= build/pnr
 PNR_REPORTS     ?= $(PNR_DIR)/reports
 PNR_NETLIST     ?= $(SYNTH_NETLIST)
 PNR_SDC         ?= constraints/dunedin_vxp_flow.sdc
-FLOOR_CELL_AREA ?=
 
 # The tree builder spends skew on data paths unless a limit bounds it, and
 # aims its leaves at the slew given here (SS, ps).
@@ -28,7 +27,7 @@ MODE_SDCS ?= func $(CURDIR)/constraints/dunedin_vxp_func.sdc shift $(CURDIR)/con
 
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) \
   RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) NETLIST=$(PNR_NETLIST) \
-  SDC_FILE=$(PNR_SDC) FLOOR_CELL_AREA=$(FLOOR_CELL_AREA) CTS_ARGS="$(CTS_ARGS)" \
+  SDC_FILE=$(PNR_SDC) CTS_ARGS="$(CTS_ARGS)" \
   ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" MODE_SDCS="$(MODE_SDCS)"
 
 PNR_SETUP := flow/setup.tcl $(PNR_SDC) $(sort $(wildcard constraints/*.sdc))
@@ -47,7 +46,7 @@ endef
 # settings and the stamp of the stage before it (see the Makefile).
 stage_inputs_1_floorplan  = $(PNR_NETLIST) $(PNR_SETUP) flow/floorplan.tcl flow/macros.tcl \
                             flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-stage_settings_1_floorplan = $(PLATFORM_DIR) $(PNR) $(FLOOR_CELL_AREA)
+stage_settings_1_floorplan = $(PLATFORM_DIR) $(PNR)
 stage_inputs_1_floorplan_ir = $(STAMP_DIR)/1_floorplan.stamp flow/ir.tcl
 stage_inputs_2_1_global   = $(STAMP_DIR)/1_floorplan.stamp flow/global_place.tcl \
                             flow/scan_stitch.tcl flow/checks.tcl
