@@ -702,3 +702,92 @@ die area of the L                      78,264 um2
 core area of the L                     76,788 um2
 macros and cells at freeze             39,821 um2, 51.9% of the core
 =====================================  ============================================
+
+17 Verification
+===============
+
+The testbench drives the port at its pins only and checks every output
+packet, response and counter against a reference model of this
+specification. Sign-off runs its twelve tests in the simulator, on the RTL,
+on the netlists and on every drawn mutant. The bench names no signal inside
+the design, because those names do not exist in a netlist.
+
+17.1 Race checks
+----------------
+
+Some cases occur only when two events meet within a few cycles, and a
+change of timing elsewhere can move them apart without any check failing.
+Each such case therefore counts, at the pins, the runs that reached it, and
+fails when the count is 0. The cases are listed below.
+
+===========  ================================================================
+Case         Counted when
+===========  ================================================================
+flush        the flushed head was not sent, and the flush request was
+             accepted within 15 ns of the head's release time
+core reset   a linked head of flows 40 to 47 is still waiting when core_rst_n
+             falls, so its due entry is valid
+one row      every burst leaves from exactly the flows of due-table row 0,
+             one packet each, at 4 or 8 release lanes
+===========  ================================================================
+
+The test options race_shift_ns and lanes move both races out of their
+windows or set the release lane count of the one-row case.
+
+17.2 Mutants that no input shows
+--------------------------------
+
+Sign-off draws 30 mutants over all modules and requires 26 to be caught.
+Five of the default draw survive the testbench. Each changes no output
+under any input that this specification allows, for the reasons given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 27 65
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 6
+     - egress_align, bit 1 of the last-byte index inverted in the compare
+       with 16 that forms the arrival byte mask
+     - The index lies between 0 and 47, so it is 16 or more exactly when
+       bit 5 or bit 4 is set. Bit 1 never decides that compare, and the
+       mutant is equivalent to the RTL.
+   * - 7
+     - buffer, the valid bit of the younger write-queue entry taken as set
+       when the input register is granted a bank
+     - A queue entry is written in the cycle after it is loaded, because
+       the read that blocked it has moved to the next bank or is a header
+       cycle, so the younger entry is never loaded and always reads as
+       invalid. The mutant then blocks the input register whenever its bank
+       equals the stale bank of that entry, but the bank is written anyway,
+       and the same word is only queued again and written a second time to
+       the same row one cycle later. The packet's link waits one more cycle
+       for the queue, in order with every younger request. No output word
+       or order changes, and no requirement fixes link timing to the cycle.
+   * - 8
+     - release context output register, bit 1 inverted on the hold path,
+       so the bit toggles in every cycle without a read
+     - Release_time takes the row in stage 3 and a configuration read takes
+       it in the same stage. That stage follows the read through the macro
+       without a stall and samples the output register in the cycle after
+       it loads, before the first toggle. No reader ever takes the held
+       value.
+   * - 22
+     - ptp_time, bit 6 of the loaded fraction of local time inverted
+     - Local time is loaded at each capture with an error of 2^-18 ns
+       (about 4 fs), and the next capture replaces it, so the error never
+       accumulates. It moves an integer-ns step of local time by one cycle
+       in about one cycle in 260,000 (64 / 2^24). Release times and register 0x009
+       are specified to the ns and to the pick sweep, not to the cycle.
+   * - 27
+     - reorder, the write-back of every access forced on
+     - An access without a write-back (a discarded pick, a link that is
+       late, duplicate or beyond the window, a configuration read or a
+       refused write) computes a row equal to the newest row of the flow,
+       so writing it back leaves the receive context unchanged. The extra
+       write-back uses a port cycle that sustained traffic already gives
+       to the write-backs of writing accesses. At most it delays a later
+       access by one cycle, in order, which no output shows.

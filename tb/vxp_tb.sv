@@ -63,6 +63,8 @@ module vxp_tb;
   real          period_ns;
   real          ppm;
   bit           verbose;
+  real          race_shift_ns;
+  int           row_flows;
   bit [63:0]    rng;
   vxp_ref_model model;
 
@@ -71,6 +73,8 @@ module vxp_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8889;
     if (!$value$plusargs("ppm=%f", ppm)) ppm = 0.0;
+    if (!$value$plusargs("race_shift_ns=%f", race_shift_ns)) race_shift_ns = 0.0;
+    if (!$value$plusargs("lanes=%d", row_flows)) row_flows = 8;
     verbose = $test$plusargs("verbose");
     rng = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 20) ^ 64'(test_name.len());
     for (int i = 0; i < test_name.len(); i++) rng = rng * 64'd31 + 64'(test_name[i]);
@@ -218,6 +222,8 @@ module vxp_tb;
     word_index = 0;
   endtask
 
+  realtime flush_accepted;
+
   task automatic config_accepted(vxp_packet p, realtime now);
     bit [127:0] wdata;
     response_t r;
@@ -227,6 +233,7 @@ module vxp_tb;
     end
     for (int i = 0; i < 16; i++) wdata[127 - 8 * i -: 8] = p.data[4 + i];
     r = model.request(p.data[0], p.data[1], get16(p.data, 2), wdata, now);
+    if (p.data[0] == OP_FLUSH) flush_accepted = now;
   endtask
 
   // Inputs are driven and outputs sampled at the falling edge, so the bench
@@ -942,14 +949,18 @@ module vxp_tb;
 
     task test_one_row();
       bit [15:0] seq [8];
+      bit row_seen [8];
       int size;
       int out_before;
+      int first;
+      int flows_out;
       realtime first_sop;
       realtime span;
       bit [31:0] ts;
       int rate;
       int lowest_rate;
 
+      if (row_flows != 4 && row_flows != 8) fail($sformatf("no one-row case for %0d lanes", row_flows));
       start_port();
       check_late = 1;
       lowest_rate = 1000;
@@ -960,28 +971,47 @@ module vxp_tb;
       end
       config_sync();
 
+      // Flows 0 to row_flows - 1 share due-table row 0
       for (int burst = 0; burst < 4; burst++) begin
         size = (burst % 2 == 0) ? 4 : 9;
         wait_media_phase();
         ts = media_now(0);
         out_before = packets_out;
-        for (int f = 0; f < 8; f++) begin
+        first = released.size();
+        for (int f = 0; f < row_flows; f++) begin
           send(word_packet(f, seq[f], size, ts), 0.0);
           seq[f]++;
         end
         while (packets_out < out_before + 1) @(posedge core_clk);
         first_sop = released[released.size() - 1].t_released;
-        while (packets_out < out_before + 8) begin
+        while (packets_out < out_before + row_flows) begin
           @(posedge core_clk);
-          if ($realtime - first_sop > 5000.0) fail("a burst of flows 0-7 did not leave");
+          if ($realtime - first_sop > 5000.0) fail($sformatf("a burst of flows 0-%0d did not leave", row_flows - 1));
         end
         span = (last_out_end - first_sop) / period_ns;
-        rate = 8 * size * 1000 / (int'(span) + 1);
+        rate = row_flows * size * 1000 / (int'(span) + 1);
         if (rate < lowest_rate) lowest_rate = rate;
-        $display("%0.1f ns burst %0d: 8 packets of %0d words left in %0d cycles, %0d words per kcycle", $realtime, burst,
-                 size, int'(span), rate);
-        if (span > 8 * size + 40) begin
-          fail($sformatf("8 due packets of flows 0-7 took %0d cycles, more than %0d", int'(span), 8 * size + 40));
+        $display("%0.1f ns burst %0d: %0d packets of %0d words left in %0d cycles, %0d words per kcycle", $realtime,
+                 burst, row_flows, size, int'(span), rate);
+        if (span > row_flows * size + 40) begin
+          fail($sformatf("%0d due packets of flows 0-%0d took %0d cycles, more than %0d", row_flows, row_flows - 1,
+                         int'(span), row_flows * size + 40));
+        end
+
+        // Exactly one row of flows left
+        foreach (row_seen[f]) row_seen[f] = 0;
+        flows_out = 0;
+        for (int i = first; i < released.size(); i++) begin
+          if (released[i].flow >= row_flows) begin
+            $error("flow %0d left in a burst of row 0 at %0d lanes", released[i].flow, row_flows);
+            fail("burst left row 0");
+          end
+          if (!row_seen[released[i].flow]) flows_out++;
+          row_seen[released[i].flow] = 1;
+        end
+        if (flows_out != row_flows) begin
+          $error("%0d flows of row 0 left, not %0d", flows_out, row_flows);
+          fail("burst did not fill row 0");
         end
         wait_quiet();
       end
@@ -1657,9 +1687,16 @@ module vxp_tb;
     task flush_slot_reuse(int flow);
       bit [31:0] ts;
       real phase;
+      localparam real FLUSH_WINDOW_NS = 15.0;
       bit [15:0] base;
       realtime flush_at;
+      vxp_packet head;
+      int first;
+      bit sent;
+      real lead;
+      int races;
 
+      races = 0;
       model.flush_lenient = 1;
       enable_flow(flow, release_row(0, 0, 1));
       config_sync();
@@ -1672,16 +1709,28 @@ module vxp_tb;
         write_register(REG_TR_OFFSET, 32'(1200 + int'(phase)));
         config_sync();
         ts = media_now(0);
-        flush_at = 488.0 + 3.0 * pass;
-        send(word_packet(flow, base + 16'd1, 2, past_ts()), 0.0);
+        flush_at = 488.0 + 3.0 * pass + race_shift_ns;
+        first = released.size();
+        head = word_packet(flow, base + 16'd1, 2, past_ts());
+        send(head, 0.0);
         void'(request(OP_FLUSH, 16'(flow), 0, flush_at));
         send(word_packet(flow, base + 16'd50, 2, ts), flush_at);
         wait_quiet();
+
+        // Race reached
+        sent = 0;
+        for (int i = first; i < released.size(); i++) sent |= released[i] == head;
+        lead = flush_accepted - head.release_early;
+        if (!sent && lead > -FLUSH_WINDOW_NS && lead < FLUSH_WINDOW_NS) races++;
       end
       write_register(REG_TR_OFFSET, 0);
       config_sync();
       model.flush_lenient = 0;
-      $display("%0.1f ns flushed slot reuse checked over 6 flush times", $realtime);
+      if (races == 0) begin
+        $error("no flush met a due head within %0.1f ns", FLUSH_WINDOW_NS);
+        fail("flushed slot reuse never raced a pick");
+      end
+      $display("%0.1f ns flushed slot reuse checked over 6 flush times, %0d raced a due head", $realtime, races);
     endtask
 
     // --------------------------------------------------------------------------
@@ -1986,8 +2035,10 @@ module vxp_tb;
       bit [31:0] linear;
       bit [31:0] stale;
       realtime target;
-      realtime released;
+      realtime reset_end;
+      int cleared;
 
+      cleared = 0;
       for (int pass = 0; pass < 4; pass++) begin
         wait_quiet();
         for (int i = 0; i < COUNT; i++) begin
@@ -2007,17 +2058,23 @@ module vxp_tb;
           heads[i] = word_packet(FIRST + i, 16'd501, 2, past_ts());
           send(heads[i], 0.0);
         end
-        wait_ns(150.0);
+        wait_ns(150.0 + race_shift_ns);
         stale = model.linear_at(heads[0].t_eop_in) + 32'(int'(REORDER_WAIT_NS));
 
         // Reset with every head waiting
         tod_next_edge = ptp_edges + 100000;
         @(negedge core_clk);
+        foreach (heads[i]) begin
+          bit sent;
+          sent = 0;
+          foreach (released[k]) sent |= released[k] == heads[i];
+          if (!sent && heads[i].t_eop_in > 0.0) cleared++;
+        end
         core_rst_n = 0;
         cycles(8);
         @(negedge core_clk);
         core_rst_n = 1;
-        released = $realtime;
+        reset_end = $realtime;
         clear_pending = 1;
         while (fab_ready !== 1'b1) @(negedge core_clk);
 
@@ -2027,7 +2084,7 @@ module vxp_tb;
           void'(request(OP_RX_WRITE, 16'(FIRST + i), {112'h0, 16'd700}));
         end
         config_sync();
-        while ($realtime < released + real'(stale) - real'(1 + 4 * pass)) @(negedge core_clk);
+        while ($realtime < reset_end + real'(stale) - real'(1 + 4 * pass)) @(negedge core_clk);
         for (int i = 0; i < COUNT; i++) send(word_packet(FIRST + i, 16'd701, 2, past_ts()), 0.0);
         wait_quiet();
 
@@ -2035,7 +2092,11 @@ module vxp_tb;
         wait_time_valid();
         configure_port();
       end
-      $display("%0.1f ns no due entry outlived 4 core resets", $realtime);
+      if (cleared == 0) begin
+        $error("no waiting head held a due entry at a core reset");
+        fail("stale due entries never met a core reset");
+      end
+      $display("%0.1f ns no due entry outlived 4 core resets, %0d were cleared", $realtime, cleared);
     endtask
 
     // --------------------------------------------------------------------------

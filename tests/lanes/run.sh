@@ -82,7 +82,8 @@ fi
 status=0
 for test in one_row workload; do
   log=$build/$test.log
-  "$build/obj/bench" +test="$test" +period_ns="$period" > "$log" 2>&1 || true
+  # one_row sends one burst per due-table row, so it needs the lane count
+  "$build/obj/bench" +test="$test" +lanes="$lanes" +period_ns="$period" > "$log" 2>&1 || true
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
   last=$(grep -v "^- " "$log" | tail -1 || true)
   if [ "$test" = one_row ]; then
