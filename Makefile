@@ -187,3 +187,16 @@ $(PNR_DIR)/place.png: $(PICTURE_DEF) flow/picture.tcl
 $(PNR_DIR)/final.png: $(STAMP_DIR)/6_final_gds.stamp flow/picture.tcl | $(PNR_DIR)/6_final.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$(abspath $@) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(PNR_REPORTS)/final_picture.log 2>&1
+
+# The README's floorplan picture. It is drawn at full size, because cells are
+# drawn only above a size on screen, and then scaled to 1000 pixels.
+CONVERT ?= convert
+
+.PHONY: floorplan-picture
+floorplan-picture: doc/floorplan.png
+
+doc/floorplan.png: $(FINAL_DEF) flow/floorplan_picture.tcl
+	mkdir -p $(PNR_REPORTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $(PNR_REPORTS)/floorplan_full.png) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/floorplan_picture.tcl > $(PNR_REPORTS)/floorplan_picture.log 2>&1
+	$(CONVERT) $(PNR_REPORTS)/floorplan_full.png -resize 1000x -level 0,75% -colors 64 PNG8:$@
