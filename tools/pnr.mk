@@ -61,7 +61,7 @@ stage_settings_5_eco      = $(ECO_REPAIR_ARGS)
 stage_inputs_6_final      = $(STAMP_DIR)/5_eco.stamp flow/finish.tcl
 stage_inputs_6_final_gds  = $(STAMP_DIR)/6_final.stamp flow/stream_gds.py
 stage_settings_6_final_gds = $(KLAYOUT)
-stage_inputs_handoff      = $(STAMP_DIR)/6_final_gds.stamp flow/handoff.tcl $(HANDOFF_SDC)
+stage_inputs_handoff      = $(STAMP_DIR)/6_final_gds.stamp flow/handoff.tcl $(PNR_SETUP)
 
 $(STAMP_DIR)/1_floorplan.stamp: $(PNR_NETLIST)
 $(STAMP_DIR)/1_floorplan_ir.stamp: $(STAMP_DIR)/1_floorplan.stamp
@@ -124,21 +124,81 @@ $(PNR_DIR)/6_final.odb: $(STAMP_DIR)/6_final.stamp | $(PNR_DIR)/5_eco.odb
 	$(call run_pnr,flow/finish.tcl,6_final)
 	grep -h "^tns" $(PNR_REPORTS)/6_final_timing.rpt
 
-HANDOFF_DIR ?= build/handoff
-HANDOFF_SDC ?= constraints/dunedin_vxp_func.sdc
-HANDOFF_ENV  = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(CURDIR)/$(HANDOFF_SDC)
+HANDOFF_DIR       ?= build/handoff
+HANDOFF_LOGS       = $(HANDOFF_DIR)/logs
+HANDOFF_CHECK_DIR  = $(HANDOFF_DIR)/check
+HANDOFF_CORNERS    = SS TT FF
+HANDOFF_TOLERANCE ?= 5
+
+define run_handoff
+	$(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) $(PNR) -exit flow/handoff.tcl \
+	  > $(HANDOFF_LOGS)/$(1).log 2>&1 || (grep -h "ERROR\|Error" $(HANDOFF_LOGS)/$(1).log | tail -20 && false)
+endef
 
 # Each corner's Liberty view is written in a session of its own, because with
-# several corners loaded the fast view takes the slow clock-to-output.
+# several corners loaded the fast view takes the slow clock-to-output. The
+# session of func writes the views SDC, so it comes first.
 $(HANDOFF_DIR)/dunedin_vxp.lef: $(STAMP_DIR)/handoff.stamp | $(PNR_DIR)/6_final.gds
-	mkdir -p $(HANDOFF_DIR)
-	$(call run_pnr,flow/handoff.tcl,handoff_constraints,$(HANDOFF_ENV) HANDOFF_VIEW=constraints)
-	$(call run_pnr,flow/handoff.tcl,handoff_SS,$(HANDOFF_ENV) HANDOFF_VIEW=SS)
-	$(call run_pnr,flow/handoff.tcl,handoff_TT,$(HANDOFF_ENV) HANDOFF_VIEW=TT)
-	$(call run_pnr,flow/handoff.tcl,handoff_FF,$(HANDOFF_ENV) HANDOFF_VIEW=FF)
+	mkdir -p $(HANDOFF_LOGS)
+	$(call run_handoff,func)
+	$(call run_handoff,shift)
+	$(call run_handoff,SS)
+	$(call run_handoff,TT)
+	$(call run_handoff,FF)
 	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/dunedin_vxp.gds
-	cp $(PNR_DIR)/dunedin_vxp.v $(HANDOFF_DIR)/dunedin_vxp.v
+	cp $(PNR_DIR)/6_final.v $(HANDOFF_DIR)/dunedin_vxp.v
 	ls -l $(HANDOFF_DIR)
+
+# ------------------------------------------------------------------------------
+# Hand-off views read back
+# ------------------------------------------------------------------------------
+# The abstract and netlist are read by the router under a top that holds the
+# block. Each corner's Liberty view is timed against the flat netlist with its
+# SPEF, and a port arc more than HANDOFF_TOLERANCE ps away from the flat block
+# fails. A check passes only by its .pass file, which a failure leaves absent.
+HANDOFF_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_CHECKS    = $(HANDOFF_CHECK_DIR)/lef.pass $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/timing_%.pass)
+HANDOFF_SCRIPTS   = scripts/handoff_check_top.tcl
+
+$(HANDOFF_CHECK_DIR)/lef.pass: $(HANDOFF_DIR)/dunedin_vxp.lef scripts/handoff_check_lef.tcl $(HANDOFF_SCRIPTS)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	rm -f $@
+	$(HANDOFF_CHECK_ENV) CHECK_DIR=$(HANDOFF_CHECK_DIR) CHECK_DEF=$(PNR_DIR)/6_final.def $(PNR) -exit \
+	  scripts/handoff_check_lef.tcl > $(HANDOFF_CHECK_DIR)/lef.log 2>&1; \
+	  status=$$?; grep -h "^size\|^ports\|^pins\|^  \|^obstructions\|^WARNING\|^handoff_check" \
+	  $(HANDOFF_CHECK_DIR)/lef.log; test $$status -eq 0
+	grep -q "^handoff_check_lef PASS" $(HANDOFF_CHECK_DIR)/lef.log
+	touch $@
+
+$(HANDOFF_CHECK_DIR)/timing_%.pass: $(HANDOFF_DIR)/dunedin_vxp.lef scripts/handoff_check_timing.tcl $(HANDOFF_SCRIPTS)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	rm -f $@
+	$(HANDOFF_CHECK_ENV) CHECK_DIR=$(HANDOFF_CHECK_DIR) CORNER=$* CHECK_SIDE=block $(OPENROAD) -exit scripts/handoff_check_timing.tcl \
+	  > $(HANDOFF_CHECK_DIR)/timing_block_$*.log 2>&1 || (grep -h "FAIL\|Error" $(HANDOFF_CHECK_DIR)/timing_block_$*.log && false)
+	$(HANDOFF_CHECK_ENV) CHECK_DIR=$(HANDOFF_CHECK_DIR) CORNER=$* CHECK_SIDE=view CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) $(OPENROAD) -exit \
+	  scripts/handoff_check_timing.tcl > $(HANDOFF_CHECK_DIR)/timing_view_$*.log 2>&1; \
+	  status=$$?; sed -n '/^Slack/,$$p' $(HANDOFF_CHECK_DIR)/timing_view_$*.log; test $$status -eq 0
+	grep -q "^handoff_check_timing PASS" $(HANDOFF_CHECK_DIR)/timing_view_$*.log
+	touch $@
+
+# Each check must refuse a bad view: the abstract with one pin taken out, and
+# the FF Liberty view timed as if it were SS.
+HANDOFF_BAD_DIR = $(HANDOFF_CHECK_DIR)/bad
+
+.PHONY: handoff-check handoff-check-bad
+handoff-check: $(HANDOFF_CHECKS)
+handoff: handoff-check
+
+handoff-check-bad: $(HANDOFF_CHECK_DIR)/timing_SS.pass
+	mkdir -p $(HANDOFF_BAD_DIR)
+	sed '/^  PIN mac_valid$$/,/^  END mac_valid$$/d' $(HANDOFF_DIR)/dunedin_vxp.lef > $(HANDOFF_BAD_DIR)/no_pin.lef
+	! $(HANDOFF_CHECK_ENV) CHECK_DIR=$(HANDOFF_BAD_DIR) CHECK_DEF=$(PNR_DIR)/6_final.def \
+	  CHECK_LEF=$(HANDOFF_BAD_DIR)/no_pin.lef $(PNR) -exit scripts/handoff_check_lef.tcl > $(HANDOFF_BAD_DIR)/lef.log 2>&1
+	grep "FAIL" $(HANDOFF_BAD_DIR)/lef.log
+	cp $(HANDOFF_CHECK_DIR)/slack_block_SS.txt $(HANDOFF_BAD_DIR)/
+	! $(HANDOFF_CHECK_ENV) CHECK_DIR=$(HANDOFF_BAD_DIR) CORNER=SS CHECK_SIDE=view CHECK_LIB=$(HANDOFF_DIR)/dunedin_vxp_FF.lib \
+	  CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) $(OPENROAD) -exit scripts/handoff_check_timing.tcl > $(HANDOFF_BAD_DIR)/timing.log 2>&1
+	sed -n '/^Slack/,$$p' $(HANDOFF_BAD_DIR)/timing.log
 
 .PHONY: floorplan ir global place cts route balance eco
 floorplan: $(PNR_DIR)/1_floorplan.odb
