@@ -155,6 +155,28 @@ own-checks: final
 	tools/reset_check.sh $(PNR_DIR)/dunedin_vxp.v || status=1; \
 	exit $$status
 
+# Hold cells and worst hold slack by endpoint group, in both modes at three
+# corners. Without HOLD_GROUPS_SPEF the wires are estimated from placement.
+HOLD_GROUPS_DIR  ?= $(OWN_CHECKS_DIR)/hold_groups
+HOLD_GROUPS_DEF  ?= $(FINAL_DEF)
+HOLD_GROUPS_SPEF ?= $(FINAL_SPEF)
+
+.PHONY: hold-groups
+hold-groups:
+	mkdir -p $(HOLD_GROUPS_DIR)
+	status=0; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(HOLD_GROUPS_DEF) CHECK_SPEF=$(HOLD_GROUPS_SPEF) \
+	      MODE=$$mode CORNER=$$corner $(OPENROAD) -threads 4 -exit scripts/hold_groups.tcl \
+	      > $(HOLD_GROUPS_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -h "^hold_groups [PF]" $(HOLD_GROUPS_DIR)/$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	sed -n '/^endpoint group.*share/,/^reaching/p' $(HOLD_GROUPS_DIR)/func_SS.log; \
+	HOLD_GROUPS_LOGS=$(HOLD_GROUPS_DIR) tclsh scripts/hold_groups.tcl || status=1; \
+	exit $$status
+
 # ------------------------------------------------------------------------------
 # Pictures and floorplan check
 # ------------------------------------------------------------------------------
