@@ -152,9 +152,10 @@ proc nearest_edge {box} {
     if {$gap < $best_gap} {
       set best $name
       set best_gap $gap
+      set best_edge $edge
     }
   }
-  return [list $best $best_gap]
+  return [list $best $best_gap $best_edge]
 }
 
 # ----------------------------------------------------------------------------
@@ -233,7 +234,7 @@ foreach mterm [$master getMTerms] {
       }
     }
   }
-  lassign [nearest_edge [lrange [lindex $lef_shapes 0] 1 end]] lef_edge lef_gap
+  lassign [nearest_edge [lrange [lindex $lef_shapes 0] 1 end]] lef_edge lef_gap lef_line
   lassign [nearest_edge [lrange [lindex $def_shapes 0] 1 end]] def_edge def_gap
   if {!$same || $lef_edge ne $def_edge} {
     lappend mismatched "$name (LEF [lindex $lef_shapes 0] on $lef_edge, DEF [lindex $def_shapes 0] on $def_edge)"
@@ -243,7 +244,7 @@ foreach mterm [$master getMTerms] {
   set key "$lef_edge [lindex $lef_shapes 0 0]"
   dict incr edge_count $key
   if {$lef_gap > 0.0005} {
-    lappend off_edge [list $lef_gap $name $lef_edge]
+    lappend off_edge [list $lef_gap $name $lef_edge [lindex $lef_shapes 0] $lef_line]
   }
 }
 puts "pins         $compared signal pins as in the DEF, [llength $mismatched] differing"
@@ -256,29 +257,70 @@ if {[llength $mismatched] > 0} {
 }
 
 # A pin short of its edge is the DEF's own placement, so it is reported here
-# and not failed: the top must reach it through the abstract's obstruction.
+# and fails only below, where its strip to the edge is obstructed.
 if {[llength $off_edge] > 0} {
   set worst [lindex [lsort -real -decreasing -index 0 $off_edge] 0]
   puts [format "WARNING      %d pins end short of their die edge, up to %.3f um (%s on %s), as in the DEF" \
-          [llength $off_edge] {*}$worst]
+          [llength $off_edge] {*}[lrange $worst 0 2]]
 }
 
 # ----------------------------------------------------------------------------
 # Obstructions
 # ----------------------------------------------------------------------------
+# The box is cut at every x and y of the die, so that each piece lies wholly
+# inside or outside the outline, and the pieces outside are summed.
+proc area_outside_die {box} {
+  global die
+  lassign $box xl yl xh yh
+  set xs [lsort -real -unique [concat $xl $xh [lmap {x y} $die { expr {$x > $xl && $x < $xh ? $x : [continue]} }]]]
+  set ys [lsort -real -unique [concat $yl $yh [lmap {x y} $die { expr {$y > $yl && $y < $yh ? $y : [continue]} }]]]
+  set area 0.0
+  foreach x1 [lrange $xs 0 end-1] x2 [lrange $xs 1 end] {
+    foreach y1 [lrange $ys 0 end-1] y2 [lrange $ys 1 end] {
+      if {![point_inside [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] $die]} {
+        set area [expr {$area + ($x2 - $x1) * ($y2 - $y1)}]
+      }
+    }
+  }
+  return $area
+}
+
 set obstruction_layers [dict create]
-set outside 0
+set obstruction_boxes [dict create]
+set outside {}
 foreach box [$master getObstructions] {
   set layer [$box getTechLayer]
   if {$layer eq "NULL"} continue
-  dict incr obstruction_layers [$layer getName]
-  set xl [expr {[$box xMin] / $micron + 0.01}]
-  set yl [expr {[$box yMin] / $micron + 0.01}]
-  set xh [expr {[$box xMax] / $micron - 0.01}]
-  set yh [expr {[$box yMax] / $micron - 0.01}]
-  foreach {x y} [list $xl $yl $xl $yh $xh $yh $xh $yl] {
-    if {![point_inside $x $y $die]} {
-      incr outside
+  set name [$layer getName]
+  dict incr obstruction_layers $name
+  set shape [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / $micron} }]
+  dict lappend obstruction_boxes $name $shape
+  set area [area_outside_die $shape]
+  if {$area > 1e-6} {
+    lappend outside [list $area $name {*}$shape]
+  }
+}
+
+# Strips between pins and their edges
+set blocked {}
+foreach entry $off_edge {
+  lassign $entry gap name edge shape line
+  lassign $shape layer xl yl xh yh
+  lassign $line x1 y1 x2 y2
+  if {$x1 == $x2 && $xh <= $x1} {
+    lassign [list $xh $yl $x1 $yh] sxl syl sxh syh
+  } elseif {$x1 == $x2} {
+    lassign [list $x1 $yl $xl $yh] sxl syl sxh syh
+  } elseif {$yh <= $y1} {
+    lassign [list $xl $yh $xh $y1] sxl syl sxh syh
+  } else {
+    lassign [list $xl $y1 $xh $yl] sxl syl sxh syh
+  }
+  if {![dict exists $obstruction_boxes $layer]} continue
+  foreach box [dict get $obstruction_boxes $layer] {
+    lassign $box bxl byl bxh byh
+    if {min($sxh, $bxh) - max($sxl, $bxl) > 0.0005 && min($syh, $byh) - max($syl, $byl) > 0.0005} {
+      lappend blocked "$name ($layer on $edge)"
       break
     }
   }
@@ -296,8 +338,51 @@ if {[dict size $obstruction_layers] == 0} {
 } elseif {[llength $unblocked] > 0} {
   fail "no obstruction on the block's routing layers $unblocked"
 }
-if {$outside > 0} {
-  puts "WARNING      $outside obstruction shapes reach outside the die outline (into the notch)"
+puts "obstructions [llength $outside] shapes reach outside the die outline, [llength $blocked] of [llength $off_edge] pins short of their edge are cut off from it"
+
+# Only the band between the die edges and the pins short of them may be left
+# open, so a layer whose obstruction was lost from inside the die is caught.
+set die_area 0.0
+foreach edge $edges {
+  lassign $edge x1 y1 x2 y2
+  set die_area [expr {$die_area + ($x1 * $y2 - $x2 * $y1) / 2.0}]
+}
+set die_area [expr {abs($die_area)}]
+set band_gap [dict create]
+foreach entry $off_edge {
+  lassign $entry gap name edge shape line
+  if {![dict exists $band_gap $line] || [dict get $band_gap $line] < $gap} {
+    dict set band_gap $line $gap
+  }
+}
+set band_area 0.0
+dict for {line gap} $band_gap {
+  lassign $line x1 y1 x2 y2
+  set band_area [expr {$band_area + (abs($x2 - $x1) + abs($y2 - $y1)) * $gap}]
+}
+set open_layers {}
+foreach layer $routing {
+  if {![dict exists $obstruction_boxes $layer]} continue
+  set covered 0.0
+  foreach box [dict get $obstruction_boxes $layer] {
+    lassign $box xl yl xh yh
+    set covered [expr {$covered + ($xh - $xl) * ($yh - $yl) - [area_outside_die $box]}]
+  }
+  if {$die_area - $covered > $band_area + 0.001} {
+    lappend open_layers [format "%s %.2f um2" $layer [expr {$die_area - $covered}]]
+  }
+}
+if {[llength $open_layers] > 0} {
+  fail [format "obstructions leave more of the die open than the %.2f um2 band before short pins: %s" \
+          $band_area [join $open_layers ", "]]
+}
+if {[llength $outside] > 0} {
+  set worst [lindex [lsort -real -decreasing -index 0 $outside] 0]
+  fail [format "%d obstruction shapes reach outside the die outline (into the notch), up to %.2f um2 (%s %g %g %g %g)" \
+          [llength $outside] {*}$worst]
+}
+if {[llength $blocked] > 0} {
+  fail "[llength $blocked] pins short of their die edge have their strip to it obstructed: [join [lrange $blocked 0 4] ", "]"
 }
 
 if {$failures > 0} {
