@@ -117,10 +117,12 @@ OWN_CHECKS_DIR ?= build/checks
 FINAL_DEF      := $(PNR_DIR)/6_final.def
 FINAL_SPEF     := $(PNR_DIR)/6_final.spef
 
-# A whole sign-off run of this block peaks near 50 GB (record r09), so it
-# needs memory and swap of about 80 GB together; a run without them is killed
-# in its DRC step.
-SIGNOFF_MEMORY_GB ?= 80
+# A whole sign-off run of this block at four jobs held 47 GB at its peak
+# (record r09), and on a 47 GB machine without swap it was killed in its DRC
+# step. It is started only where memory and swap together leave a third in
+# hand.
+SIGNOFF_JOBS      ?= 4
+SIGNOFF_MEMORY_GB ?= 64
 
 .PHONY: signoff own-checks signoff-memory
 signoff-memory:
@@ -134,7 +136,7 @@ signoff-memory:
 
 signoff: signoff-memory final handoff
 	status=0; \
-	$(SIGNOFF) run signoff/dunedin_vxp.toml || status=1; \
+	$(SIGNOFF) run signoff/dunedin_vxp.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
