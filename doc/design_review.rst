@@ -206,3 +206,73 @@ as listed below.
      - serious
      - The modify stage also forwards the row written at the previous edge.
      - rmw_pipeline (run, no error), test=one_row
+
+3 Findings during closure
+=========================
+
+The findings below were made on the frozen RTL while the block was closed.
+None changed the RTL. Each row gives the weakness, the fix or the reason
+for none, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The floorplan sized the L from the cell area of the netlist it was
+       given, so a change of synthesis after the freeze would have moved
+       the outline.
+     - moderate
+     - The frozen L is written into the floorplan as fixed dimensions, and
+       the floorplan check fails on any other die.
+     - make check-floorplan-bad (outline fails), run K (DEF identical to
+       run J's), sign-off goal die_area_um2 in the whole run of run K
+   * - C2
+     - The buffer's second write-queue entry is never loaded by any run,
+       so a fault in it (mutant 7) goes unseen.
+     - minor
+     - None in the RTL. Reads start packets at least two cycles apart, and
+       each stream moves to the next bank when it advances, so a queued
+       write always finds its bank free on the next cycle and the younger
+       entry stays empty under every specified input. Specification
+       section 17.2 gives the argument, and the RTL asserts in every run
+       that reads never start packets in consecutive cycles.
+     - assertion read_starts_apart in every bench run; mutant 7 stays in
+       the pending list
+   * - C3
+     - The two race checks of the first full pass (a flush against a stale
+       pick, due entries across a core reset) relied on windows 10 to
+       15 ns wide, so a later shift of latencies could have left them
+       passing without reaching their case.
+     - moderate
+     - Each counts, at the pins, the passes that reached its case and
+       fails when the count is 0.
+     - test=config and test=core_reset, and both failing with
+       +race_shift_ns (bench of e32d77a)
+   * - C4
+     - make lanes ran 4 lanes with flows 0 to 7, which fill two due-table
+       rows, so the one-row case at 4 lanes was never run.
+     - minor
+     - test=one_row takes +lanes, and at 4 lanes sends flows 0 to 3 and
+       fails unless exactly those flows leave in each burst.
+     - make lanes (bench of e32d77a)
+   * - C5
+     - A whole sign-off run of this block needs about 50 GB, and was
+       killed in its DRC step on a 47 GB machine.
+     - moderate
+     - A 40 GB swap file on the build disk, and make signoff refuses to
+       start with less than 80 GB of memory and swap together.
+     - whole sign-off run of run K (runs record r09)
+   * - C6
+     - The abstract LEF obstructed the whole bounding box, notch included,
+       so a chip router could not reach the pins on the notch edges.
+     - serious
+     - The abstract's obstructions follow the L and leave the strip in
+       front of each notch pin free, and the read-back check fails on an
+       obstruction in the notch.
+     - make handoff and make handoff-check-bad

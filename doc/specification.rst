@@ -703,6 +703,10 @@ core area of the L                     76,788 um2
 macros and cells at freeze             39,821 um2, 51.9% of the core
 =====================================  ============================================
 
+The floorplan holds these dimensions as constants, so a later netlist
+cannot move the outline, and the floorplan check fails on any other die.
+Sign-off's goal die_area_um2 bounds the bounding box at 104,352 um2.
+
 17 Verification
 ===============
 

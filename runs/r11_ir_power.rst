@@ -17,7 +17,10 @@ at the slow corner's 0.63 V, and both are given below.
 
 Every figure in this record comes from run J's whole sign-off run (record
 r08, section 5), whose ir and power groups passed. Run K's routed DEF and
-SPEF are byte for byte those of run J.
+SPEF are byte for byte those of run J, and the ir group of run K's whole
+sign-off run (record r09) gave the same drop on both rails to the last
+digit, with the same worst points and the same maps from
+``scripts/ir_map.py``.
 
 2 Drop per rail
 ===============

@@ -27,6 +27,7 @@ G      74cf9b8   GDS, ECO         +75.6   0    +2.7    0         0    55.6% of t
 H      9709c13   GDS, ECO         +43.9   0    +2.5    0         0    -                       r06_signoff
 I      9709c13   GDS, ECO         +12.9   0    +1.5    0         0    55.7% of the L          r06_signoff
 J      9709c13   GDS, balance     +79.9   0    +2.1    0         0    55.7% of the L          r08_clock_balance
+K      9709c13   GDS, sign-off    +79.9   0    +2.1    0         0    55.7% of the L          r09_whole_signoff
 =====  ========  ===============  ======  ===  ======  ========  ===  ======================  ==================
 
 Runs P1 to H used layout scripts from the working tree before they were
@@ -35,15 +36,22 @@ the flow constraints, which 79c467a then committed. Run H is the first made
 entirely from committed scripts (RTL 9709c13, flow 2a7ba6e), and run I adds
 the scan_out gates of 0bcd76c. Run J adds the clock balance stage, the ECO's
 hold margin and denser M8 straps (flow of 7fd9028), and its setup and hold
-are sign-off's. For S1 and S2,
+are sign-off's. Run K is run J built again with the frozen outline written
+into the floorplan (flow of 2c59aa8), and its routed DEF is byte for byte
+run J's. Its figures come from the first whole sign-off run of the block.
+For S1 and S2,
 setup is the synthesis report with ideal clocks and no wire
 buffering, and area gives cells and instances. For E and F, hold is before
 and after the ECO stage (shift mode at FF).
 
 ``runs/signoff.csv`` is written by ``signoff run --record``. It holds the
-figures that sign-off records from the runs of run J that reached their end:
-the wire length from the drc and routing run, and the bench's rates from the
-run of the goals (record r08, section 5).
+figures that sign-off recorded in the whole run of run K (record r09,
+section 4).
+
+Two records are not runs of the flow but read the final layout of run K.
+Record r10 gives the hold and delay cells by endpoint group, with the worst
+hold slack before hold repair and after the ECO, and record r11 the static
+IR drop per rail and the power per supply.
 
 2 Records
 =========
@@ -61,3 +69,6 @@ fix that followed and the figures before and after.
    r06_signoff
    r07_bench
    r08_clock_balance
+   r09_whole_signoff
+   r10_hold_buffers
+   r11_ir_power

@@ -8,39 +8,62 @@ it to the MAC with new headers, one 384-bit word per cycle each way. The block i
 `dunedin_vxp`, in ASAP7 at 1.125 GHz, with 12 SRAM macros on an L-shaped die whose notch holds the
 port's MAC.
 
-![Routed layout of dunedin_vxp](doc/layout.png)
+![Floorplan of dunedin_vxp, run K](doc/floorplan.png)
 
-The design is not signed off. The table below gives each target of the specification against the
-latest measured figure, with the run that made it (runs are listed in `runs/runs.rst`). Run J is the
-layout of RTL 9709c13, at which the RTL is frozen (specification section 16), built with the flow of
-7fd9028.
+The floorplan of run K shows the twelve SRAMs (pale), the placed cells (grey) and the supply straps on
+M8 (horizontal) and M9 (vertical), with signal routing left out. The MAC sits in the notch at the
+northeast, and the fabric pins run along the west edge. The routed layout is in `doc/layout.png`, and
+the Dunedin-VXP integration page gives the pins, clocks, budgets and views for the chip.
 
-| Target | Limit | Measured | Run |
+## Status
+
+The block is not signed off. Its whole sign-off run ended in SIGNOFF OPEN: 27 groups passed, and
+mutants, with 25 of 30 caught against the bar of 26, stood open under their row in `signoff/pending`.
+Every other target of the specification is met.
+
+The table below gives each target of the specification against the figure of the whole sign-off run
+of run K (`signoff run signoff/dunedin_vxp.toml -j 4 --record`, runs record r09), unless the last
+column names an own check. Run K is the layout of RTL 9709c13, at which the RTL is frozen
+(specification section 16), built by `make final` from the flow of 2c59aa8; its routed DEF is byte for
+byte that of run J. The run judged the bench of e32d77a, and the RTL, bench, constraints and layout
+have not changed since.
+
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup at SS, func and shift | slack >= 0 with 27 ps uncertainty, 5% OCV | +79.9 ps (func), +773.0 ps (shift) | sign-off slack, run J |
-| hold at SS, TT, FF, both modes | slack >= 0 with 10 ps uncertainty | +2.1 ps worst (FF, both modes) | sign-off slack, run J |
-| slew, capacitance, fanout, port buffers | no violation | 13 of 13 items pass | sign-off electrical, run J |
-| core_clk skew over all sinks | 80 ps (design target 60) | 73.0 ps at SS, 62.2 at TT, 59.6 at FF | `scripts/clock_report.tcl`, run J |
-| core_clk insertion delay | 350 ps (design target 300) | 326.2 ps at SS, 249.3 at TT, 210.0 at FF | `scripts/clock_report.tcl`, run J |
-| SLVT share of instances | 25% | 5.7% of 165,393 | `scripts/vt_share.tcl`, run J |
-| hold and delay cells, share of cell area | under 10% | 5.59% | `scripts/hold_share.tcl`, run J |
-| static IR drop per rail | 3% | 2.06% VDD, 2.20% VSS on the routed block, 169 mW | sign-off ir, run J |
-| equivalence, gate-level bench, LVS, supply grid, macros, crossings, netlist structure, power, constraints, clocks | pass | all pass | whole sign-off run of run J, before it was stopped at DRC |
-| ingress and egress words per 1000 cycles | 1000 | 1000 and 1000; 1000 out with all flows in one row at 4 and 8 lanes | bench `test=workload`, `make lanes` |
-| bench runs | all pass | 12 of 12 | sign-off bench check, bench of aad7a00 |
-| coverage of lines and branches | 90% | 98.6% lines, 96.4% branches | sign-off coverage, bench of aad7a00 |
-| mutants caught | 26 of 30, 14 of 20 | **25 of 30 (miss)**, 18 of 20 | sign-off mutants, bench of aad7a00 |
-| global-route overflow, router markers | 0 | 0, 0 | run J |
-| DRC, routing | no marker beyond a stock block's | pass (212 of 1,058 windows drawn), 5 of 5 | sign-off drc and routing, run J |
+| setup at SS, func and shift | slack >= 0 with 27 ps uncertainty, 5% OCV | +79.9 ps (func), +773.0 ps (shift) | sign-off slack |
+| hold at SS, TT and FF, both modes | slack >= 0 with 10 ps uncertainty | +2.1 ps worst (FF, both modes) | sign-off slack |
+| slew, capacitance, fanout, port buffers | no violation | 13 of 13 items pass | sign-off electrical |
+| core_clk skew over all 41,413 sinks | 80 ps (design target 60) | 73.0 ps at SS, 62.2 at TT, 59.6 at FF | own check, `scripts/clock_report.tcl` |
+| core_clk insertion delay | 350 ps (design target 300) | 326.2 ps at SS, 249.3 at TT, 210.0 at FF | own check, `scripts/clock_report.tcl` |
+| SLVT share of instances | 25% | 5.7% of 165,393 | own check, `scripts/vt_share.tcl` |
+| hold and delay cells, share of cell area | under 10% | 5.59% (SRAM inputs 0.64, scan in one domain 3.93, functional 1.02, cross-domain scan 0) | own check, `scripts/hold_share.tcl` |
+| static IR drop per rail | 3% | 2.06% VDD, 2.20% VSS, 169 mW on the workload (estimates: SRAM power assumed) | sign-off ir |
+| outline (bounding box) | at most 104,352 um2 | 104,351 um2, L of 78,264 um2 | sign-off goal die_area_um2 |
+| ingress and egress words per 1000 cycles | 1000 | 1000 and 1000; 1000 out with all flows of one row at 4 and 8 lanes | sign-off goals, `make lanes` |
+| bench runs | all pass | 12 of 12 | sign-off bench |
+| coverage of lines and branches | 90% | 98.6% lines, 96.4% branches | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | **25 of 30 (open)**, 18 of 20 | sign-off mutants |
+| equivalence RTL to netlist, gate-level bench, LVS by tracing | pass | pass (46 of 126,521 points rest on random cycles) | sign-off equiv, rtl, gatesim, lvs |
+| DRC, routing | no marker beyond a stock block's | pass (212 of 1,058 windows drawn), 5 of 5 | sign-off drc, routing |
+| supply grid, macros, crossings, structure, constraints, clocks | pass | all pass | sign-off grid, macros, crossings, structure, sdc, constrained, clocks, exceptions |
 
-Hold cells by endpoint group in run J: SRAM input pins 0.64%, scan paths within one domain 3.93%,
-functional paths 1.02%, cross-domain scan paths 0%. The synthesized design holds 136,040 instances and
-41,521 flops, against the plan's estimate of about 50,000 and 17,000; the specification (section 15.4)
-gives the reasons, and section 16 the frozen outline (an L in a 456.84 by 228.42 um box, 104,351 um2,
-with 76,788 um2 of core). `runs/r08_clock_balance.rst` records run J. The open items stand in
-`signoff/pending`: mutants (25 of 30 against 26), and the whole sign-off run, which the out-of-memory
-killer stopped after 24 groups had passed, because sign-off's own process needs 39 GB at this size. The
-remaining groups passed in runs of their own, so every group has been judged, but no single run has.
+Open:
+
+- Mutants: 25 of 30 caught over all modules (bar 26) and 18 of 20 in control logic (bar 14). The five
+  survivors show at no port under any input that the specification allows, for the reasons given in
+  specification section 17.2. Mutant 7 sits in the buffer's second write-queue entry, which no specified
+  input can load, so no test reaches it.
+
+Closed with limits that the reader should know:
+
+- DRC judged 212 of the die's 1,058 windows drawn by sign-off, and a second draw (seed 1) is recorded in
+  r09. LVS traces the GDS's metal to the cell pins, since the kit has no LVS deck.
+- The SRAMs have typical timing only and an assumed power (4 and 2.5 mW), so the paths through them and
+  the IR figures are estimates (runs records r10 and r11).
+- The rtl equivalence check rests 46 of 126,521 compare points (the parser's UDP checksum stage) on
+  20,000 random cycles rather than a proof.
+- The design holds 136,040 instances and 41,521 flops after synthesis, against the plan's estimate of
+  about 50,000 and 17,000; specification section 15.4 gives the reasons.
 
 ## Contents
 
@@ -50,28 +73,42 @@ remaining groups passed in runs of their own, so every group has been judged, bu
 | `tb/` | the self-checking top-level bench and its reference model |
 | `model/` | Murphi models of the reorder window and its read-modify-write pipeline (`make -f model/Makefile model`) |
 | `constraints/` | SDC for modes func and shift, and the flow's own |
-| `flow/` | layout scripts: floorplan, power grid, scan, placement, clock tree, routing, clock balance, ECO, final and hand-off |
-| `scripts/` | own measurements: clock skew and insertion, Vt share, hold cells, utilization, floorplan and scan checks |
+| `flow/` | layout scripts: floorplan, power grid, scan, placement, clock tree, routing, clock balance, ECO, final, hand-off views and pictures |
+| `scripts/` | own measurements: clock skew and insertion, Vt share, hold cells by group, utilization, floorplan, scan and hand-off checks, the IR map, the pin table and the memory sampler |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
-| `doc/` | the specification, the interface, the design review table |
+| `doc/` | the specification, the interface, the integration page, the design review table and the pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | small bad inputs that the own checks must refuse, and the scan and reset benches |
-| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
+| `tests/` | small bad inputs that the own checks must refuse, the scan and reset benches and the lane-count runs |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions; see `tools/README.rst` |
 
 ## Building and testing
 
 The project needs the `signoff` command installed on the machine; only its verdict SIGNOFF PASS signs
-the block off. The other tools are listed in `tools/README.rst`.
+the block off. The other tools, and which of them runs each make target, are listed in
+`tools/README.rst`.
 
-- `make ci` is the test command: sign-off's function checks (design, bench, coverage, mutants), the
-  sustained-rate runs at 4 and 8 release lanes (`make lanes`), synthesis and the flow through placement
-  with its own checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed
-  layout, and each own layout check on its bad input.
-- `make final` builds the routed block and its GDS; `make handoff` writes GDS, LEF, Liberty, netlist,
-  SPEF and SDC; `make signoff` rebuilds everything and runs `signoff run signoff/dunedin_vxp.toml` and the
-  own checks.
-- At this size a whole sign-off run needs more than the 47 GB of the machine that built run J, because
-  sign-off's own process holds 39 GB beside its tools. There the groups were run with `--only` and a
-  folder of their own each (`--out`), as `runs/r08_clock_balance.rst` lists; only a whole run's verdict
-  signs the block off.
-- A stage is redone when the content of its inputs changes, so `build/` may be kept between checkouts.
+| Target | Builds or checks |
+|---|---|
+| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), `make lanes`, synthesis and the flow through placement with its own checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and each own check on its bad input |
+| `make lanes` | test=one_row and test=workload with the top built at 4 and at 8 release lanes |
+| `make final` | the routed block, its GDS and `doc/layout.png`'s source picture |
+| `make handoff` | the hand-off views in `build/handoff` (GDS, abstract LEF, Liberty at SS, TT and FF in mode func, netlist, SPEF at each corner, SDC of each mode), each read back; `make handoff-check-bad` shows the read-back checks refusing bad views |
+| `make own-checks` | skew and insertion at three corners, hold cells, SLVT share, utilization, the floorplan check, scan shift through all 16 chains and the four-state reset check |
+| `make hold-groups` | hold cells and worst hold slack by endpoint group in both modes at three corners |
+| `make floorplan-picture` | `doc/floorplan.png` from the final DEF |
+| `make signoff` | checks the machine's memory, rebuilds everything, runs `signoff run signoff/dunedin_vxp.toml` and the own checks |
+
+A stage is redone when the content of its inputs changes, so `build/` may be kept between checkouts.
+
+### Memory for a whole sign-off run
+
+A whole run (`signoff run signoff/dunedin_vxp.toml -j 4`) of this block took 2 h 46 min and held 47 GB at
+its peak, 42 GB resident and 5 GB in swap (runs record r09). On a machine of 47 GB without swap it was
+killed in its DRC step. `make signoff` runs at four jobs (`SIGNOFF_JOBS`) and refuses to start where
+memory and swap together come to less than 64 GB (`SIGNOFF_MEMORY_GB`). On a machine with less memory,
+root can add a swap file on a local disk outside the checkout, for example 40 GB:
+
+    fallocate -l 40G /var/cache/swapfile && chmod 600 /var/cache/swapfile
+    mkswap /var/cache/swapfile && swapon /var/cache/swapfile
+
+The swap file is not kept across a restart unless it is listed in /etc/fstab.
