@@ -91,7 +91,7 @@ the block off. The other tools, and which of them runs each make target, are lis
 |---|---|
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), `make lanes`, synthesis and the flow through placement with its own checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and each own check on its bad input |
 | `make lanes` | test=one_row and test=workload with the top built at 4 and at 8 release lanes |
-| `make final` | the routed block, its GDS and `doc/layout.png`'s source picture |
+| `make final` | the routed block, its GDS and the routed picture (`doc/layout.png` shows run J, whose layout run K repeats) |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, abstract LEF, Liberty at SS, TT and FF in mode func, netlist, SPEF at each corner, SDC of each mode), each read back; `make handoff-check-bad` shows the read-back checks refusing bad views |
 | `make own-checks` | skew and insertion at three corners, hold cells, SLVT share, utilization, the floorplan check, scan shift through all 16 chains and the four-state reset check |
 | `make hold-groups` | hold cells and worst hold slack by endpoint group in both modes at three corners |
@@ -102,8 +102,8 @@ A stage is redone when the content of its inputs changes, so `build/` may be kep
 
 ### Memory for a whole sign-off run
 
-A whole run (`signoff run signoff/dunedin_vxp.toml -j 4`) of this block took 2 h 46 min and held 47 GB at
-its peak, 42 GB resident and 5 GB in swap (runs record r09). On a machine of 47 GB without swap it was
+A whole run (`signoff run signoff/dunedin_vxp.toml -j 4`) of this block took 2 h 46 min and held 48.5 GB at
+its peak, 44.1 GB resident and 4.4 GB in swap (runs record r09). On a machine of 47 GB without swap it was
 killed in its DRC step. `make signoff` runs at four jobs (`SIGNOFF_JOBS`) and refuses to start where
 memory and swap together come to less than 64 GB (`SIGNOFF_MEMORY_GB`). On a machine with less memory,
 root can add a swap file on a local disk outside the checkout, for example 40 GB:
