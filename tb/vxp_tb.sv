@@ -638,6 +638,21 @@ module vxp_tb;
       return tag;
     endfunction
 
+    function vxp_packet malformed_request(bit with_sop);
+      vxp_packet p;
+      p = new();
+      p.id = next_id++;
+      p.cfg = 1;
+      p.raw = 1;
+      p.flow = urand(256);
+      p.no_sop = !with_sop;
+      p.no_eop = with_sop;
+      p.data.push_back(OP_REG_READ);
+      p.data.push_back(8'(next_tag++));
+      for (int i = 2; i < 48; i++) p.data.push_back(8'h00);
+      return p;
+    endfunction
+
     function int pending_requests();
       int n;
       n = 0;
@@ -931,6 +946,17 @@ module vxp_tb;
       seq[3] -= 16'd30000;
       for (int k = 0; k < 3; k++) send(new_packet(flow, seq[3] + 16'(k), 500, past_ts()), 100.0 * k);
       seq[3] += 3;
+      wait_quiet();
+
+      // Four waiting packets of a per-packet flow in slots 0 to 3, each behind
+      // a lost one. The last becomes head about 450 ns after it arrived, and
+      // its wait must still count from its arrival.
+      enable_flow(34, release_row(0, 0, 1));
+      config_sync();
+      send(new_packet(34, 16'd0, 200, past_ts()), 0.0);
+      wait_quiet();
+      wait_media_phase();
+      for (int k = 0; k < 4; k++) send(new_packet(34, 16'(2 * k + 2), 200, past_ts()), 60.0 * k);
       wait_quiet();
 
       // Sprayed streams with random loss
@@ -1390,6 +1416,11 @@ module vxp_tb;
         void'(request(OP_REL_WRITE, 16'(50 + i), 0));
         seq[i] = 16'(urand(65536));
       end
+
+      // Flows 51 and 53 get back their plain templates, so that SSRC bits
+      // behind the tag are seen both cleared and set
+      void'(request(OP_TPL_WRITE, 16'd51, template_of(51)));
+      void'(request(OP_TPL_WRITE, 16'd53, template_of(53)));
       vary_headers = 1;
       for (int n = 0; n < 8; n++) begin
         for (int i = 0; i < 4; i++) begin
@@ -1417,6 +1448,21 @@ module vxp_tb;
       seq[0] += 2;
       wait_quiet();
       void'(request(OP_RX_READ, 50, 0));
+      config_sync();
+
+      // Release context writes racing the head notification of a waiting
+      // packet, moved by one cycle per pass
+      void'(request(OP_REL_WRITE, 60, {64'h0, release_row(0, 0, 1)}));
+      config_sync();
+      send(new_packet(60, 16'd100, 200, past_ts()), 0.0);
+      wait_quiet();
+      for (int k = 0; k < 32; k++) begin
+        send(word_packet(60, 16'(102 + 2 * k), 2, past_ts()), 0.0);
+        void'(request(OP_REL_WRITE, 60, {64'h0, release_row(k + 1, k[0], 1)}, period_ns * k));
+        void'(request(OP_REL_READ, 60, 0, period_ns * k));
+        wait_quiet();
+      end
+      void'(request(OP_REL_READ, 60, 0));
       config_sync();
 
       // Flush of a row that holds two packets
@@ -1473,13 +1519,19 @@ module vxp_tb;
 
       check_slots(100);
 
-      // Heavy traffic reusing every slot
+      // Heavy traffic reusing every slot, with template and offset accesses
+      // of other flows between the packets
       vary_headers = 1;
       for (int n = 0; n < 40; n++) begin
         for (int i = 0; i < 4; i++) begin
           send(new_packet(54 + i, 16'(1000 + n), 200 + urand(1200), past_ts()), 0.0);
         end
+        void'(request(OP_TPL_READ, 16'(n), 0));
+        void'(request(OP_TPL_WRITE, 16'(100 + n), template_of(100 + n) ^ 128'(n)));
+        void'(request(OP_OFFSET_READ, 16'(n), 0));
       end
+      wait_quiet();
+      for (int n = 0; n < 40; n++) void'(request(OP_TPL_READ, 16'(100 + n), 0));
       finish_test();
     endtask
 
@@ -1606,6 +1658,13 @@ module vxp_tb;
 
       // A flow never enabled
       send(new_packet(46, 16'd1, 200, past_ts()), 900.0);
+
+      // Requests without eop and without sop, then a good one
+      p = malformed_request(1);
+      send(p, 950.0);
+      p = malformed_request(0);
+      send(p, 1000.0);
+      void'(request(OP_REG_READ, REG_ID, 0, 1050.0));
       wait_quiet();
 
       // Case 4: a duplicate inside the window, beyond the window, late
@@ -1941,6 +2000,11 @@ module vxp_tb;
         enable_flow(70 + f, 0, 16'(f + 1));
         seq[f] = 16'(urand(65536));
       end
+
+      // Offsets of every other flow, cleared by the reset
+      for (int f = 0; f < 256; f++) begin
+        if (f < 70 || f >= 78) void'(request(OP_OFFSET_WRITE, 16'(f), {112'h0, 16'(f * 13 + 5)}));
+      end
       config_sync();
       for (int n = 0; n < 120; n++) begin
         int flow;
@@ -1992,9 +2056,9 @@ module vxp_tb;
       for (int f = 70; f < 78; f++) begin
         void'(request(OP_RX_READ, 16'(f), 0));
         void'(request(OP_REL_READ, 16'(f), 0));
-        void'(request(OP_OFFSET_READ, 16'(f), 0));
         void'(request(OP_TPL_READ, 16'(f), 0));
       end
+      for (int f = 0; f < 256; f++) void'(request(OP_OFFSET_READ, 16'(f), 0));
       wait_quiet();
       check_counters();
 
