@@ -276,3 +276,14 @@ for none, and the run that covers it.
        front of each notch pin free, and the read-back check fails on an
        obstruction in the notch.
      - make handoff and make handoff-check-bad
+   * - C7
+     - A second draw of mutants (seed 1) left nine survivors, six of them
+       in cases that no test reached: VLAN templates with bit 19 of the
+       SSRC clear, malformed requests, offsets across a core reset,
+       template accesses in heavy traffic, release-context writes against
+       a head notification, and a late head of a per-packet flow.
+     - moderate
+     - Test cases for the six. The other three change no output under a
+       specified input (specification section 17.3).
+     - test=config, test=errors, test=core_reset, test=reorder (bench of
+       6ac80bc); mutants at seed 1, 28 of 30

@@ -795,3 +795,38 @@ below.
        write-back uses a port cycle that sustained traffic already gives
        to the write-backs of writing accesses. At most it delays a later
        access by one cycle, in order, which no output shows.
+
+17.3 Second draw
+----------------
+
+A second draw of 30 mutants (seed 1) was run as a review. Its survivors
+gained test cases, except the three below, which change no output under any
+input that this specification allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 27 65
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 0
+     - buffer, bank 2 macro 2, the read register also loaded on write
+       cycles
+     - The register is reloaded one edge after a read's data loaded it.
+       The read stage samples it at that same edge, before the reload
+       takes effect, and not again without a new read, so no buffer word
+       that reaches egress changes.
+   * - 33
+     - release_sched, due-table row 14 always counted as occupied
+     - The sweep visits row 14 once per lap even when it holds no valid
+       entry, which costs at most one cycle per lap. The order of picks
+       never changes, and the delay lies far inside the 400 ns release
+       bound. No output is specified to the cycle.
+   * - 106
+     - release_sched, a pick of flow 132 does not clear its due entry
+     - The entry stays valid only until the head notification of the
+       pick's own release access rewrites it. An extra pick in that window
+       reaches reorder after the first and meets a new head or an empty
+       window, so it is discarded. At most it holds a release-queue credit
+       for a few cycles.

@@ -25,8 +25,9 @@ The table below gives each target of the specification against the figure of the
 of run K (`signoff run signoff/dunedin_vxp.toml -j 4 --record`, runs record r09), unless the last
 column names an own check. Run K is the layout of RTL 9709c13, at which the RTL is frozen
 (specification section 16), built by `make final` from the flow of 2c59aa8; its routed DEF is byte for
-byte that of run J. The run judged the bench of e32d77a, and the RTL, bench, constraints and layout
-have not changed since.
+byte that of run J. The run judged the bench of e32d77a. The bench has since gained the cases of a second draw of
+mutants (6ac80bc), which passed sign-off's lock, design, bench and coverage groups again on their own,
+with the same mutant score at the default draw; the RTL, constraints and layout have not changed.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -56,8 +57,9 @@ Open:
 
 Closed with limits that the reader should know:
 
-- DRC judged 212 of the die's 1,058 windows drawn by sign-off, and a second draw (seed 1) is recorded in
-  r09. LVS traces the GDS's metal to the cell pins, since the kit has no LVS deck.
+- DRC judged 212 of the die's 1,058 windows drawn by sign-off, and a second draw (seed 1) another 212,
+  which also passed. At that draw 28 of 30 mutants were caught once the bench had cases for its
+  survivors (runs record r09, section 6). LVS traces the GDS's metal to the cell pins, since the kit has no LVS deck.
 - The SRAMs have typical timing only and an assumed power (4 and 2.5 mW), so the paths through them and
   the IR figures are estimates (runs records r10 and r11).
 - The rtl equivalence check rests 46 of 126,521 compare points (the parser's UDP checksum stage) on
