@@ -124,6 +124,9 @@ FINAL_SPEF     := $(PNR_DIR)/6_final.spef
 SIGNOFF_JOBS      ?= 4
 SIGNOFF_MEMORY_GB ?= 64
 
+# Release run: make signoff SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS     ?=
+
 .PHONY: signoff own-checks signoff-memory
 signoff-memory:
 	@total=$$(awk '/^(MemTotal|SwapTotal):/ {sum += $$2} END {print int(sum / 1048576)}' /proc/meminfo); \
@@ -136,7 +139,7 @@ signoff-memory:
 
 signoff: signoff-memory final handoff
 	status=0; \
-	$(SIGNOFF) run signoff/dunedin_vxp.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/dunedin_vxp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
