@@ -65,6 +65,7 @@ module vxp_tb;
   bit           verbose;
   real          race_shift_ns;
   int           row_flows;
+  int           late_percent;
   bit [63:0]    rng;
   vxp_ref_model model;
 
@@ -75,6 +76,7 @@ module vxp_tb;
     if (!$value$plusargs("ppm=%f", ppm)) ppm = 0.0;
     if (!$value$plusargs("race_shift_ns=%f", race_shift_ns)) race_shift_ns = 0.0;
     if (!$value$plusargs("lanes=%d", row_flows)) row_flows = 8;
+    if (!$value$plusargs("late_percent=%d", late_percent)) late_percent = 50;
     verbose = $test$plusargs("verbose");
     rng = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 20) ^ 64'(test_name.len());
     for (int i = 0; i < test_name.len(); i++) rng = rng * 64'd31 + 64'(test_name[i]);
@@ -1927,6 +1929,32 @@ module vxp_tb;
       $display("%0.1f ns eight flows, 4-word packets: %0d words in and %0d out per kcycle", $realtime, in_rate,
                out_rate);
       if (in_rate < 990 || out_rate < 990) fail("4-word packets over eight flows do not reach line rate");
+      wait_quiet();
+
+      // Line rate over eight flows with late copies
+      // A late copy takes one access and no write-back, so it leaves the port
+      // more room than a new packet. Each copy is 7 behind the flow's next
+      // number, which keeps it late whatever the flow's window holds.
+      for (int n = 0; n < 2600; n++) begin
+        int flow;
+        flow = n % 8;
+        if (urand(100) < late_percent) begin
+          send(word_packet(9 + flow, seq[flow] - 16'd7, 4, past_ts()), 0.0);
+        end else begin
+          send(word_packet(9 + flow, seq[flow], 4, past_ts()), 0.0);
+          seq[flow]++;
+        end
+      end
+      in_start = ingress_words;
+      while (ingress_words < in_start + 400) @(posedge core_clk);
+      in_start = ingress_words;
+      out_start = egress_words;
+      cycles(6 * WINDOW);
+      in_rate = (ingress_words - in_start) * 1000 / (6 * WINDOW);
+      out_rate = (egress_words - out_start) * 1000 / (6 * WINDOW);
+      $display("%0.1f ns eight flows, 4-word packets, %0d%% late copies: %0d words in and %0d out per kcycle",
+               $realtime, late_percent, in_rate, out_rate);
+      if (in_rate < 990) fail("4-word packets with late copies over eight flows do not reach line rate");
       finish_test();
     endtask
 
