@@ -266,7 +266,7 @@ for none, and the run that covers it.
        killed in its DRC step on a 47 GB machine.
      - moderate
      - A 40 GB swap file on the build disk, and make signoff refuses to
-       start with less than 80 GB of memory and swap together.
+       start with less than 64 GB of memory and swap together.
      - whole sign-off run of run K (runs record r09)
    * - C6
      - The abstract LEF obstructed the whole bounding box, notch included,
@@ -287,3 +287,21 @@ for none, and the run that covers it.
        specified input (specification section 17.3).
      - test=config, test=errors, test=core_reset, test=reorder (bench of
        6ac80bc); mutants at seed 1, 28 of 30
+   * - C8
+     - Mutant 27, a write-back on every access, was argued to change no
+       output. It takes the free port cycle of every access without a
+       write-back, and 4-word packets with half late copies then miss line
+       rate (949-977 words per 1000 cycles).
+     - moderate
+     - The case of half late copies in test=min_packets, and the argument
+       removed from specification section 17.2.
+     - test=min_packets, seeds 1 to 8, with and without the mutant (bench
+       of a2a103e); release run of run L
+   * - C9
+     - 4-word packets over eight flows with 10 to 30% late copies reach
+       only 959-981 words per 1000 cycles in, against line rate, although
+       a late copy costs one access instead of two.
+     - moderate
+     - Open. The RTL is frozen, and the cause in the access pipeline has
+       not been traced. Specification section 15.2 lists the miss.
+     - make late-copies, which fails (bench of a2a103e)

@@ -641,6 +641,23 @@ shorter packets of one flow fill its window of 8, and the packets after that
 are dropped beyond the window and counted. Line rate over several flows holds
 from 4 words, as above.
 
+Line rate of 4-word packets is not held when a share of them are late
+copies, although a late copy takes one access and no write-back. The table
+below gives the ingress rate of 4-word packets over eight flows at seed 1
+(``make late-copies``, test min_packets). This is a known miss of the RTL at
+its freeze, and its cause in the access pipeline has not been traced. Longer
+packets with late copies have not been measured.
+
+==================  ==============================
+Late copies         Ingress words per 1000 cycles
+==================  ==============================
+0%                  1000
+10%                 959
+20%                 981
+30%                 981
+50%                 995
+==================  ==============================
+
 15.3 Slots and the fab_ready reserve
 ------------------------------------
 
@@ -742,7 +759,7 @@ windows or set the release lane count of the one-row case.
 --------------------------------
 
 Sign-off draws 30 mutants over all modules and requires 26 to be caught.
-Five of the default draw survive the testbench. Each changes no output
+Four of the default draw survive the testbench. Each changes no output
 under any input that this specification allows, for the reasons given
 below.
 
@@ -771,6 +788,8 @@ below.
        the same row one cycle later. The packet's link waits one more cycle
        for the queue, in order with every younger request. No output word
        or order changes, and no requirement fixes link timing to the cycle.
+       Sign-off starts every flop at 1, and the entry's bank field then
+       reads 3, which no bank has, so the mutant never acts in its runs.
    * - 8
      - release context output register, bit 1 inverted on the hold path,
        so the bit toggles in every cycle without a read
@@ -786,15 +805,12 @@ below.
        accumulates. It moves an integer-ns step of local time by one cycle
        in about one cycle in 260,000 (64 / 2^24). Release times and register 0x009
        are specified to the ns and to the pick sweep, not to the cycle.
-   * - 27
-     - reorder, the write-back of every access forced on
-     - An access without a write-back (a discarded pick, a link that is
-       late, duplicate or beyond the window, a configuration read or a
-       refused write) computes a row equal to the newest row of the flow,
-       so writing it back leaves the receive context unchanged. The extra
-       write-back uses a port cycle that sustained traffic already gives
-       to the write-backs of writing accesses. At most it delays a later
-       access by one cycle, in order, which no output shows.
+
+Mutant 27 (a write-back of the receive context on every access) was a
+survivor until the case of 4-word packets with half late copies was added
+to test min_packets. It costs that traffic the free port cycle of every
+access without a write-back, and ingress falls to 949-977 words per 1000
+cycles against at least 995 without it.
 
 17.3 Second draw
 ----------------
