@@ -302,6 +302,9 @@ for none, and the run that covers it.
        only 959-981 words per 1000 cycles in, against line rate, although
        a late copy costs one access instead of two.
      - moderate
-     - Open. The RTL is frozen, and the cause in the access pipeline has
-       not been traced. Specification section 15.2 lists the miss.
+     - Open. The RTL is frozen. A link that issues one cycle late, in the
+       free write-back slot of an access without a write-back, locks the
+       port at one access every 3 cycles (specification section 15.2).
+       Issuing only in cycles of one parity removes the lock in a copy of
+       the RTL, which was simulated only.
      - make late-copies, which fails (bench of a2a103e)

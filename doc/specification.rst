@@ -645,8 +645,7 @@ Line rate of 4-word packets is not held when a share of them are late
 copies, although a late copy takes one access and no write-back. The table
 below gives the ingress rate of 4-word packets over eight flows at seed 1
 (``make late-copies``, test min_packets). This is a known miss of the RTL at
-its freeze, and its cause in the access pipeline has not been traced. Longer
-packets with late copies have not been measured.
+its freeze. Longer packets with late copies have not been measured.
 
 ==================  ==============================
 Late copies         Ingress words per 1000 cycles
@@ -657,6 +656,20 @@ Late copies         Ingress words per 1000 cycles
 30%                 981
 50%                 995
 ==================  ==============================
+
+An access issues in any cycle that carries no write-back and does not
+follow another issue, and writes back 5 cycles after it issued. While the
+oldest request is a link whose last word is still in the write queue, it
+holds back every younger request, and that issue cycle goes unused. If the
+link then issues one cycle late, in the free write-back slot of an access
+that wrote nothing, the next two accesses stand 3 cycles apart. Each later
+write-back then falls on the cycle after the blocked one, and the port
+serves one access every 3 cycles until an access without a write-back or an
+empty queue breaks the pattern. fab_ready falls when the link queue holds 3
+entries. Issuing only in cycles of one parity would put every write-back
+in the other parity. In a copy of the RTL with that change the rate was
+1000 at every share above, at seeds 1 to 5, and the twelve tests passed.
+That copy was not synthesized or timed, and it is not the frozen RTL.
 
 15.3 Slots and the fab_ready reserve
 ------------------------------------
