@@ -91,7 +91,7 @@ def watch(root, run_dir, log_path):
             for pid, entry in sorted(tree(root).items()):
                 group = group_of(entry, run_dir, groups) or current
                 log.write(f"{now}\t{pid}\t{group}\t{entry['rss']}\t{entry['swap']}\t"
-                          f"{entry['cwd']} {entry['command'][:160]}\n")
+                          f"{entry['cwd']} {' '.join(entry['command'].split())[:160]}\n")
             with open("/proc/meminfo") as handle:
                 meminfo = dict(line.split(":", 1) for line in handle)
             free = {key: int(meminfo[key].split()[0]) for key in ("MemAvailable", "SwapTotal", "SwapFree")}
@@ -106,7 +106,10 @@ def peaks(log_path):
     with open(log_path) as log:
         next(log)
         for line in log:
-            now, pid, group, rss, swap, command = line.rstrip("\n").split("\t", 5)
+            fields = line.rstrip("\n").split("\t", 5)
+            if len(fields) != 6:
+                sys.exit(f"memory_sample: unreadable line in {log_path}: {line.strip()[:80]}")
+            now, pid, group, rss, swap, command = fields
             if group == "machine":
                 continue
             # The run's own process is shown apart from the tools of its groups.
