@@ -124,7 +124,8 @@ FINAL_SPEF     := $(PNR_DIR)/6_final.spef
 SIGNOFF_JOBS      ?= 4
 SIGNOFF_MEMORY_GB ?= 64
 
-# Release run: make signoff SIGNOFF_FLAGS="--release --record"
+# A release run (SIGNOFF_FLAGS=--release) compares its figures with
+# runs/signoff.csv, which only a run without --release may write (--record)
 SIGNOFF_FLAGS     ?=
 
 .PHONY: signoff own-checks signoff-memory
