@@ -10,25 +10,26 @@ hold are the worst slack at SS and FF, in ps, from the router's own timing on
 the flow constraints unless the record says sign-off. Area is standard-cell
 area, with utilization over the L where the layout was placed.
 
-=====  ========  ===============  ======  ===  ======  ========  ===  ======================  ==================
-Run    RTL at    Stage reached    Setup   TNS  Hold    Overflow  DRC  Area                    Record
-=====  ========  ===============  ======  ===  ======  ========  ===  ======================  ==================
-S1     10f0a82   synthesis        -124    -    -       -         -    21,231 um2, 135,153     r01_synthesis
-S2     74cf9b8   synthesis        -77     -    -       -         -    -                       r01_synthesis
-S3     9709c13   synthesis        -       -    -       -         -    21,345 um2, 136,040     r01_synthesis
-P1     10f0a82   placement        +28.9   0    -10     0         -    53.6% of the L          r02_placement
-A      74cf9b8   clock tree       +39     0    +5      -         -    26,800 um2              r03_clock_tree
-B      74cf9b8   routing (fill)   +46.7   0    +5.2    1,970     0    -                       r04_routing
-C      74cf9b8   routing          +66.0   0    +6.3    18        0    43,011 um2 with macros  r04_routing
-D      74cf9b8   GDS              +65.8   0    +3.0    1         0    55.5% of the L          r04_routing
-E      74cf9b8   GDS, ECO         +67.0   0    -2.4/0  1         0    -                       r04_routing
-F      74cf9b8   GDS, ECO         -       0    -11.8/0 0         0    55.6% of the L          r05_eco_modes
-G      74cf9b8   GDS, ECO         +75.6   0    +2.7    0         0    55.6% of the L          r05_eco_modes
-H      9709c13   GDS, ECO         +43.9   0    +2.5    0         0    -                       r06_signoff
-I      9709c13   GDS, ECO         +12.9   0    +1.5    0         0    55.7% of the L          r06_signoff
-J      9709c13   GDS, balance     +79.9   0    +2.1    0         0    55.7% of the L          r08_clock_balance
-K      9709c13   GDS, sign-off    +79.9   0    +2.1    0         0    55.7% of the L          r09_whole_signoff
-=====  ========  ===============  ======  ===  ======  ========  ===  ======================  ==================
+=====  ========  ===============  ======  ===  =======  ========  ===  ======================  ==================
+Run    RTL at    Stage reached    Setup   TNS  Hold     Overflow  DRC  Area                    Record
+=====  ========  ===============  ======  ===  =======  ========  ===  ======================  ==================
+S1     10f0a82   synthesis        -124    -    -        -         -    21,231 um2, 135,153     r01_synthesis
+S2     74cf9b8   synthesis        -77     -    -        -         -    -                       r01_synthesis
+S3     9709c13   synthesis        -       -    -        -         -    21,345 um2, 136,040     r01_synthesis
+P1     10f0a82   placement        +28.9   0    -10      0         -    53.6% of the L          r02_placement
+A      74cf9b8   clock tree       +39     0    +5       -         -    26,800 um2              r03_clock_tree
+B      74cf9b8   routing (fill)   +46.7   0    +5.2     1,970     0    -                       r04_routing
+C      74cf9b8   routing          +66.0   0    +6.3     18        0    43,011 um2 with macros  r04_routing
+D      74cf9b8   GDS              +65.8   0    +3.0     1         0    55.5% of the L          r04_routing
+E      74cf9b8   GDS, ECO         +67.0   0    -2.4/0   1         0    -                       r04_routing
+F      74cf9b8   GDS, ECO         -       0    -11.8/0  0         0    55.6% of the L          r05_eco_modes
+G      74cf9b8   GDS, ECO         +75.6   0    +2.7     0         0    55.6% of the L          r05_eco_modes
+H      9709c13   GDS, ECO         +43.9   0    +2.5     0         0    -                       r06_signoff
+I      9709c13   GDS, ECO         +12.9   0    +1.5     0         0    55.7% of the L          r06_signoff
+J      9709c13   GDS, balance     +79.9   0    +2.1     0         0    55.7% of the L          r08_clock_balance
+K      9709c13   GDS, sign-off    +79.9   0    +2.1     0         0    55.7% of the L          r09_whole_signoff
+L      9709c13   GDS, release     +79.9   0    +2.1     0         0    55.7% of the L          r12_release
+=====  ========  ===============  ======  ===  =======  ========  ===  ======================  ==================
 
 Runs P1 to H used layout scripts from the working tree before they were
 committed in 2a7ba6e, and P1 to E added input delays on the two reset pins to
@@ -39,6 +40,9 @@ hold margin and denser M8 straps (flow of 7fd9028), and its setup and hold
 are sign-off's. Run K is run J built again with the frozen outline written
 into the floorplan (flow of 2c59aa8), and its routed DEF is byte for byte
 run J's. Its figures come from the first whole sign-off run of the block.
+Run L is release 1.0: a clean checkout of a2a103e rebu ilt by ``make
+signoff``, whose netlist and routed DEF are byte for byte run K's, judged by
+sign-off at the release bars with the bench of a2a103e.
 For S1 and S2,
 setup is the synthesis report with ideal clocks and no wire
 buffering, and area gives cells and instances. For E and F, hold is before
@@ -72,3 +76,4 @@ fix that followed and the figures before and after.
    r09_whole_signoff
    r10_hold_buffers
    r11_ir_power
+   r12_release
