@@ -15,7 +15,7 @@ M8 (horizontal) and M9 (vertical), with signal routing left out. The MAC sits in
 northeast, and the fabric pins run along the west edge. The routed layout is in `doc/layout.png`, and
 the Dunedin-VXP integration page gives the pins, clocks, budgets and views for the chip.
 
-## Status and release 1.0
+## Release 1.0
 
 Release 1.0 (tag `v1.0`) is signed off. Its figures come from commit a2a103e, rebuilt from a clean
 checkout with `make signoff THREADS=8 SIGNOFF_FLAGS=--release` (run L, runs record r12), where sign-off
