@@ -6,6 +6,15 @@
 include = ["signoff/dunedin_vxp.limits.toml", "signoff/dunedin_vxp.power.toml"]
 design = "design.json"
 
+# The rtl check reads the RTL with every register array mapped to gates, about
+# 10.7 million of them in a 5.8 GB netlist, most from the release scheduler's
+# due table and the repacker's offset table. The read took 11.7 minutes alone
+# and up to 12.6 minutes inside a whole run at -j 4, and had not ended after
+# 15 minutes on another machine of the same kind, where the time-out stopped
+# it. Patience 3 triples every time-out, giving the read 45 minutes, over three
+# times the slowest read that finished.
+patience = 3
+
 [vars]
 synth_dir = "build/synth"
 layout_dir = "build/pnr"
