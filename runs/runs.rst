@@ -40,11 +40,11 @@ hold margin and denser M8 straps (flow of 7fd9028), and its setup and hold
 are sign-off's. Run K is run J built again with the frozen outline written
 into the floorplan (flow of 2c59aa8), and its routed DEF is byte for byte
 run J's. Its figures come from the first whole sign-off run of the block.
-Run L is release 1.0: a clean checkout of a2a103e rebu ilt by ``make
-signoff``, whose netlist and routed DEF are byte for byte run K's, judged by
-sign-off at the release bars with the bench of a2a103e.
-For S1 and S2,
-setup is the synthesis report with ideal clocks and no wire
+Run L is release 1.0, a clean checkout of a2a103e rebuilt by ``make
+signoff``. Its netlist and routed DEF are byte for byte run K's, and it was
+judged by sign-off at the release bars with the bench of a2a103e.
+
+For S1 and S2, setup is the synthesis report with ideal clocks and no wire
 buffering, and area gives cells and instances. For E and F, hold is before
 and after the ECO stage (shift mode at FF).
 
