@@ -13,6 +13,7 @@ ASAP7_LIB ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RELEASE_LANES ?= 8
 RTL_FILES     ?= rtl/vxp_pkg.sv $(filter-out rtl/vxp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_SDC     ?= constraints/dunedin_vxp_flow.sdc
+SYNTH_LIKE    ?=
 SYNTH_DIR     ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/dunedin_vxp.v
 
@@ -40,7 +41,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc)
 	mkdir -p $(SYNTH_DIR)
 	rm -f $@
 	FLOW_HOME=$(FLOW_HOME) SYNTH_DIR=$(SYNTH_DIR) RELEASE_LANES=$(RELEASE_LANES) SYNTH_SDC=$(SYNTH_SDC) \
-	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" RTL_FILES="$(RTL_FILES)" \
+	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" RTL_FILES="$(RTL_FILES)" SYNTH_LIKE=$(SYNTH_LIKE) \
 	$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log && false)
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/cell_counts.rpt

@@ -52,9 +52,18 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # A late derate over that of the layout leaves room for placement and repair.
 set_layout_estimate -figures {derate 0.05}
-synthesize -effort high -stages $out_dir/stages
+
+# An ECO run builds its operators as the release run did (SYNTH_LIKE, that
+# run's choices.txt), so that the patched netlist keeps the release structure
+# where the RTL is unchanged.
+set like_options {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like_options [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort high -stages $out_dir/stages {*}$like_options
 
 write_netlist $out_dir/dunedin_vxp.v
+report_choices > $out_dir/choices.txt
 
 # ------------------------------------------------------------------------------
 # Reports
