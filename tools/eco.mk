@@ -145,3 +145,36 @@ eco-scan: $(ECO_PNR_DIR)/6_final.odb
 eco-equiv: $(ECO_PNR_DIR)/6_final.odb
 	$(MAKE) --no-print-directory -f tools/synth.mk -o $(ECO_NETLIST) equiv-layout SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  RTL_FILES="$(ECO_RTL_FILES)" LAYOUT_NETLIST=$(ECO_PNR_DIR)/dunedin_vxp.v EQUIV_DIR=$(ECO_BUILD)/equiv
+
+# ------------------------------------------------------------------------------
+# Hand-off views of the ECO layout
+# ------------------------------------------------------------------------------
+# The views are written as the release's are, one session a view, from the
+# ECO's final database, and read back by the release's checks.
+ECO_HANDOFF_DIR = $(ECO_BUILD)/handoff
+
+stage_inputs_eco_handoff = $(STAMP_DIR)/eco_final_gds.stamp flow/handoff.tcl $(PNR_SETUP)
+$(STAMP_DIR)/eco_handoff.stamp: $(STAMP_DIR)/eco_final_gds.stamp
+
+define run_eco_handoff
+	$(ECO_ENV) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_VIEW=$(1) $(PNR) -exit flow/handoff.tcl \
+	  > $(ECO_HANDOFF_DIR)/logs/$(1).log 2>&1 || (grep -h "ERROR\|Error" $(ECO_HANDOFF_DIR)/logs/$(1).log | tail -20 && false)
+endef
+
+$(ECO_HANDOFF_DIR)/dunedin_vxp.lef: $(STAMP_DIR)/eco_handoff.stamp | $(ECO_PNR_DIR)/6_final.gds
+	mkdir -p $(ECO_HANDOFF_DIR)/logs
+	$(call run_eco_handoff,func)
+	$(call run_eco_handoff,shift)
+	$(call run_eco_handoff,SS)
+	$(call run_eco_handoff,TT)
+	$(call run_eco_handoff,FF)
+	cp $(ECO_PNR_DIR)/6_final.gds $(ECO_HANDOFF_DIR)/dunedin_vxp.gds
+	cp $(ECO_PNR_DIR)/6_final.v $(ECO_HANDOFF_DIR)/dunedin_vxp.v
+	ls -l $(ECO_HANDOFF_DIR)
+
+# The read-back runs the release's check rules on the ECO's folders, with the
+# views held as they are.
+.PHONY: eco-handoff
+eco-handoff: $(ECO_HANDOFF_DIR)/dunedin_vxp.lef
+	$(MAKE) --no-print-directory handoff-check -o $(ECO_HANDOFF_DIR)/dunedin_vxp.lef \
+	  HANDOFF_DIR=$(ECO_HANDOFF_DIR) PNR_DIR=$(ECO_PNR_DIR)
