@@ -177,4 +177,4 @@ $(ECO_HANDOFF_DIR)/dunedin_vxp.lef: $(STAMP_DIR)/eco_handoff.stamp | $(ECO_PNR_D
 .PHONY: eco-handoff
 eco-handoff: $(ECO_HANDOFF_DIR)/dunedin_vxp.lef
 	$(MAKE) --no-print-directory handoff-check -o $(ECO_HANDOFF_DIR)/dunedin_vxp.lef \
-	  HANDOFF_DIR=$(ECO_HANDOFF_DIR) PNR_DIR=$(ECO_PNR_DIR)
+	  HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_DEF=$(ECO_PNR_DIR)/6_final.def

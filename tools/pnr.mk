@@ -129,6 +129,7 @@ HANDOFF_LOGS       = $(HANDOFF_DIR)/logs
 HANDOFF_CHECK_DIR  = $(HANDOFF_DIR)/check
 HANDOFF_CORNERS    = SS TT FF
 HANDOFF_TOLERANCE ?= 5
+HANDOFF_DEF       ?= $(PNR_DIR)/6_final.def
 
 define run_handoff
 	$(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) $(PNR) -exit flow/handoff.tcl \
@@ -163,7 +164,7 @@ HANDOFF_SCRIPTS   = scripts/handoff_check_top.tcl
 $(HANDOFF_CHECK_DIR)/lef.pass: $(HANDOFF_DIR)/dunedin_vxp.lef scripts/handoff_check_lef.tcl $(HANDOFF_SCRIPTS)
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	rm -f $@
-	$(HANDOFF_CHECK_ENV) CHECK_DIR=$(HANDOFF_CHECK_DIR) CHECK_DEF=$(PNR_DIR)/6_final.def $(PNR) -exit \
+	$(HANDOFF_CHECK_ENV) CHECK_DIR=$(HANDOFF_CHECK_DIR) CHECK_DEF=$(HANDOFF_DEF) $(PNR) -exit \
 	  scripts/handoff_check_lef.tcl > $(HANDOFF_CHECK_DIR)/lef.log 2>&1; \
 	  status=$$?; grep -h "^size\|^ports\|^pins\|^  \|^obstructions\|^WARNING\|^handoff_check" \
 	  $(HANDOFF_CHECK_DIR)/lef.log; test $$status -eq 0
@@ -192,7 +193,7 @@ handoff: handoff-check
 handoff-check-bad: $(HANDOFF_CHECK_DIR)/timing_SS.pass
 	mkdir -p $(HANDOFF_BAD_DIR)
 	sed '/^  PIN mac_valid$$/,/^  END mac_valid$$/d' $(HANDOFF_DIR)/dunedin_vxp.lef > $(HANDOFF_BAD_DIR)/no_pin.lef
-	! $(HANDOFF_CHECK_ENV) CHECK_DIR=$(HANDOFF_BAD_DIR) CHECK_DEF=$(PNR_DIR)/6_final.def \
+	! $(HANDOFF_CHECK_ENV) CHECK_DIR=$(HANDOFF_BAD_DIR) CHECK_DEF=$(HANDOFF_DEF) \
 	  CHECK_LEF=$(HANDOFF_BAD_DIR)/no_pin.lef $(PNR) -exit scripts/handoff_check_lef.tcl > $(HANDOFF_BAD_DIR)/lef.log 2>&1
 	grep "FAIL" $(HANDOFF_BAD_DIR)/lef.log
 	cp $(HANDOFF_CHECK_DIR)/slack_block_SS.txt $(HANDOFF_BAD_DIR)/
