@@ -3,7 +3,7 @@
 # run.sh
 # Sustained-rate bench runs at a chosen release lane count
 # ============================================================================
-# Usage: tests/lanes/run.sh [LANES] [BUILD_DIR]
+# Usage: [DESIGN_JSON=FILE] tests/lanes/run.sh [LANES] [BUILD_DIR]
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -26,11 +26,12 @@ esac
 # ----------------------------------------------------------------------------
 
 cd "$root"
+design_file=${DESIGN_JSON:-design.json}
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 # The bench may not override the design's parameters, so the top file is
 # copied into the build folder with another default lane count
-python3 - design.json "$build" "$lanes" > "$build/sources.txt" <<'EOF'
+python3 - "$design_file" "$build" "$lanes" > "$build/sources.txt" <<'EOF'
 import json
 import os
 import sys

@@ -3,11 +3,12 @@
 # run.sh
 # Ingress rate of 4-word packets with late copies
 # ============================================================================
-# Usage: tests/late_copies/run.sh BENCH [PERCENT ...]
+# Usage: [LATE_COPIES_BAR=N] tests/late_copies/run.sh BENCH [PERCENT ...]
 set -eu
 
 bench=$1
 shift
+bar=${LATE_COPIES_BAR:-990}
 percents=${*:-10 20 30 50}
 log_dir=$(dirname "$bench")/late_copies
 mkdir -p "$log_dir"
@@ -30,10 +31,10 @@ for percent in $percents; do
     status=1
     continue
   fi
-  if [ "$rate" -ge 990 ] && [ "$verdict" = "BENCH PASS" ]; then
+  if [ "$rate" -ge "$bar" ] && [ "$verdict" = "BENCH PASS" ]; then
     echo "late_copies $percent%: $rate words per kcycle in, pass"
   else
-    echo "late_copies $percent%: $rate words per kcycle in, FAIL (990): ${verdict:-no verdict}"
+    echo "late_copies $percent%: $rate words per kcycle in, FAIL ($bar): ${verdict:-no verdict}"
     status=1
   fi
 done
