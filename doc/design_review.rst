@@ -302,9 +302,76 @@ for none, and the run that covers it.
        only 959-981 words per 1000 cycles in, against line rate, although
        a late copy costs one access instead of two.
      - moderate
-     - Open. The RTL is frozen. A link that issues one cycle late, in the
-       free write-back slot of an access without a write-back, locks the
-       port at one access every 3 cycles (specification section 15.2).
-       Issuing only in cycles of one parity removes the lock in a copy of
-       the RTL, which was simulated only.
-     - make late-copies, which fails (bench of a2a103e)
+     - Open in release 1.0, whose RTL is frozen. A link that issues one
+       cycle late, in the free write-back slot of an access without a
+       write-back, locks the port at one access every 3 cycles
+       (specification section 15.2). Release 1.1 fixes it by a functional
+       ECO (section 4).
+     - make late-copies, which fails on release 1.0 (bench of a2a103e);
+       make eco-late-copies on release 1.1
+
+4 Review of the release 1.1 issue rule
+======================================
+
+The issue rule of release 1.1 refuses an access exactly 3 cycles after any
+access (specification sections 6.4 and 15.2). Before the patch was laid
+out, it was reviewed by a reader who had no part in it and got only the
+requirements, the specification and the patch. The reader worked back-to-back
+packets of one flow, a late copy behind a link that waits on the write
+queue, configuration accesses between them, a core reset in mid-traffic
+with an access in the first cycle after it, and the port budget at 0 to 50%
+late copies. No case gave wrong data, a lost packet or a deadlock. A ready
+request waits one cycle at most, request order is unchanged, and the
+pipeline stages after a core reset are empty when issue reopens. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Specification section 6.4 gave a write-back 3 edges after the read
+       and forwarding from the previous two edges, which covers spacings 1
+       and 2. With the write-back 5 cycles after the issue, two links of
+       one flow 4 cycles apart (back-to-back 3 or 4-word packets on an idle
+       port) would read a stale row, and the older packet's slot would be
+       lost.
+     - serious as specified
+     - The RTL forwards from the two newest modify results, which covers
+       spacings 2 to 4, so only the text was wrong. Section 6.4 now gives
+       the RTL's pipeline and both issue rules.
+     - test=errors, case one_flow_links (release 1.1 bench), which fails
+       on a copy of the RTL without the forwarding at spacing 4
+   * - D2
+     - Mutant 27 (a write-back on every access) was caught only by the
+       ingress rate at half late copies. Under the new rule it delays an
+       access by one cycle only after an idle gap, every case stays at
+       1000, and the draw over all modules reaches 25 of 30 against 26.
+     - serious for sign-off
+     - No RTL change. Three kinds of test were tried with and without the
+       mutant, and none gives a bar that follows from the specification
+       (section 17.2). The miss is listed as pending in release 1.1's
+       sign-off.
+     - mutant run of the release 1.1 RTL and bench (runs record r14)
+   * - D3
+     - A model of the rule predicted that 4-word packets of one due-table
+       row, due in bursts of 8, would reach 876 words per 1000 cycles
+       (671 in release 1.0).
+     - minor
+     - Not seen in the RTL. The pick queue of reorder holds 4 picks, so
+       bursts meet the port 4 at a time, and 4, 5 and 6-word bursts keep
+       line rate in release 1.1. Release 1.0 misses at 5 words (952-990).
+     - make eco-row-bursts (release 1.1 bench)
+   * - D4
+     - Specification sections 6.4, 15.2 and 17.2 described the release 1.0
+       rule, its 3-cycle lock and mutant 27 under that rule, and 6.4 let
+       three reads issue in consecutive cycles, which section 15.2 forbids.
+     - minor
+     - Sections 6.4, 15.2 and 17.2 now state both rules and the figures of
+       release 1.1.
+     - make eco-late-copies (release 1.1 bench)

@@ -244,28 +244,36 @@ release access may pass a queued link, a head whose 500 ns wait has just
 ended leaves ahead of a packet that already arrived, and that packet is then
 dropped as late.
 
-The SRAM has one port, and an access uses it twice, as the table below shows.
+The SRAM has one port, and an access uses it twice, as the table below shows
+for an access issued in cycle t.
 
-======  ==========================  =========================================
-Edge    Stage                       Action
-======  ==========================  =========================================
-e       issue (I)                   address into the input registers
-e+1     sample (S)                  macro reads the row
-e+2     read register (D)           row on rdata, modify in the cycle after
-e+3     write register (W)          new row into the input registers
-e+4     written                     macro writes the row
-======  ==========================  =========================================
+=====  ==========================  ==========================================
+Cycle  Stage                       Action
+=====  ==========================  ==========================================
+t      issue                       address into the input registers
+t+1    1, read                     macro reads the row
+t+2    2, forwarding select        macro output, forwarding sources chosen
+t+3    3, decode                   row from the output register or forwarded
+t+4    4, modify                   new row and the access's results
+t+5    write-back                  new row into the input registers, if the
+                                   access changed it
+=====  ==========================  ==========================================
 
-A read may not be sampled at the edge where a write lands, so an access
-issues only while the read register is empty. The port then runs three
-reads followed by three write-backs, or one access every 2 cycles sustained.
+A write-back and an issue both load the input registers, so no access
+issues in a write-back cycle, nor in the cycle after an issue. In release
+1.1 an access also never issues exactly 3 cycles after another access,
+whether or not that access will write back (section 15.2). Two accesses are
+then never 1 or 3 cycles apart, and the port serves one access every 2
+cycles sustained. Release 1.0 lacks the last rule, and two accesses can
+stand 3 cycles apart there.
 
-The modify stage takes the flow's row from the write register when that
-holds the same flow, else from the row written at the previous edge when
-that holds the same flow, else from rdata. These two sources cover every
-older write that lands after the younger access's read. The pipeline model
-shows that without the second source, two links of one flow issued two
-cycles apart lose the older link's pointer, and its slot then has no owner.
+An access reads a stale row when an older access of the same flow issued 2
+to 4 cycles earlier has not yet written its row back, and at most two such
+accesses exist. The decode stage therefore takes the row from the newest
+modify result when that holds the same flow, else from the result before
+it when that holds the same flow, else from the SRAM. The pipeline model
+shows that without the second source, two links of one flow issued close
+together lose the older link's pointer, and its slot then has no owner.
 
 A head notification reaches the due entry 2 edges after the modify stage.
 When it is written at the same edge as a pick of that flow, the notification
@@ -641,35 +649,53 @@ shorter packets of one flow fill its window of 8, and the packets after that
 are dropped beyond the window and counted. Line rate over several flows holds
 from 4 words, as above.
 
-Line rate of 4-word packets is not held when a share of them are late
-copies, although a late copy takes one access and no write-back. The table
-below gives the ingress rate of 4-word packets over eight flows at seed 1
-(``make late-copies``, test min_packets). This is a known miss of the RTL at
-its freeze. Longer packets with late copies have not been measured.
+A late copy takes one access and no write-back, so late copies leave the
+port room to spare. Release 1.0 nevertheless misses line rate with 4-word
+packets and 10 to 30% late copies. Its issue rule lets an access issue in
+any cycle that carries no write-back and does not follow another issue.
+While the oldest request is a link whose last word is still in the write
+queue, it holds back every younger request, and that issue cycle goes
+unused. If the link then issues one cycle late, in the free write-back
+cycle of an access that wrote nothing, it stands 3 cycles behind the access
+before it. The write-back of that access then falls on the cycle of the next
+issue, every later access moves one cycle, and the port serves one access
+every 3 cycles until an access without a write-back or an empty queue
+breaks the pattern. fab_ready falls when the link queue holds 3 entries. The
+same lock also appears without late copies when 5-word packets of one
+due-table row are released in bursts.
 
-==================  ==============================
-Late copies         Ingress words per 1000 cycles
-==================  ==============================
-0%                  1000
-10%                 959
-20%                 981
-30%                 981
-50%                 995
-==================  ==============================
+Release 1.1 refuses an issue exactly 3 cycles after any access (section
+6.4). Whether an access writes back is known only in its modify stage, too
+late for that issue decision, so every access is taken as writing. Two
+accesses are then never 3 cycles apart, the lock cannot form, and a link
+that waits costs one issue slot of 2 cycles. A request that reaches an idle
+port still issues at once. The rule adds one term, from an existing stage
+register, to the issue gate, and no register.
 
-An access issues in any cycle that carries no write-back and does not
-follow another issue, and writes back 5 cycles after it issued. While the
-oldest request is a link whose last word is still in the write queue, it
-holds back every younger request, and that issue cycle goes unused. If the
-link then issues one cycle late, in the free write-back slot of an access
-that wrote nothing, the next two accesses stand 3 cycles apart. Each later
-write-back then falls on the cycle after the blocked one, and the port
-serves one access every 3 cycles until an access without a write-back or an
-empty queue breaks the pattern. fab_ready falls when the link queue holds 3
-entries. Issuing only in cycles of one parity would put every write-back
-in the other parity. In a copy of the RTL with that change the rate was
-1000 at every share above, at seeds 1 to 5, and the twelve tests passed.
-That copy was not synthesized or timed, and it is not the frozen RTL.
+The table below gives the ingress rate of packets over eight flows with late
+copies, in words per 1000 cycles, from test min_packets of the release 1.1
+bench at seed 1. Release 1.0 is the frozen RTL with the same bench. Seeds 2
+to 5 gave the same verdicts, and release 1.1 gave 1000 in every case.
+
+=============  ===========  ===========  ===========  ===========  ===========
+Late copies    4 words,     4 words,     8 words,     27 words,    27 words,
+               release 1.0  release 1.1  both         release 1.0  release 1.1
+=============  ===========  ===========  ===========  ===========  ===========
+0%             1000         1000         1000         1000         1000
+10%            959          1000         1000         1000         1000
+20%            978          1000         1000         1000         1000
+30%            989          1000         1000         1000         1000
+50%            998          1000         1000         1000         1000
+=============  ===========  ===========  ===========  ===========  ===========
+
+Bursts of one due-table row (flows 0 to 7, every packet of a group due at
+once) keep line rate at 4, 5 and 6 words in release 1.1. In release 1.0 the
+5-word bursts reach 952 to 990 words per 1000 cycles. The pick queue of
+reorder holds 4 picks, so no more than 4 releases meet the port in
+consecutive cycles, and 4-word bursts stay at line rate in both releases.
+make eco-late-copies and make eco-row-bursts run these cases on release
+1.1, and test one_row keeps 1000 words per 1000 cycles at 4 and 8 release
+lanes.
 
 15.3 Slots and the fab_ready reserve
 ------------------------------------
@@ -736,6 +762,13 @@ macros and cells at freeze             39,821 um2, 51.9% of the core
 The floorplan holds these dimensions as constants, so a later netlist
 cannot move the outline, and the floorplan check fails on any other die.
 Sign-off's goal die_area_um2 bounds the bounding box at 104,352 um2.
+
+Release 1.1 changes the RTL by a functional ECO on release 1.0's routed
+database, for the late-copies miss of section 15.2. The frozen RTL and the
+layout scripts stay as they are, so that make still rebuilds release 1.0.
+The RTL change (``eco/rtl.patch``, one term of the issue rule of reorder)
+and the bench change (``eco/bench.patch``, cases added and bars raised
+only) are patches that make applies to copies under the build folder.
 
 17 Verification
 ===============
@@ -821,9 +854,27 @@ below.
 
 Mutant 27 (a write-back of the receive context on every access) was a
 survivor until the case of 4-word packets with half late copies was added
-to test min_packets. It costs that traffic the free port cycle of every
-access without a write-back, and ingress falls to 949-977 words per 1000
-cycles against at least 995 without it.
+to test min_packets. In release 1.0 it costs that traffic the free port
+cycle of every access without a write-back, and ingress falls to 949-977
+words per 1000 cycles against at least 995 without it.
+
+In release 1.1 mutant 27 survives again, and the draw over all modules
+reaches 25 of 30 against the 26 required. The issue rule already keeps the
+cycle 3 after every access free, so an unneeded write-back can only delay
+an access that would issue exactly 5 cycles after an access without a
+write-back, with no access between, and then by one cycle. A saturated port
+never meets that condition. The written row equals the stored row, because
+the modify stage of an access without a write-back returns the row it read.
+Three kinds of test were tried on the release 1.1 RTL with and without the
+mutant, at seeds 1 to 3: 2 to 5-word packets at 30 to 100% late copies,
+the same with receive-context reads mixed in, and traffic with most slots
+held. The mutant moved the rates by 5 words per 1000 cycles at most,
+except in one case with most slots held (5-word packets, all late copies,
+17 slots held), which gave 883 with the mutant and 910 without it. That
+rate depends on how long a late copy holds its slot, and no requirement
+fixes link timing or configuration read latency to the cycle, so none of
+these cases gives a bar that follows from this specification. The miss stands in the sign-off pending
+list of release 1.1.
 
 17.3 Second draw
 ----------------
