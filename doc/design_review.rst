@@ -205,7 +205,9 @@ as listed below.
        misses the older write, which has left the write register.
      - serious
      - The modify stage also forwards the row written at the previous edge.
-     - rmw_pipeline (run, no error), test=one_row
+     - test=one_row; test=errors, case one_flow_links (release 1.1 bench).
+       The re-timed pipeline model (row D5) holds one flow and no longer
+       reaches this case.
 
 3 Findings during closure
 =========================
@@ -375,3 +377,16 @@ findings are listed below.
      - Sections 6.4, 15.2 and 17.2 now state both rules and the figures of
        release 1.1.
      - make eco-late-copies (release 1.1 bench)
+   * - D5
+     - The pipeline model wrote every access back 3 cycles after its issue
+       and issued in consecutive cycles, while the RTL writes back 5 cycles
+       after the issue, only a changed row, and refuses the cycle after an
+       issue. The model therefore checked a pipeline that was never built,
+       and the release 1.1 term would have meant nothing in it.
+     - moderate
+     - The model follows the RTL's stages cycle by cycle, with the issue
+       rule as a constant, and make model checks both rules. Under the
+       release 1.0 rule the model must fail the new spacing check, and its
+       trace is kept (specification section 6.7).
+     - make model (rmw_pipeline for both rules, no error; the spacing run
+       fails as required)

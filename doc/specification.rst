@@ -271,9 +271,10 @@ An access reads a stale row when an older access of the same flow issued 2
 to 4 cycles earlier has not yet written its row back, and at most two such
 accesses exist. The decode stage therefore takes the row from the newest
 modify result when that holds the same flow, else from the result before
-it when that holds the same flow, else from the SRAM. The pipeline model
-shows that without the second source, two links of one flow issued close
-together lose the older link's pointer, and its slot then has no owner.
+it when that holds the same flow, else from the SRAM. Without the
+forwarding at a spacing of 4 cycles, back-to-back links of one flow lose the
+older link's pointer, and its slot then has no owner (test errors, case
+one_flow_links, fails on such a copy of the RTL).
 
 A head notification reaches the due entry 2 edges after the modify stage.
 When it is written at the same edge as a pick of that flow, the notification
@@ -313,21 +314,66 @@ that the window and the due entry name, that packets leave in sequence order
 between synchronizations, that no head leaves while a packet belonging ahead
 of it is still arriving, and that a full buffer can always drain.
 
-=================  ==========  =======  ===============  =================
-Model              States      Time     Threads          Result
-=================  ==========  =======  ===============  =================
-reorder_messages   4,367,581   133 s    2                no error
-rmw_pipeline       7,572,688   220 s    2                no error
-=================  ==========  =======  ===============  =================
-
 The message model treats each access as one step and covers four planes,
 losses, failed checks, duplicates, packets beyond the window, and one rare
 event per run (a sender restart, a copy, a flush or an expected-number
-write). The pipeline model runs cycle by cycle with the SRAM, the queue, the
-notification delay, the pick register, the release queue and the flush hold.
-Each model names in its opening comment what it leaves out, chiefly other
-flows, release times, counters and the buffer words. Setting one of its rule
-constants to false reproduces the counterexample behind that rule.
+write). The pipeline model follows ``vxp_reorder`` cycle by cycle. An access
+is read in its issue cycle, its row is taken in stage 3 from the newest
+result or from rdata, and it writes the row back 5 cycles after the issue
+only if it changed it. The model also holds the access queue, a head link
+that waits for its words in the buffer write queue, the notification delay,
+the pick register, the release queue and the flush hold.
+
+The issue rule is a constant of the pipeline model, and ``make model``
+checks it twice. The frozen rule of release 1.0 issues in any cycle that
+carries no write-back and does not follow an issue. The rule of release 1.1
+also refuses the third cycle after an issue. Under both rules the pipeline
+model checks the properties above and the following:
+
+* the row taken in stage 3 equals the reference row,
+* an access without a write-back leaves its row unchanged,
+* the array equals the reference row once every write-back has landed,
+* no read is sampled at the edge of a write, and
+* accesses are at least 2 cycles apart.
+
+Under the release 1.1 rule it checks in addition that no two accesses in
+flight are 3 cycles apart and that the port is open 2 cycles after every
+issue. A request that is ready 2 cycles after an issue therefore never waits
+for a write-back, which keeps one access every 2 cycles under load. The same
+model with the frozen rule must fail the first of these checks, and
+``make model`` keeps the trace. In it a flush issues, a link arrives, waits
+one cycle for its words and issues 3 cycles after the flush. With the
+spacing check removed, the port check fails when a link issues 3 cycles
+after an expected-number write, whose write-back then closes the port 2
+cycles after the link.
+
+The table below gives the runs of ``make model`` with two threads.
+
+=====================  =============  ==========  =========  ======================
+Verifier               Issue rule     States      Time       Result
+=====================  =============  ==========  =========  ======================
+reorder_messages       (none)         4,367,581   158 s      no error
+rmw_pipeline           release 1.0    1,844,951   127 s      no error
+rmw_pipeline_1_1       release 1.1    1,519,998   103 s      no error
+rmw_pipeline_spacing   release 1.0    122         below 1 s  spacing check fails
+=====================  =============  ==========  =========  ======================
+
+The slots are a scalarset, so states that differ only in the numbering of
+slots are explored once. Each model names in its opening comment what it
+leaves out. The pipeline model leaves out other flows, so the flow compares
+of the forwarding select always match and the second newest result is never
+selected. It also leaves out release times, the 500 ns wait, the context
+clear after reset, configuration reads, counters and the buffer words, and
+it applies the results of an access at the end of stage 4, one cycle before
+the stage 5 registers of the RTL. The forwarding between accesses of
+different flows is therefore not model checked under either rule, and
+neither is the rate of the port.
+
+Setting one of the rule constants of a model to false reproduces the
+counterexample behind that rule. In the pipeline model, with
+HOLD_AFTER_ISSUE false a flush issues in the cycle after a link and takes
+the row without the link. With FLUSH_HOLD false a stale pick confirms a new
+packet in a flushed slot.
 
 The models also settle points that the window rules leave open. Order is
 checked only between synchronizations, because a synchronization (the first

@@ -4,30 +4,35 @@
 -- ============================================================================
 --
 -- One flow, three slots, a window of four and sequence numbers modulo 16, as
--- in the message model. One rule is one core_clk edge. The context SRAM has
--- one port and the wrapper's timing: an access registered into the input
--- registers (stage I) is sampled by the macro at the next edge (S), is in
--- the read register after the one after (D), is modified in that cycle and
--- registered for the write (W), and lands in the array at the following
--- edge. A read may not be sampled at the edge where a write lands, so an
--- access issues only while D is empty. The modify stage takes the newest row
--- from W, else from the write that landed at the last edge (L), else from
--- the read register.
+-- in the message model. One rule is one core_clk edge, and stage k holds the
+-- access issued k cycles earlier, as stage_valid[k] does in vxp_reorder. An
+-- access is in the SRAM input registers in stage 1, on rdata in stage 3,
+-- where its row is selected, and modified in stage 4. If it changed the row,
+-- it writes it back in stage 5 (write_back), and the row lands in the array
+-- at the edge after. The head link may be held in any open cycle for its
+-- words in the buffer write queue, and a pick waits in its register while the
+-- access queue is full.
 --
 -- Around the pipeline: the ordered access queue (links, picks, then
 -- configuration when they arrive in one cycle), head notifications reaching
 -- the due entry two edges after the modify stage, the pick register, the
 -- release queue and the flush hold.
 --
--- Left out: other flows (the forwarding compare on the flow number is
--- always true here), release times (a due entry may be picked at any edge),
--- the 500 ns wait (checked in the message model), counters, words and the
--- buffer. Arriving packets carry one of five gaps from the expected number,
+-- Left out: other flows, so the flow compares of the forwarding select always
+-- match and the second newest result is never selected. Also left out are
+-- release times (a due entry may be picked at any edge), the 500 ns wait
+-- (checked in the message model), the context clear after reset,
+-- configuration reads, counters, words and the buffer. The results of an
+-- access act at the end of stage 4, one edge before the stage 5 registers of
+-- the RTL. Arriving packets carry one of five gaps from the expected number,
 -- which reach every outcome of the link rules. Configuration is one flush or
 -- one expected-number write at a time.
 --
--- Set FORWARD_LANDED or FLUSH_HOLD to false to see the counterexamples that
--- led to each rule.
+-- REFUSE_THIRD selects the issue rule. False is the frozen rule of release
+-- 1.0, and true adds the hold of release 1.1 in the third cycle after an
+-- issue. Set HOLD_AFTER_ISSUE or FLUSH_HOLD to false to see the
+-- counterexamples that led to each rule, and CHECK_SPACING to true under the
+-- frozen rule to see two accesses issued 3 cycles apart.
 
 -- Sizes
 const
@@ -38,16 +43,22 @@ const
   QUEUE_DEPTH:   3;
   RELEASE_DEPTH: 2;
   NOTIFY_DELAY:  2;
+  STAGES:        4;
+
+  -- Issue rule
+  REFUSE_THIRD:  false;
+  CHECK_SPACING: REFUSE_THIRD;
 
   -- Rules under test
-  FORWARD_LANDED: true;
-  FLUSH_HOLD:     true;
+  HOLD_AFTER_ISSUE: true;
+  FLUSH_HOLD:       true;
 
 type
-  slot_t:     0..SLOTS-1;
+  slot_t:     scalarset(SLOTS);
   seq_t:      0..SEQUENCE-1;
   gap_t:      -HALF..HALF-1;
   position_t: 0..WINDOW-1;
+  stage_t:    1..STAGES;
   kind_t:     enum { LINK, RELEASE, FLUSH, WRITE };
 
   row_t: record
@@ -63,10 +74,15 @@ type
     seq:  seq_t;
   end;
 
-  stage_t: record
+  register_t: record
     valid:  boolean;
     access: access_t;
     data:   row_t;
+  end;
+
+  result_t: record
+    valid: boolean;
+    data:  row_t;
   end;
 
   notify_t: record
@@ -83,37 +99,37 @@ type
 
 var
   -- Context SRAM row and the reference row, updated at each modify stage
-  array_row:    row_t;
-  golden:       row_t;
+  array_row:     row_t;
+  golden:        row_t;
 
-  -- Pipeline
-  issue:        stage_t;
-  sample:       stage_t;
-  read:         stage_t;
-  write:        record valid: boolean; data: row_t; end;
-  landed:       record valid: boolean; data: row_t; end;
+  -- Pipeline, write-back and forwarding registers
+  stage:         array[stage_t] of register_t;
+  final:         record valid: boolean; write: boolean; end;
+  port_write:    result_t;
+  newest:        result_t;
+  forward:       boolean;
 
   -- Ordered access queue
-  queue:        array[0..QUEUE_DEPTH-1] of access_t;
-  queue_count:  0..QUEUE_DEPTH;
+  queue:         array[0..QUEUE_DEPTH-1] of access_t;
+  queue_count:   0..QUEUE_DEPTH;
 
   -- Slots
-  free:         array[slot_t] of boolean;
-  held:         array[slot_t] of boolean;
-  hold_timer:   0..NOTIFY_DELAY+1;
-  hold_count:   0..RELEASE_DEPTH+1;
+  free:          array[slot_t] of boolean;
+  held:          array[slot_t] of boolean;
+  hold_timer:    0..NOTIFY_DELAY+1;
+  hold_count:    0..RELEASE_DEPTH+1;
   hold_counting: boolean;
-  descriptor:   array[slot_t] of seq_t;
+  descriptor:    array[slot_t] of seq_t;
 
   -- release_time and release_sched
-  notify_pipe:  array[1..NOTIFY_DELAY] of notify_t;
-  due:          record valid: boolean; slot: slot_t; seq: seq_t; end;
-  pick:         record valid: boolean; slot: slot_t; seq: seq_t; end;
+  notify_pipe:   array[1..NOTIFY_DELAY] of notify_t;
+  due:           record valid: boolean; slot: slot_t; seq: seq_t; end;
+  pick:          record valid: boolean; slot: slot_t; seq: seq_t; end;
   release_queue: array[0..RELEASE_DEPTH-1] of entry_t;
   release_count: 0..RELEASE_DEPTH;
 
   -- Order check
-  last_out:     record valid: boolean; seq: seq_t; end;
+  last_out:      record valid: boolean; seq: seq_t; end;
 
 -- ----------------------------------------------------------------------------
 -- Row functions
@@ -185,9 +201,37 @@ begin
   end;
 end;
 
-function releases_in_flight(): 0..QUEUE_DEPTH+4;
+-- ----------------------------------------------------------------------------
+-- Pipeline functions
+-- ----------------------------------------------------------------------------
+
+function write_back(): boolean;
+begin
+  return final.valid & final.write;
+end;
+
+function port_open(): boolean;
+begin
+  return !write_back()
+       & !(HOLD_AFTER_ISSUE & stage[1].valid)
+       & !(REFUSE_THIRD & stage[3].valid);
+end;
+
+-- Stage 3 takes the newest result when stage 2 sees one in stage 4 or in
+-- the result register
+function forwarded(fourth: register_t; result: result_t): boolean;
+begin
+  return fourth.valid | result.valid;
+end;
+
+function in_stage(k: stage_t; kind: kind_t): boolean;
+begin
+  return stage[k].valid & stage[k].access.kind = kind;
+end;
+
+function releases_in_flight(): 0..QUEUE_DEPTH+STAGES+1;
 var
-  count: 0..QUEUE_DEPTH+4;
+  count: 0..QUEUE_DEPTH+STAGES+1;
 begin
   count := 0;
   if pick.valid then
@@ -200,14 +244,10 @@ begin
       end;
     end;
   end;
-  if issue.valid & issue.access.kind = RELEASE then
-    count := count + 1;
-  end;
-  if sample.valid & sample.access.kind = RELEASE then
-    count := count + 1;
-  end;
-  if read.valid & read.access.kind = RELEASE then
-    count := count + 1;
+  for k: stage_t do
+    if in_stage(k, RELEASE) then
+      count := count + 1;
+    end;
   end;
   return count;
 end;
@@ -216,14 +256,12 @@ function configuration_pending(): boolean;
 begin
   return (exists i: 0..QUEUE_DEPTH-1 do
             i < queue_count & (queue[i].kind = FLUSH | queue[i].kind = WRITE) end)
-       | (issue.valid & (issue.access.kind = FLUSH | issue.access.kind = WRITE))
-       | (sample.valid & (sample.access.kind = FLUSH | sample.access.kind = WRITE))
-       | (read.valid & (read.access.kind = FLUSH | read.access.kind = WRITE));
+       | (exists k: stage_t do in_stage(k, FLUSH) | in_stage(k, WRITE) end);
 end;
 
-function link_in_flight(s: slot_t): 0..QUEUE_DEPTH+3;
+function link_in_flight(s: slot_t): 0..QUEUE_DEPTH+STAGES;
 var
-  count: 0..QUEUE_DEPTH+3;
+  count: 0..QUEUE_DEPTH+STAGES;
 begin
   count := 0;
   for i: 0..QUEUE_DEPTH-1 do
@@ -233,21 +271,19 @@ begin
       end;
     end;
   end;
-  if issue.valid & issue.access.kind = LINK & issue.access.slot = s then
-    count := count + 1;
-  end;
-  if sample.valid & sample.access.kind = LINK & sample.access.slot = s then
-    count := count + 1;
-  end;
-  if read.valid & read.access.kind = LINK & read.access.slot = s then
-    count := count + 1;
+  for k: stage_t do
+    if in_stage(k, LINK) then
+      if stage[k].access.slot = s then
+        count := count + 1;
+      end;
+    end;
   end;
   return count;
 end;
 
-function owners(s: slot_t): 0..12;
+function owners(s: slot_t): 0..QUEUE_DEPTH+STAGES+WINDOW+RELEASE_DEPTH+2;
 var
-  count: 0..12;
+  count: 0..QUEUE_DEPTH+STAGES+WINDOW+RELEASE_DEPTH+2;
 begin
   count := link_in_flight(s);
   if free[s] then
@@ -301,15 +337,16 @@ begin
   end;
 end;
 
-procedure modify(access: access_t; var row: row_t; var message: notify_t);
+procedure modify(access: access_t; var row: row_t; var message: notify_t; var write: boolean);
 var
-  gap:      gap_t;
-  old_head: 0..WINDOW;
-  k:        0..WINDOW;
-  position: position_t;
-  accept:   boolean;
+  gap:        gap_t;
+  old_head:   0..WINDOW;
+  k:          0..WINDOW;
+  position:   position_t;
+  accept:     boolean;
   was_synced: boolean;
 begin
+  write := false;
   message.valid := false;
   undefine message.present;
   undefine message.slot;
@@ -341,6 +378,7 @@ begin
       last_out.valid := false;
       undefine last_out.seq;
     end;
+    write := accept;
     if accept then
       row.present[position] := true;
       row.pointer[position] := access.slot;
@@ -365,6 +403,7 @@ begin
         last_out.seq := access.seq;
         cover "head released after a gap" k > 0;
 
+        write := true;
         row.present[position] := false;
         undefine row.pointer[position];
         row.expected := (access.seq + 1) % SEQUENCE;
@@ -397,6 +436,7 @@ begin
       end;
     end;
     idle_row(row);
+    write := true;
     last_out.valid := false;
     undefine last_out.seq;
     head_notification(row, message);
@@ -408,6 +448,7 @@ begin
 
   case WRITE:
     if empty(row) then
+      write := true;
       row.synced := true;
       row.expected := access.seq;
       last_out.valid := false;
@@ -436,31 +477,24 @@ begin
   end;
   shift_row(golden, shift);
   shift_row(array_row, shift);
-  if sample.valid then
-    shift_row(sample.data, shift);
+  for k: stage_t do
+    if stage[k].valid then
+      stage[k].access.seq := (stage[k].access.seq - shift + SEQUENCE) % SEQUENCE;
+      if !isundefined(stage[k].data.synced) then
+        shift_row(stage[k].data, shift);
+      end;
+    end;
   end;
-  if read.valid then
-    shift_row(read.data, shift);
+  if newest.valid then
+    shift_row(newest.data, shift);
   end;
-  if write.valid then
-    shift_row(write.data, shift);
-  end;
-  if landed.valid then
-    shift_row(landed.data, shift);
+  if port_write.valid then
+    shift_row(port_write.data, shift);
   end;
   for i: 0..QUEUE_DEPTH-1 do
     if i < queue_count then
       queue[i].seq := (queue[i].seq - shift + SEQUENCE) % SEQUENCE;
     end;
-  end;
-  if issue.valid then
-    issue.access.seq := (issue.access.seq - shift + SEQUENCE) % SEQUENCE;
-  end;
-  if sample.valid then
-    sample.access.seq := (sample.access.seq - shift + SEQUENCE) % SEQUENCE;
-  end;
-  if read.valid then
-    read.access.seq := (read.access.seq - shift + SEQUENCE) % SEQUENCE;
   end;
   for s: slot_t do
     if !free[s] & !held[s] then
@@ -496,14 +530,17 @@ startstate "reset"
 begin
   idle_row(array_row);
   idle_row(golden);
-  issue.valid := false;
-  undefine issue.access;
-  undefine issue.data;
-  sample := issue;
-  read := issue;
-  write.valid := false;
-  undefine write.data;
-  landed := write;
+  for k: stage_t do
+    stage[k].valid := false;
+    undefine stage[k].access;
+    undefine stage[k].data;
+  end;
+  final.valid := false;
+  undefine final.write;
+  port_write.valid := false;
+  undefine port_write.data;
+  newest := port_write;
+  forward := false;
   undefine queue;
   queue_count := 0;
   for s: slot_t do
@@ -548,7 +585,9 @@ begin
   end;
 end;
 
-ruleset arrival: 0..5; configuration: 0..2; picking: boolean; draining: boolean do
+-- A waiting link is held for its words in the buffer write queue
+ruleset arrival: 0..5; configuration: 0..2; picking: boolean; draining: boolean;
+        waiting: boolean do
   rule "edge"
     -- Inputs that the cycle can take, leaving queue room for the pick
       (arrival = 0 | exists s: slot_t do free[s] end)
@@ -558,37 +597,47 @@ ruleset arrival: 0..5; configuration: 0..2; picking: boolean; draining: boolean 
          + (pick.valid ? 1 : 0) < QUEUE_DEPTH)
     & (!picking | due.valid)
     & (!draining | release_count > 0)
+    & (!waiting | (port_open() & queue_count > 0 & queue[0].kind = LINK))
   ==>
   var
-    old_write:  record valid: boolean; data: row_t; end;
-    old_landed: record valid: boolean; data: row_t; end;
-    old_read:   stage_t;
-    old_array:  row_t;
-    old_due:    record valid: boolean; slot: slot_t; seq: seq_t; end;
-    notified:   boolean;
-    row:        row_t;
-    message:    notify_t;
-    entry:      access_t;
-    slot:       slot_t;
-    taken:      boolean;
+    old_stage:    array[stage_t] of register_t;
+    old_newest:   result_t;
+    old_forward:  boolean;
+    old_array:    row_t;
+    old_due:      record valid: boolean; slot: slot_t; seq: seq_t; end;
+    issuing:      boolean;
+    writing_back: boolean;
+    writing:      boolean;
+    notified:     boolean;
+    row:          row_t;
+    message:      notify_t;
+    entry:        access_t;
+    slot:         slot_t;
+    taken:        boolean;
   begin
-    old_write := write;
-    old_landed := landed;
-    old_read := read;
+    old_stage := stage;
+    old_newest := newest;
+    old_forward := forward;
     old_array := array_row;
     old_due := due;
-    assert !(issue.valid & write.valid) "read sampled at the edge of a write";
+    issuing := port_open() & queue_count > 0 & !waiting;
+    writing_back := write_back();
+    assert !(stage[1].valid & port_write.valid) "read sampled at the edge of a write";
+    cover "request ready 3 cycles after an issue"
+      queue_count > 0 & stage[3].valid & !writing_back & !stage[1].valid;
 
     -- Write lands
-    if write.valid then
-      array_row := write.data;
-      landed := write;
-    else
-      landed.valid := false;
-      undefine landed.data;
+    if port_write.valid then
+      array_row := port_write.data;
     end;
-    if !FORWARD_LANDED then
-      old_landed.valid := false;
+
+    -- Write-back into the input registers
+    if writing_back then
+      port_write.valid := true;
+      port_write.data := old_newest.data;
+    else
+      port_write.valid := false;
+      undefine port_write.data;
     end;
 
     -- Modify stage
@@ -596,36 +645,44 @@ ruleset arrival: 0..5; configuration: 0..2; picking: boolean; draining: boolean 
     undefine message.present;
     undefine message.slot;
     undefine message.seq;
-    if old_read.valid then
-      if old_write.valid then
-        row := old_write.data;
-      elsif old_landed.valid then
-        row := old_landed.data;
-      else
-        row := old_read.data;
-      end;
+    if old_stage[STAGES].valid then
+      row := old_stage[STAGES].data;
       assert same_row(row, golden) "modify stage sees a stale row";
-      modify(old_read.access, row, message);
+      modify(old_stage[STAGES].access, row, message, writing);
+      if !writing then
+        assert same_row(row, golden) "row changed without a write-back";
+      end;
       golden := row;
-      write.valid := true;
-      write.data := row;
+      newest.valid := true;
+      newest.data := row;
+      final.valid := true;
+      final.write := writing;
     else
-      write.valid := false;
-      undefine write.data;
+      final.valid := false;
+      undefine final.write;
     end;
 
-    -- Read register and sample
-    read := sample;
-    sample := issue;
-    if sample.valid then
-      sample.data := old_array;
+    -- Row select in stage 3
+    stage[4] := old_stage[3];
+    if old_stage[3].valid & old_forward then
+      stage[4].data := old_newest.data;
     end;
 
-    -- Issue while no write is due at the next edge
-    if queue_count > 0 & !old_read.valid then
-      issue.valid := true;
-      issue.access := queue[0];
-      undefine issue.data;
+    -- Forwarding select for stage 3
+    forward := old_stage[2].valid & forwarded(old_stage[4], old_newest);
+    stage[3] := old_stage[2];
+
+    -- Macro read, kept only for a stage 3 that will take rdata
+    stage[2] := old_stage[1];
+    if old_stage[1].valid & !forwarded(stage[4], newest) then
+      stage[2].data := old_array;
+    end;
+
+    -- Issue
+    if issuing then
+      stage[1].valid := true;
+      stage[1].access := queue[0];
+      undefine stage[1].data;
       for i: 0..QUEUE_DEPTH-2 do
         if i + 1 < queue_count then
           queue[i] := queue[i + 1];
@@ -636,9 +693,10 @@ ruleset arrival: 0..5; configuration: 0..2; picking: boolean; draining: boolean 
       undefine queue[QUEUE_DEPTH-1];
       queue_count := queue_count - 1;
     else
-      issue.valid := false;
-      undefine issue.access;
-      undefine issue.data;
+      cover "request held by a write-back" queue_count > 0 & writing_back;
+      stage[1].valid := false;
+      undefine stage[1].access;
+      undefine stage[1].data;
     end;
 
     -- Head notification reaches the due entry
@@ -676,9 +734,8 @@ ruleset arrival: 0..5; configuration: 0..2; picking: boolean; draining: boolean 
       queue_count := queue_count + 1;
     end;
 
-    -- Pick register into the queue, then a new pick
-    if pick.valid then
-      assert queue_count < QUEUE_DEPTH "access queue overflow";
+    -- Pick register into the queue while it has room, then a new pick
+    if pick.valid & queue_count < QUEUE_DEPTH then
       entry.kind := RELEASE;
       entry.slot := pick.slot;
       entry.seq := pick.seq;
@@ -689,7 +746,7 @@ ruleset arrival: 0..5; configuration: 0..2; picking: boolean; draining: boolean 
       undefine pick.seq;
     end;
     -- A notification written at the edge of a pick is newer and stays
-    if picking & releases_in_flight() + release_count < RELEASE_DEPTH then
+    if picking & !pick.valid & releases_in_flight() + release_count < RELEASE_DEPTH then
       pick.valid := true;
       pick.slot := old_due.slot;
       pick.seq := old_due.seq;
@@ -706,11 +763,9 @@ ruleset arrival: 0..5; configuration: 0..2; picking: boolean; draining: boolean 
       undefine entry;
       if configuration = 1 then
         entry.kind := FLUSH;
-        entry.slot := 0;
         entry.seq := 0;
       else
         entry.kind := WRITE;
-        entry.slot := 0;
         entry.seq := (golden.expected + SEQUENCE - 2) % SEQUENCE;
       end;
       queue[queue_count] := entry;
@@ -760,7 +815,7 @@ invariant "every slot has exactly one owner"
   forall s: slot_t do owners(s) = 1 end;
 
 invariant "array matches the reference once writes have landed"
-  (!write.valid & !read.valid & !sample.valid & !issue.valid) -> same_row(array_row, golden);
+  (!write_back() & !port_write.valid) -> same_row(array_row, golden);
 
 invariant "window holds the packets its positions name"
   forall p: position_t do
@@ -782,3 +837,15 @@ invariant "a full buffer can drain"
      | (exists s: slot_t do held[s] | link_in_flight(s) > 0 end)
      | (!empty(golden) & (due.valid | releases_in_flight() > 0
                           | exists n: 1..NOTIFY_DELAY do notify_pipe[n].valid end)));
+
+-- Access spacing
+invariant "accesses are at least 2 cycles apart"
+  HOLD_AFTER_ISSUE ->
+    (  (forall k: 1..STAGES-1 do !(stage[k].valid & stage[k+1].valid) end)
+     & !(stage[STAGES].valid & final.valid));
+
+invariant "no two accesses in flight are 3 cycles apart"
+  CHECK_SPACING -> (!(stage[1].valid & stage[4].valid) & !(stage[2].valid & final.valid));
+
+invariant "the port is open 2 cycles after an issue"
+  CHECK_SPACING -> (stage[2].valid -> port_open());
