@@ -29,6 +29,7 @@ I      9709c13   GDS, ECO         +12.9   0    +1.5     0         0    55.7% of 
 J      9709c13   GDS, balance     +79.9   0    +2.1     0         0    55.7% of the L          r08_clock_balance
 K      9709c13   GDS, sign-off    +79.9   0    +2.1     0         0    55.7% of the L          r09_whole_signoff
 L      9709c13   GDS, release     +79.9   0    +2.1     0         0    55.7% of the L          r12_release
+M      9709c13   GDS, release     +79.9   0    +2.1     0         0    55.7% of the L          r13_release_101
 =====  ========  ===============  ======  ===  =======  ========  ===  ======================  ==================
 
 Runs P1 to H used layout scripts from the working tree before they were
@@ -42,7 +43,10 @@ into the floorplan (flow of 2c59aa8), and its routed DEF is byte for byte
 run J's. Its figures come from the first whole sign-off run of the block.
 Run L is release 1.0, a clean checkout of a2a103e rebuilt by ``make
 signoff``. Its netlist and routed DEF are byte for byte run K's, and it was
-judged by sign-off at the release bars with the bench of a2a103e.
+judged by sign-off at the release bars with the bench of a2a103e. Run M is
+release 1.0.1, a clean checkout of 3832da6 built and judged the same way,
+with sign-off's patience raised to 3. Its netlist and routed DEF are again
+run K's.
 
 For S1 and S2, setup is the synthesis report with ideal clocks and no wire
 buffering, and area gives cells and instances. For E and F, hold is before
@@ -77,3 +81,4 @@ fix that followed and the figures before and after.
    r10_hold_buffers
    r11_ir_power
    r12_release
+   r13_release_101

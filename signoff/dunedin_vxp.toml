@@ -8,11 +8,12 @@ design = "design.json"
 
 # The rtl check reads the RTL with every register array mapped to gates, about
 # 10.7 million of them in a 5.8 GB netlist, most from the release scheduler's
-# due table and the repacker's offset table. The read took 11.7 minutes alone
-# and up to 12.6 minutes inside a whole run at -j 4, and had not ended after
-# 15 minutes on another machine of the same kind, where the time-out stopped
-# it. Patience 3 triples every time-out, giving the read 45 minutes, over three
-# times the slowest read that finished.
+# due table and the repacker's offset table. The read took 11.7 minutes alone,
+# up to 12.6 minutes inside a whole run at -j 4 and up to 17.8 minutes in a
+# whole run on a busy machine, and had not ended after 15 minutes on another
+# machine of the same kind, where the time-out stopped it. Patience 3 triples
+# every time-out, giving the read 45 minutes, 2.5 times the slowest read that
+# finished.
 patience = 3
 
 [vars]

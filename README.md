@@ -15,6 +15,29 @@ M8 (horizontal) and M9 (vertical), with signal routing left out. The MAC sits in
 northeast, and the fabric pins run along the west edge. The routed layout is in `doc/layout.png`, and
 the Dunedin-VXP integration page gives the pins, clocks, budgets and views for the chip.
 
+## Release 1.1 (not signed off)
+
+Release 1.1 holds line rate where release 1.0 misses it: 4-word packets over eight flows with 10 to 30%
+late copies, and bursts of 5-word packets from one due-table row. It is a functional ECO on release
+1.0's routed database (runs record r14). A read of the receive-context SRAM is never issued 3 cycles
+after another access (`eco/rtl.patch`, specification section 15.2), and the bench gains line-rate
+cases at 4, 8 and 27 words with 0 to 50% late copies (`eco/bench.patch`). The router replaced one gate:
+1 cell added, 1 removed, none moved or resized, 5 nets rerouted, and the slack of both modes at SS and
+FF is release 1.0's. @ECO_README@
+
+## Release 1.0.1
+
+A clean rebuild of release 1.0 ended in SIGNOFF FAIL. On a second machine of the same kind, `make signoff
+THREADS=8` from a clean clone of 53a651b failed sign-off's rtl check, because its read of the RTL had
+not ended when its 15-minute time-out stopped it. Every other group passed with release 1.0's figures.
+The read turns the release scheduler's due table and the repacker's offset table into 10.7 million
+gates, and took 11.7 minutes alone and up to 17.8 minutes inside a whole run (runs record r13).
+
+Release 1.0.1 (tag `v1.0.1`, commit 3832da6) changes only sign-off's `patience`, to 3, which gives the
+read 45 minutes. The RTL, flow and layout are release 1.0's. A clean clone of 3832da6, rebuilt by `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` (run M), ended in SIGNOFF PASS with 29 groups passed, and every
+figure equals release 1.0's. Its read took 17.8 minutes at most. The own checks passed as before.
+
 ## Release 1.0
 
 Release 1.0 (tag `v1.0`) is signed off. Its figures come from commit a2a103e, rebuilt from a clean
@@ -22,11 +45,11 @@ checkout with `make signoff THREADS=8 SIGNOFF_FLAGS=--release` (run L, runs reco
 at the release bars ended in SIGNOFF PASS with 29 groups passed and 5 with nothing to judge. Run L is
 the layout of RTL 9709c13, at which the RTL is frozen (specification section 16). Its synthesized
 netlist and routed DEF are byte for byte those of run K, and every figure of the release run equals
-that of run K's whole run. Later commits change only documents, records, comments and the memory
-sampler.
+that of run K's whole run. The commits up to release 1.0.1 change only documents, records, comments,
+the memory sampler and sign-off's patience. Release 1.0 is now rebuilt and judged by `make signoff-1.0`.
 
 The table below gives each target of the specification against the release run of run L, unless the
-last column names an own check, which `make signoff` ran on the same build.
+last column names an own check, which `make signoff` (now `make signoff-1.0`) ran on the same build.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -80,6 +103,7 @@ Closed with limits that the reader should know:
 | `tb/` | the self-checking top-level bench and its reference model |
 | `model/` | Murphi models of the reorder window and its read-modify-write pipeline (`make -f model/Makefile model`) |
 | `constraints/` | SDC for modes func and shift, and the flow's own |
+| `eco/` | the functional ECO of release 1.1: its RTL and bench patches and the layout scripts that take the patched netlist into release 1.0's routed database |
 | `flow/` | layout scripts: floorplan, power grid, scan, placement, clock tree, routing, clock balance, ECO, final, hand-off views and pictures |
 | `scripts/` | own measurements: clock skew and insertion, Vt share, hold cells by group, utilization, floorplan, scan and hand-off checks, the IR map, the pin table and the memory sampler |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
@@ -96,7 +120,7 @@ the block off. The other tools, and which of them runs each make target, are lis
 
 | Target | Builds or checks |
 |---|---|
-| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), `make lanes`, synthesis and the flow through placement with its own checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and each own check on its bad input |
+| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) on release 1.0, and lock, design, bench and coverage on the patched RTL and bench of release 1.1, `make lanes`, synthesis and the flow through placement with its own checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and each own check on its bad input |
 | `make lanes` | test=one_row and test=workload with the top built at 4 and at 8 release lanes |
 | `make late-copies` | test=min_packets at 10, 20, 30 and 50% late copies; fails at 10 to 30%, a listed miss |
 | `make final` | the routed block, its GDS and the routed picture (`doc/layout.png` shows run J, whose layout runs K and L repeat) |
@@ -104,7 +128,11 @@ the block off. The other tools, and which of them runs each make target, are lis
 | `make own-checks` | skew and insertion at three corners, hold cells, SLVT share, utilization, the floorplan check, scan shift through all 16 chains and the four-state reset check |
 | `make hold-groups` | hold cells and worst hold slack by endpoint group in both modes at three corners |
 | `make floorplan-picture` | `doc/floorplan.png` from the final DEF |
-| `make signoff` | checks the machine's memory, rebuilds everything, runs `signoff run signoff/dunedin_vxp.toml` with `SIGNOFF_FLAGS` (`--record`, or `--release` for a release) and the own checks |
+| `make eco-layout` | release 1.1: the patches of `eco/` applied to copies under `build/eco`, the patched RTL synthesized, and the ECO on release 1.0's routed database, to its GDS |
+| `make eco-handoff`, `make eco-own-checks`, `make eco-scan`, `make eco-equiv` | the views of release 1.1 with their read-back, the own checks on its layout, scan shift through its chains, and its netlist proved equal to the patched RTL |
+| `make eco-late-copies`, `make eco-row-bursts` | on release 1.1, test=min_packets at 0 to 50% late copies and bursts of one due-table row at 4, 5 and 6 words, each held to 1000 words per 1000 cycles |
+| `make signoff` | checks the machine's memory, rebuilds release 1.0 and the ECO of release 1.1, runs `signoff run signoff/dunedin_vxp_eco.toml` with `SIGNOFF_FLAGS` (`--record`, or `--release` for a release) and the own checks on the ECO's layout |
+| `make signoff-1.0` | the same for release 1.0 alone, with `signoff/dunedin_vxp.toml` and the own checks on its layout |
 
 A stage is redone when the content of its inputs changes, so `build/` may be kept between checkouts.
 
