@@ -23,7 +23,14 @@ late copies, and bursts of 5-word packets from one due-table row. It is a functi
 after another access (`eco/rtl.patch`, specification section 15.2), and the bench gains line-rate
 cases at 4, 8 and 27 words with 0 to 50% late copies (`eco/bench.patch`). The router replaced one gate:
 1 cell added, 1 removed, none moved or resized, 5 nets rerouted, and the slack of both modes at SS and
-FF is release 1.0's. @ECO_README@
+FF is release 1.0's.
+
+Release 1.1 is not signed off yet. Of its own sign-off configuration (`signoff/dunedin_vxp_eco.toml`),
+lock, design, bench, coverage, frozen, slack and electrical have passed in separate runs (runs record
+r14): setup +79.9 ps and hold +2.1 ps as in release 1.0, 15 line-rate goals at 1000 words per 1000
+cycles, and the frozen figures within their bounds. Mutants reach 25 of 30 against 26, because mutant
+27 shows at no port under the new rule (specification section 17.2), and the miss stands in
+`signoff/pending`, so a release run would fail on it. No whole run of the configuration has been made.
 
 ## Release 1.0.1
 
