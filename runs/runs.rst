@@ -30,6 +30,7 @@ J      9709c13   GDS, balance     +79.9   0    +2.1     0         0    55.7% of 
 K      9709c13   GDS, sign-off    +79.9   0    +2.1     0         0    55.7% of the L          r09_whole_signoff
 L      9709c13   GDS, release     +79.9   0    +2.1     0         0    55.7% of the L          r12_release
 M      9709c13   GDS, release     +79.9   0    +2.1     0         0    55.7% of the L          r13_release_101
+N      4c453ed   GDS, ECO 1.1     +79.9   0    +2.1     0         0    55.7% of the L          r14_eco_issue_rule
 =====  ========  ===============  ======  ===  =======  ========  ===  ======================  ==================
 
 Runs P1 to H used layout scripts from the working tree before they were
@@ -47,6 +48,10 @@ judged by sign-off at the release bars with the bench of a2a103e. Run M is
 release 1.0.1, a clean checkout of 3832da6 built and judged the same way,
 with sign-off's patience raised to 3. Its netlist and routed DEF are again
 run K's.
+Run N is the release 1.1 ECO: the frozen RTL with the issue-rule patch of
+4c453ed, taken into run K's routed database by ``make eco-layout``. Its
+setup and hold are sign-off's, from partial runs of the ECO's own
+configuration.
 
 For S1 and S2, setup is the synthesis report with ideal clocks and no wire
 buffering, and area gives cells and instances. For E and F, hold is before
@@ -82,3 +87,4 @@ fix that followed and the figures before and after.
    r11_ir_power
    r12_release
    r13_release_101
+   r14_eco_issue_rule
