@@ -31,6 +31,7 @@ K      9709c13   GDS, sign-off    +79.9   0    +2.1     0         0    55.7% of 
 L      9709c13   GDS, release     +79.9   0    +2.1     0         0    55.7% of the L          r12_release
 M      9709c13   GDS, release     +79.9   0    +2.1     0         0    55.7% of the L          r13_release_101
 N      4c453ed   GDS, ECO 1.1     +79.9   0    +2.1     0         0    55.7% of the L          r14_eco_issue_rule
+O      4c453ed   GDS, sign-off    +79.9   0    +2.1     0         0    55.7% of the L          r15_release_11
 =====  ========  ===============  ======  ===  =======  ========  ===  ======================  ==================
 
 Runs P1 to H used layout scripts from the working tree before they were
@@ -52,6 +53,9 @@ Run N is the release 1.1 ECO: the frozen RTL with the issue-rule patch of
 4c453ed, taken into run K's routed database by ``make eco-layout``. Its
 setup and hold are sign-off's, from partial runs of the ECO's own
 configuration.
+Run O is release 1.1, a clean checkout of 48d32e8 rebuilt by ``make
+signoff`` with the ECO, and judged by the ECO's configuration in a whole run
+with ``--record``.
 
 For S1 and S2, setup is the synthesis report with ideal clocks and no wire
 buffering, and area gives cells and instances. For E and F, hold is before
@@ -59,7 +63,8 @@ and after the ECO stage (shift mode at FF).
 
 ``runs/signoff.csv`` is written by ``signoff run --record``. It holds the
 figures that sign-off recorded in the whole run of run K (record r09,
-section 4).
+section 4), and those of release 1.1 under the name dunedin_vxp_eco from
+run O (record r15).
 
 Two records are not runs of the flow but read the final layout of run K.
 Record r10 gives the hold and delay cells by endpoint group, with the worst
@@ -88,3 +93,4 @@ fix that followed and the figures before and after.
    r12_release
    r13_release_101
    r14_eco_issue_rule
+   r15_release_11
