@@ -22,15 +22,43 @@ late copies, and bursts of 5-word packets from one due-table row. It is a functi
 1.0's routed database (runs record r14). A read of the receive-context SRAM is never issued 3 cycles
 after another access (`eco/rtl.patch`, specification section 15.2), and the bench gains line-rate
 cases at 4, 8 and 27 words with 0 to 50% late copies (`eco/bench.patch`). The router replaced one gate:
-1 cell added, 1 removed, none moved or resized, 5 nets rerouted, and the slack of both modes at SS and
-FF is release 1.0's.
+1 cell added, 1 removed, none moved or resized, 5 nets rerouted.
 
-Release 1.1 is not signed off yet. Of its own sign-off configuration (`signoff/dunedin_vxp_eco.toml`),
-lock, design, bench, coverage, frozen, slack and electrical have passed in separate runs (runs record
-r14): setup +79.9 ps and hold +2.1 ps as in release 1.0, 15 line-rate goals at 1000 words per 1000
-cycles, and the frozen figures within their bounds. Mutants reach 25 of 30 against 26, because mutant
-27 shows at no port under the new rule (specification section 17.2), and the miss stands in
-`signoff/pending`, so a release run would fail on it. No whole run of the configuration has been made.
+Release 1.1 (tag `v1.1`) is not signed off. A clean clone of 48d32e8, rebuilt by `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` (run O, runs record r15), ended in SIGNOFF OPEN: 28 groups of the
+ECO's configuration (`signoff/dunedin_vxp_eco.toml`) passed, 5 had nothing to judge, and mutants are
+open at 25 of 30 against 26. Mutant 27 shows at no port under the new rule (specification section
+17.2), three kinds of test found no bar that follows from the specification, and the miss stands in
+`signoff/pending`. No release run was made, since with that item open it can only fail.
+
+The table below gives each target against run O. The last column names the sign-off group or own check
+that measured it. Own checks ran on the ECO's layout in the same `make signoff`.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| ingress, 4, 8 and 27-word packets, 0 to 50% late copies | 1000 words per 1000 cycles | 1000 in all 15 cases (release 1.0: 959 to 998 at 4 words with 10 to 50%) | sign-off goals |
+| ingress and egress on the workload | 1000 | 1000 and 1000 | sign-off goals |
+| cells added, removed, resized, moved; nets rerouted | 2, 2, 2, 0; 10 | 1, 1, 0, 0; 5 | sign-off frozen, goals |
+| ports, pins, pin order, outline, placement, clock tree kept | release 1.0's | kept, with the removed AND3 as the one exception | sign-off frozen |
+| setup at SS, func and shift | slack >= 0 with 27 ps uncertainty, 5% OCV | +79.9 ps (func), +773.0 ps (shift) | sign-off slack |
+| hold at SS, TT and FF, both modes | slack >= 0 with 10 ps uncertainty | +2.1 ps worst (FF, both modes) | sign-off slack |
+| slew, capacitance, fanout, port buffers | no violation | 13 of 13 items pass | sign-off electrical |
+| core_clk skew over all 41,413 sinks | 80 ps (design target 60) | 73.0 ps at SS, 62.2 at TT, 59.6 at FF | own check, `scripts/clock_report.tcl` |
+| core_clk insertion delay | 350 ps (design target 300) | 326.2 ps at SS, 249.3 at TT, 210.0 at FF | own check, `scripts/clock_report.tcl` |
+| SLVT share of instances | 25% | 5.7% of 165,393 | own check, `scripts/vt_share.tcl` |
+| hold and delay cells, share of cell area | under 10% | 5.59% (SRAM inputs 0.64, scan in one domain 3.93, functional 1.02, cross-domain scan 0) | own check, `scripts/hold_share.tcl`, `make hold-groups` |
+| static IR drop per rail | 3% | 2.06% VDD, 2.20% VSS, 169.4 mW on the workload (estimates: SRAM power assumed) | sign-off ir, power |
+| outline (bounding box) | at most 104,352 um2 | 104,351 um2 | sign-off goal die_area_um2 |
+| bench runs | all pass | 12 of 12 | sign-off bench, gatesim |
+| coverage of lines and branches | 90% | 98.7% lines, 96.8% branches | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (open, pending), 18 of 20 | sign-off mutants |
+| equivalence RTL to netlist, gate-level bench, LVS by tracing | pass | pass (46 of 41,521 registers rest on random cycles) | sign-off equiv, rtl, gatesim, lvs |
+| DRC, routing | no marker beyond a stock block's | pass (212 of 1,058 windows drawn), 5 of 5 | sign-off drc, routing |
+| supply grid, macros, crossings, structure, constraints, clocks | pass | all pass | sign-off grid, macros, crossings, structure, sdc, constrained, clocks, exceptions |
+| utilization, floorplan, scan shift through 16 chains, four-state reset | pass | 55.7% over the L; all pass | own checks |
+
+Release 1.1's hand-off views come from the ECO's layout (`make eco-handoff`) and are named on the
+integration page. The limits listed under release 1.0 below hold for release 1.1 as well.
 
 ## Release 1.0.1
 
