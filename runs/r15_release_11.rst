@@ -17,6 +17,19 @@ The ECO changed the same cells and nets as in run N (runs record r14): one
 AND4 added, the AND3 ``_197069_`` removed, no cell resized or moved, and 5
 nets routed again.
 
+The first 16 hex digits of the SHA-256 of the main files are given below,
+so that a later rebuild can be compared byte for byte.
+
+============================================  ================
+File                                          SHA-256, first 16
+============================================  ================
+``build/synth/dunedin_vxp.v`` (release 1.0)   531148d2de8db9b6
+``build/pnr/6_final.def`` (release 1.0)       598e886336ba35ad
+``build/eco/synth/dunedin_vxp.v``             0f2b48b52613147b
+``build/eco/pnr/6_final.def``                 d7acdaff37e7b05e
+``build/eco/pnr/6_final.gds``                 01576831f121c55b
+============================================  ================
+
 2 Verdict
 =========
 
