@@ -72,10 +72,9 @@ ci-function:
 	$(SIGNOFF) run signoff/dunedin_vxp.toml --only lock,design,bench,coverage,mutants -j 8 \
 	  --out $(CI_OUT)/function
 
-# Release 1.1's patched RTL and bench. Its mutant score stands in the ECO's
-# own sign-off run, since one mutant is left that no specified input shows.
+# Release 1.1's patched RTL and bench, with its mutants (about 10 minutes)
 ci-eco-function: $(ECO_RTL_DIR)/rtl.patch
-	$(SIGNOFF) run signoff/dunedin_vxp_eco.toml --only lock,design,bench,coverage -j 8 \
+	$(SIGNOFF) run signoff/dunedin_vxp_eco.toml --only lock,design,bench,coverage,mutants -j 8 \
 	  --out $(CI_OUT)/eco_function
 
 ci-early: $(PNR_DIR)/2_place.odb

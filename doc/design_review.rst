@@ -355,11 +355,15 @@ findings are listed below.
        access by one cycle only after an idle gap, every case stays at
        1000, and the draw over all modules reaches 25 of 30 against 26.
      - serious for sign-off
-     - No RTL change. Three kinds of test were tried with and without the
-       mutant, and none gives a bar that follows from the specification
-       (section 17.2). The miss is listed as pending in release 1.1's
-       sign-off.
-     - mutant run of the release 1.1 RTL and bench (runs record r14)
+     - No RTL change. Three kinds of rate test were tried with and without
+       the mutant, and none gives a bar that follows from the
+       specification. Section 6.4 now says that no other rule holds an
+       access back, and a bench case checks the issue cycle of a receive
+       context read 0 to 24 cycles behind a late copy, at the pins
+       (section 17.2). The mutant holds the read 5 cycles after the link's
+       issue by one cycle and is caught.
+     - test=config, case read_after_late_copy (release 1.1 bench); mutant
+       run P of the release 1.1 RTL, 26 of 30 (runs record r16)
    * - D3
      - A model of the rule predicted that 4-word packets of one due-table
        row, due in bursts of 8, would reach 876 words per 1000 cycles

@@ -267,6 +267,12 @@ then never 1 or 3 cycles apart, and the port serves one access every 2
 cycles sustained. Release 1.0 lacks the last rule, and two accesses can
 stand 3 cycles apart there.
 
+No other rule holds an access back. Once the requests ahead of it have
+issued, and for a link once its words have left the buffer's write queue
+(section 4), a request issues in the first cycle that these rules leave
+open. An access that writes nothing back therefore leaves the cycle 5 after
+its issue free, and a request that reaches an idle port issues at once.
+
 An access reads a stale row when an older access of the same flow issued 2
 to 4 cycles earlier has not yet written its row back, and at most two such
 accesses exist. The decode stage therefore takes the row from the newest
@@ -842,6 +848,9 @@ core reset   a linked head of flows 40 to 47 is still waiting when core_rst_n
              falls, so its due entry is valid
 one row      every burst leaves from exactly the flows of due-table row 0,
              one packet each, at 4 or 8 release lanes
+late copy    (release 1.1 bench, test config) a receive context read was
+             held behind the link of a late copy, and the reads went on at
+             least 5 cycles past the first one that was not held
 ===========  ================================================================
 
 The test options race_shift_ns and lanes move both races out of their
@@ -904,23 +913,32 @@ to test min_packets. In release 1.0 it costs that traffic the free port
 cycle of every access without a write-back, and ingress falls to 949-977
 words per 1000 cycles against at least 995 without it.
 
-In release 1.1 mutant 27 survives again, and the draw over all modules
-reaches 25 of 30 against the 26 required. The issue rule already keeps the
-cycle 3 after every access free, so an unneeded write-back can only delay
-an access that would issue exactly 5 cycles after an access without a
-write-back, with no access between, and then by one cycle. A saturated port
-never meets that condition. The written row equals the stored row, because
-the modify stage of an access without a write-back returns the row it read.
-Three kinds of test were tried on the release 1.1 RTL with and without the
-mutant, at seeds 1 to 3: 2 to 5-word packets at 30 to 100% late copies,
-the same with receive-context reads mixed in, and traffic with most slots
-held. The mutant moved the rates by 5 words per 1000 cycles at most,
-except in one case with most slots held (5-word packets, all late copies,
-17 slots held), which gave 883 with the mutant and 910 without it. That
-rate depends on how long a late copy holds its slot, and no requirement
-fixes link timing or configuration read latency to the cycle, so none of
-these cases gives a bar that follows from this specification. The miss stands in the sign-off pending
-list of release 1.1.
+In release 1.1 the rate cases no longer catch mutant 27. The issue rule
+already keeps the cycle 3 after every access free, so an unneeded write-back
+can only delay an access that would issue exactly 5 cycles after an access
+without a write-back, with no access between, and then by one cycle. A
+saturated port never meets that condition. Three kinds of rate test were
+tried on the release 1.1 RTL with and without the mutant, at seeds 1 to 3:
+2 to 5-word packets at 30 to 100% late copies, the same with receive-context
+reads mixed in, and traffic with most slots held. The mutant moved the rates
+by 5 words per 1000 cycles at most, except in one case with most slots held
+(5-word packets, all late copies, 17 slots held), which gave 883 with the
+mutant and 910 without it. That rate depends on how long a late copy holds
+its slot, which no requirement fixes, so none of these cases gives a bar.
+
+Section 6.4 does fix the cycle in which each access issues, and the release
+1.1 bench checks it at the pins. Test config sends a receive context read of
+another flow 0 to 24 cycles behind a 2-word late copy, one read a pass, and
+compares each response time with that of a read on an idle port. On the
+release 1.1 RTL at seeds 1 to 4 the reads 6 to 9 cycles behind the copy's last
+word wait behind its link, by 4, 3, 2 and 1 cycles; the read 10 cycles
+behind is not held (the link's issue plus 2), the read 11 cycles behind is
+held one cycle by the rule of release 1.1, and no later read is held. With
+mutant 27 the read 13 cycles behind, 5 cycles after the link's issue, is
+held one cycle as well, and the test fails. The case counts the reads that
+met the link and fails when none did (section 17.1). Mutant 27 is caught
+by test config on the release 1.1 RTL, which reaches 26 of 30 over all
+modules.
 
 17.3 Second draw
 ----------------

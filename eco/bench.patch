@@ -1,5 +1,5 @@
 diff --git a/tb/vxp_tb.sv b/tb/vxp_tb.sv
-index 87d1597..1e84be4 100644
+index 87d1597..0feec86 100644
 --- a/tb/vxp_tb.sv
 +++ b/tb/vxp_tb.sv
 @@ -66,6 +66,8 @@ module vxp_tb;
@@ -20,7 +20,43 @@ index 87d1597..1e84be4 100644
      verbose = $test$plusargs("verbose");
      rng = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 20) ^ 64'(test_name.len());
      for (int i = 0; i < test_name.len(); i++) rng = rng * 64'd31 + 64'(test_name[i]);
-@@ -431,6 +435,9 @@ module vxp_tb;
+@@ -172,6 +176,11 @@ module vxp_tb;
+   bit        junk_sideband = 0;
+   longint    ingress_words = 0;
+   longint    egress_words = 0;
++  // Cycles at which a request's word and its response crossed the pins, by
++  // tag, and the cycle of the last data word accepted
++  longint    request_cycle  [256];
++  longint    response_cycle [256];
++  longint    data_end_cycle;
+ 
+   function automatic void enqueue(vxp_packet p, realtime t_ready);
+     int at;
+@@ -214,6 +223,7 @@ module vxp_tb;
+     if (current.cfg) begin
+       config_accepted(current, now);
+     end else begin
++      data_end_cycle = cycle;
+       model.ingress_end(current, now);
+       if (verbose) begin
+         $display("%0.1f ns in  %s verdict %0d ts %0d media90 %0d media48 %0d", now, current.describe(), current.verdict,
+@@ -234,6 +244,7 @@ module vxp_tb;
+       return;
+     end
+     for (int i = 0; i < 16; i++) wdata[127 - 8 * i -: 8] = p.data[4 + i];
++    request_cycle[p.data[1]] = cycle;
+     r = model.request(p.data[0], p.data[1], get16(p.data, 2), wdata, now);
+     if (p.data[0] == OP_FLUSH) flush_accepted = now;
+   endtask
+@@ -346,6 +357,7 @@ module vxp_tb;
+       for (int i = 0; i < 16; i++) response_data[r.tag][127 - 8 * i -: 8] = word[4 + i];
+       response_status[r.tag] = word[20];
+       response_done[r.tag] = 1;
++      response_cycle[r.tag] = cycle;
+       checks++;
+       return;
+     end
+@@ -431,6 +443,9 @@ module vxp_tb;
      realtime now;
      now = $realtime;
      if (monitor_on) begin
@@ -30,7 +66,129 @@ index 87d1597..1e84be4 100644
        if (mac_valid_seen && mac_ready) mac_word(mac_data_seen, mac_side_seen, now);
        if ($isunknown(fab_ready) || $isunknown(mac_valid)) fail("fab_ready or mac_valid is unknown after reset");
        if (mac_valid_seen && !mac_ready && core_rst_n && core_low_edges == 0) begin
-@@ -1690,9 +1697,181 @@ module vxp_tb;
+@@ -1534,9 +1549,121 @@ module vxp_tb;
+       end
+       wait_quiet();
+       for (int n = 0; n < 40; n++) void'(request(OP_TPL_READ, 16'(100 + n), 0));
++      config_sync();
++      read_after_late_copy(70, 71);
+       finish_test();
+     endtask
+ 
++    // --------------------------------------------------------------------------
++    // A receive context read behind an access that writes nothing back
++    // --------------------------------------------------------------------------
++
++    // Section 6.4 refuses an issue only in a write-back cycle, in the cycle
++    // after an issue and 3 cycles after another access, and an access writes
++    // its row back only if it changed it. A late copy's link changes nothing.
++    // A read of another flow is sent 0 to 24 cycles behind a 2-word late copy,
++    // one read a pass, and its response time is compared with that of a read
++    // on an idle port. With the link issued in cycle a, a read that reaches
++    // the port before a+2 waits behind the link and issues in a+2, one that
++    // arrives in a+3 issues in a+4, and every other read issues at once. So
++    // the held reads count down by one cycle a gap to the first read that is
++    // not held (a+2), the next is held one cycle (a+3), and no later read is
++    // held. An unneeded write-back of the link in a+5 would hold the read
++    // that arrives then by one cycle.
++    task read_after_late_copy(int flow, int other);
++      localparam int PASSES = 25;
++      localparam int IDLE_READS = 3;
++      bit [15:0] base;
++      bit [7:0] tag;
++      longint idle;
++      longint latency;
++      longint gap;
++      longint extra;
++      longint gaps [$];
++      longint held [$];
++      int first;
++      int free;
++      string profile;
++
++      // The config test comes close to the 150 us watchdog, so this case
++      // sets its own
++      watchdog_ns = $realtime + 20000.0;
++      base = 16'd5000;
++      enable_flow(flow, release_row(0, 0, 1));
++      enable_flow(other, release_row(0, 0, 1));
++      void'(request(OP_RX_WRITE, 16'(flow), {112'h0, base}));
++      config_sync();
++      wait_quiet();
++
++      // Response time of a read on an idle port, the same in every try
++      idle = -1;
++      for (int i = 0; i < IDLE_READS; i++) begin
++        cycles(30);
++        tag = request(OP_RX_READ, 16'(other), 0);
++        config_sync();
++        latency = response_cycle[tag] - request_cycle[tag];
++        if (idle >= 0 && latency != idle) begin
++          fail($sformatf("receive context read on an idle port answered after %0d and %0d cycles", idle, latency));
++        end
++        idle = latency;
++      end
++
++      // Gaps from the copy's last word to the request's word, one a pass;
++      // the first passes can give the same gap, which must give the same hold
++      profile = "";
++      for (int k = 0; k < PASSES; k++) begin
++        cycles(30);
++        send(word_packet(flow, base - 16'd7, 2, past_ts()), 0.0);
++        tag = request(OP_RX_READ, 16'(other), 0, period_ns * k);
++        config_sync();
++        wait_quiet();
++        gap = request_cycle[tag] - data_end_cycle;
++        extra = response_cycle[tag] - request_cycle[tag] - idle;
++        profile = {profile, $sformatf(" %0d:%0d", gap, extra)};
++        if (extra < 0) fail($sformatf("read %0d cycles behind a late copy answered before an idle read", gap));
++        if (gaps.size() != 0 && gap == gaps[$]) begin
++          if (extra != held[$]) fail($sformatf("reads %0d cycles behind a late copy held %0d and %0d cycles", gap,
++                                               held[$], extra));
++        end else begin
++          if (gaps.size() != 0 && gap != gaps[$] + 1) begin
++            fail($sformatf("read behind a late copy: gap %0d after gap %0d", gap, gaps[$]));
++          end
++          gaps.push_back(gap);
++          held.push_back(extra);
++        end
++      end
++      $display("%0.1f ns reads behind a late copy, gap:cycles held over an idle read of %0d cycles:%s", $realtime,
++               idle, profile);
++
++      // The reads held behind the link, then the first one not held
++      first = -1;
++      foreach (held[i]) if (first < 0 && held[i] > 0) first = i;
++      if (first < 0) fail("no receive context read met the link of a late copy");
++      free = first + 1;
++      while (free < held.size() && held[free] > 0) begin
++        if (held[free] != held[free - 1] - 1) begin
++          fail($sformatf("reads waiting behind a late copy's link held %0d then %0d cycles", held[free - 1],
++                         held[free]));
++        end
++        free++;
++      end
++      if (free + 5 >= held.size()) fail("reads behind a late copy stopped too close to the link");
++      if (held[free - 1] != 1) begin
++        fail($sformatf("the last read behind a late copy's link answered %0d cycle(s) later than on an idle port, not 1",
++                       held[free - 1]));
++      end
++      if (held[free + 1] != 1) begin
++        fail($sformatf("read 3 cycles after a late copy's link answered %0d cycle(s) later than on an idle port, not 1",
++                       held[free + 1]));
++      end
++      for (int i = free + 2; i < held.size(); i++) begin
++        if (held[i] != 0) begin
++          fail($sformatf("read %0d cycles after a late copy's link answered %0d cycle(s) later than on an idle port",
++                         i - free + 2, held[i]));
++        end
++      end
++    endtask
++
+     // --------------------------------------------------------------------------
+     // Random mac_ready
+     // --------------------------------------------------------------------------
+@@ -1690,9 +1817,181 @@ module vxp_tb;
        // Every slot that a drop took must be free again
        check_slots(100);
        flush_reuse(100);
@@ -212,7 +370,7 @@ index 87d1597..1e84be4 100644
      // --------------------------------------------------------------------------
      // Flush and duplicate among held slots, then reuse of the freed slots
      // --------------------------------------------------------------------------
-@@ -1955,6 +2134,154 @@ module vxp_tb;
+@@ -1955,6 +2254,154 @@ module vxp_tb;
        $display("%0.1f ns eight flows, 4-word packets, %0d%% late copies: %0d words in and %0d out per kcycle",
                 $realtime, late_percent, in_rate, out_rate);
        if (in_rate < 990) fail("4-word packets with late copies over eight flows do not reach line rate");
@@ -367,7 +525,7 @@ index 87d1597..1e84be4 100644
        finish_test();
      endtask
  
-@@ -2263,7 +2590,7 @@ module vxp_tb;
+@@ -2263,7 +2710,7 @@ module vxp_tb;
          "config":      test_config();
          "mac_ready":   test_mac_ready();
          "errors":      test_errors();
