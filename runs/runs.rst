@@ -32,6 +32,8 @@ L      9709c13   GDS, release     +79.9   0    +2.1     0         0    55.7% of 
 M      9709c13   GDS, release     +79.9   0    +2.1     0         0    55.7% of the L          r13_release_101
 N      4c453ed   GDS, ECO 1.1     +79.9   0    +2.1     0         0    55.7% of the L          r14_eco_issue_rule
 O      4c453ed   GDS, sign-off    +79.9   0    +2.1     0         0    55.7% of the L          r15_release_11
+P      4c453ed   mutants          -       -    -        -         -    -                       r16_release_111
+Q      4c453ed   GDS, release     +79.9   0    +2.1     0         0    55.7% of the L          r16_release_111
 =====  ========  ===============  ======  ===  =======  ========  ===  ======================  ==================
 
 Runs P1 to H used layout scripts from the working tree before they were
@@ -56,6 +58,11 @@ configuration.
 Run O is release 1.1, a clean checkout of 48d32e8 rebuilt by ``make
 signoff`` with the ECO, and judged by the ECO's configuration in a whole run
 with ``--record``.
+Run P ran sign-off's function groups of the ECO's configuration, mutants
+included, with the bench case of 6e4f2b2 that catches mutant 27. Run Q is
+release 1.1.1, a clean checkout of 6e4f2b2 rebuilt by ``make signoff`` and
+judged by the ECO's configuration at the release bars. Its netlists and
+routed DEFs are byte for byte run O's.
 
 For S1 and S2, setup is the synthesis report with ideal clocks and no wire
 buffering, and area gives cells and instances. For E and F, hold is before
@@ -94,3 +101,4 @@ fix that followed and the figures before and after.
    r13_release_101
    r14_eco_issue_rule
    r15_release_11
+   r16_release_111

@@ -15,24 +15,19 @@ M8 (horizontal) and M9 (vertical), with signal routing left out. The MAC sits in
 northeast, and the fabric pins run along the west edge. The routed layout is in `doc/layout.png`, and
 the Dunedin-VXP integration page gives the pins, clocks, budgets and views for the chip.
 
-## Release 1.1 (not signed off)
+## Release 1.1.1
 
-Release 1.1 holds line rate where release 1.0 misses it: 4-word packets over eight flows with 10 to 30%
-late copies, and bursts of 5-word packets from one due-table row. It is a functional ECO on release
-1.0's routed database (runs record r14). A read of the receive-context SRAM is never issued 3 cycles
-after another access (`eco/rtl.patch`, specification section 15.2), and the bench gains line-rate
-cases at 4, 8 and 27 words with 0 to 50% late copies (`eco/bench.patch`). The router replaced one gate:
-1 cell added, 1 removed, none moved or resized, 5 nets rerouted.
+Release 1.1.1 (tag `v1.1.1`, commit 6e4f2b2) is release 1.1 signed off. Its RTL, layout and hand-off
+views are release 1.1's. Release 1.1's bench gains one case, in test config, that times a read of the
+receive-context SRAM behind a late copy at the pins against the issue rule of specification section
+6.4. It catches mutant 27 (a write-back on every access), which release 1.1's bench missed, and the
+mutants reach 26 of 30 (runs record r16). A clean clone of 6e4f2b2, rebuilt by `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` (run Q, runs record r16), ended in SIGNOFF PASS: 30 groups of the ECO's
+configuration (`signoff/dunedin_vxp_eco.toml`) passed, the record check among them, and 4 had nothing
+to judge. The own checks on the ECO's layout passed in the same run.
 
-Release 1.1 (tag `v1.1`) is not signed off. A clean clone of 48d32e8, rebuilt by `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` (run O, runs record r15), ended in SIGNOFF OPEN: 28 groups of the
-ECO's configuration (`signoff/dunedin_vxp_eco.toml`) passed, 5 had nothing to judge, and mutants are
-open at 25 of 30 against 26. Mutant 27 shows at no port under the new rule (specification section
-17.2), three kinds of test found no bar that follows from the specification, and the miss stands in
-`signoff/pending`. No release run was made, since with that item open it can only fail.
-
-The table below gives each target against run O. The last column names the sign-off group or own check
-that measured it. Own checks ran on the ECO's layout in the same `make signoff`.
+The table below gives each target against run Q. The last column names the sign-off group or own check
+that measured it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -51,14 +46,31 @@ that measured it. Own checks ran on the ECO's layout in the same `make signoff`.
 | outline (bounding box) | at most 104,352 um2 | 104,351 um2 | sign-off goal die_area_um2 |
 | bench runs | all pass | 12 of 12 | sign-off bench, gatesim |
 | coverage of lines and branches | 90% | 98.7% lines, 96.8% branches | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (open, pending), 18 of 20 | sign-off mutants |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants |
 | equivalence RTL to netlist, gate-level bench, LVS by tracing | pass | pass (46 of 41,521 registers rest on random cycles) | sign-off equiv, rtl, gatesim, lvs |
 | DRC, routing | no marker beyond a stock block's | pass (212 of 1,058 windows drawn), 5 of 5 | sign-off drc, routing |
 | supply grid, macros, crossings, structure, constraints, clocks | pass | all pass | sign-off grid, macros, crossings, structure, sdc, constrained, clocks, exceptions |
+| recorded figures against run O's record | within sign-off's tolerance | all 30 equal | sign-off record |
 | utilization, floorplan, scan shift through 16 chains, four-state reset | pass | 55.7% over the L; all pass | own checks |
 
 Release 1.1's hand-off views come from the ECO's layout (`make eco-handoff`) and are named on the
-integration page. The limits listed under release 1.0 below hold for release 1.1 as well.
+integration page. The limits listed under release 1.0 below hold for release 1.1.1 as well, with
+mutants 6, 7, 8 and 22 as its survivors.
+
+## Release 1.1 (not signed off)
+
+Release 1.1 holds line rate where release 1.0 misses it: 4-word packets over eight flows with 10 to 30%
+late copies, and bursts of 5-word packets from one due-table row. It is a functional ECO on release
+1.0's routed database (runs record r14). A read of the receive-context SRAM is never issued 3 cycles
+after another access (`eco/rtl.patch`, specification section 15.2), and the bench gains line-rate
+cases at 4, 8 and 27 words with 0 to 50% late copies (`eco/bench.patch`). The router replaced one gate:
+1 cell added, 1 removed, none moved or resized, 5 nets rerouted.
+
+Release 1.1 (tag `v1.1`) is not signed off. A clean clone of 48d32e8, rebuilt by `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` (run O, runs record r15), ended in SIGNOFF OPEN: 28 groups of the
+ECO's configuration passed, 5 had nothing to judge, and mutants were open at 25 of 30 against 26,
+since its bench did not catch mutant 27. Every other figure of run O equals run Q's in the table of
+release 1.1.1 above. No release run was made of release 1.1; release 1.1.1 is its signed-off form.
 
 ## Release 1.0.1
 
@@ -155,7 +167,7 @@ the block off. The other tools, and which of them runs each make target, are lis
 
 | Target | Builds or checks |
 |---|---|
-| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) on release 1.0, and lock, design, bench and coverage on the patched RTL and bench of release 1.1, `make lanes`, synthesis and the flow through placement with its own checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and each own check on its bad input |
+| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) on release 1.0 and on the patched RTL and bench of release 1.1, `make lanes`, synthesis and the flow through placement with its own checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and each own check on its bad input |
 | `make lanes` | test=one_row and test=workload with the top built at 4 and at 8 release lanes |
 | `make late-copies` | test=min_packets at 10, 20, 30 and 50% late copies; fails at 10 to 30%, a listed miss |
 | `make final` | the routed block, its GDS and the routed picture (`doc/layout.png` shows run J, whose layout runs K and L repeat) |
