@@ -930,15 +930,15 @@ Section 6.4 does fix the cycle in which each access issues, and the release
 1.1 bench checks it at the pins. Test config sends a receive context read of
 another flow 0 to 24 cycles behind a 2-word late copy, one read a pass, and
 compares each response time with that of a read on an idle port. On the
-release 1.1 RTL at seeds 1 to 4 the reads 6 to 9 cycles behind the copy's last
+release 1.1 RTL, in the simulator of make lanes at seeds 1 to 4, the reads 6 to 9 cycles behind the copy's last
 word wait behind its link, by 4, 3, 2 and 1 cycles; the read 10 cycles
 behind is not held (the link's issue plus 2), the read 11 cycles behind is
 held one cycle by the rule of release 1.1, and no later read is held. With
 mutant 27 the read 13 cycles behind, 5 cycles after the link's issue, is
 held one cycle as well, and the test fails. The case counts the reads that
 met the link and fails when none did (section 17.1). Mutant 27 is caught
-by test config on the release 1.1 RTL, which reaches 26 of 30 over all
-modules.
+by test config on the release 1.1 RTL, and the draw over all modules
+reaches 26 of 30 (runs P and Q, runs record r16).
 
 17.3 Second draw
 ----------------
