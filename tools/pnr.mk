@@ -30,7 +30,9 @@ PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS
   SDC_FILE=$(PNR_SDC) CTS_ARGS="$(CTS_ARGS)" \
   ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" MODE_SDCS="$(MODE_SDCS)"
 
-PNR_SETUP := flow/setup.tcl $(PNR_SDC) $(sort $(wildcard constraints/*.sdc))
+# A speed grade's constraints stand in a folder of their own, whose files count
+# as well; for release 1.x the list is the same.
+PNR_SETUP := flow/setup.tcl $(PNR_SDC) $(sort $(wildcard constraints/*.sdc $(dir $(PNR_SDC))*.sdc))
 
 # A stage's log is kept in the reports, and its tail shown when it fails.
 define run_pnr

@@ -37,7 +37,7 @@ SYNTH_LIBERTY += $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram_256x64.li
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc)
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc $(dir $(SYNTH_SDC))*.sdc)
 	mkdir -p $(SYNTH_DIR)
 	rm -f $@
 	FLOW_HOME=$(FLOW_HOME) SYNTH_DIR=$(SYNTH_DIR) RELEASE_LANES=$(RELEASE_LANES) SYNTH_SDC=$(SYNTH_SDC) \
