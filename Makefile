@@ -249,3 +249,102 @@ doc/floorplan.png: $(FINAL_DEF) flow/floorplan_picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $(PNR_REPORTS)/floorplan_full.png) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/floorplan_picture.tcl > $(PNR_REPORTS)/floorplan_picture.log 2>&1
 	$(CONVERT) $(PNR_REPORTS)/floorplan_full.png -resize 1000x -level 0,75% -colors 64 PNG8:$@
+
+# ------------------------------------------------------------------------------
+# Release 1.2: the 1.25 GHz speed grade, dunedin_vxp_1g25
+# ------------------------------------------------------------------------------
+# Release 1.1's RTL (the ECO's patched copy, made by eco-rtl) with the speed
+# grade's own patch (1g25/rtl.patch: the local time's increment and load
+# latency at 0.8 ns a cycle) taken through the whole flow again with core_clk
+# at 800 ps, in its own build folder and with the speed grade's constraints
+# (constraints/1g25). The stages, recipes and layout scripts are release
+# 1.0's; only their folders, RTL and constraints differ, so release 1.0 and
+# 1.1 build and sign as before.
+G25_BUILD   ?= build/1g25
+G25_PATCH   ?= 1g25/rtl.patch
+G25_SDC_DIR  = constraints/1g25
+G25_RTL_DIR  = $(G25_BUILD)/rtl
+G25_RTL_FILES = $(patsubst rtl/%,$(G25_RTL_DIR)/%,$(RTL_FILES))
+G25_PNR_DIR  = $(G25_BUILD)/pnr
+G25_MODES    = func $(CURDIR)/$(G25_SDC_DIR)/dunedin_vxp_func.sdc shift $(CURDIR)/$(G25_SDC_DIR)/dunedin_vxp_shift.sdc
+
+G25_VARS = SYNTH_DIR=$(G25_BUILD)/synth PNR_DIR=$(G25_PNR_DIR) STAMP_DIR=$(G25_BUILD)/stamps \
+  RTL_FILES="$(G25_RTL_FILES)" SYNTH_SDC=$(G25_SDC_DIR)/dunedin_vxp_flow.sdc \
+  PNR_SDC=$(G25_SDC_DIR)/dunedin_vxp_flow.sdc MODE_SDCS="$(G25_MODES)" \
+  HANDOFF_DIR=$(G25_BUILD)/handoff OWN_CHECKS_DIR=$(G25_BUILD)/checks \
+  CHECK_SDC_DIR=$(CURDIR)/$(G25_SDC_DIR) EQUIV_DIR=$(G25_BUILD)/equiv \
+  LAYOUT_NETLIST=$(G25_PNR_DIR)/dunedin_vxp.v
+
+.PHONY: 1g25-synth 1g25-place 1g25-layout 1g25-handoff 1g25-own-checks 1g25-hold-groups \
+  1g25-equiv 1g25-paths 1g25-design signoff-1g25 handoff-1g25
+
+# The speed grade's patch goes on a copy of release 1.1's RTL, and the applied
+# patch is kept beside the copy as its record.
+$(G25_RTL_DIR)/rtl.patch: $(ECO_RTL_DIR)/rtl.patch $(G25_PATCH)
+	rm -rf $(G25_RTL_DIR)
+	mkdir -p $(G25_RTL_DIR)
+	cp $(ECO_RTL_FILES) $(G25_RTL_DIR)/
+	patch -p1 -d $(G25_BUILD) --forward --batch < $(G25_PATCH)
+	cp $(G25_PATCH) $@
+
+.PHONY: 1g25-rtl
+1g25-rtl: $(G25_RTL_DIR)/rtl.patch
+
+1g25-synth: $(G25_RTL_DIR)/rtl.patch
+	$(MAKE) --no-print-directory synth $(G25_VARS)
+
+1g25-place: 1g25-synth
+	$(MAKE) --no-print-directory place $(G25_VARS)
+
+1g25-layout: 1g25-synth
+	$(MAKE) --no-print-directory final $(G25_VARS)
+
+1g25-handoff handoff-1g25: 1g25-layout
+	$(MAKE) --no-print-directory handoff $(G25_VARS)
+
+1g25-own-checks: 1g25-layout
+	$(MAKE) --no-print-directory own-checks $(G25_VARS)
+
+1g25-hold-groups: 1g25-layout
+	$(MAKE) --no-print-directory hold-groups $(G25_VARS)
+
+1g25-equiv: 1g25-layout
+	$(MAKE) --no-print-directory -o $(G25_BUILD)/synth/dunedin_vxp.v equiv-layout $(G25_VARS)
+
+# The worst setup paths by group at SS in func, on the placed layout with
+# estimated wires and on the routed one with its extraction. PATHS_DEF and
+# PATHS_SPEF time another layout against the speed grade's constraints.
+PATHS_DIR  ?= $(G25_BUILD)/paths
+PATHS_NAME ?= 1g25
+PATHS_DEF  ?=
+PATHS_SPEF ?=
+
+define run_paths
+	mkdir -p $(PATHS_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_SDC=$(G25_SDC_DIR)/dunedin_vxp_func.sdc \
+	  PATH_COUNT=50 $(OPENROAD) -threads 4 -exit scripts/path_table.tcl > $(PATHS_DIR)/$(3).log 2>&1 \
+	  || (grep FAIL $(PATHS_DIR)/$(3).log; false)
+	sed -n '/^group/,/^all/p' $(PATHS_DIR)/$(3).log
+endef
+
+1g25-paths: 1g25-layout
+	$(call run_paths,$(G25_PNR_DIR)/2_place.def,,$(PATHS_NAME)_place)
+	$(call run_paths,$(G25_PNR_DIR)/6_final.def,$(G25_PNR_DIR)/6_final.spef,$(PATHS_NAME)_route)
+
+.PHONY: paths
+paths:
+	$(call run_paths,$(PATHS_DEF),$(PATHS_SPEF),$(PATHS_NAME))
+
+# Sign-off reads release 1.1's design description with the speed grade's
+# RTL, the clock at 800 ps and every bench run at that period.
+$(G25_BUILD)/design.json: $(G25_RTL_DIR)/rtl.patch scripts/grade_design.py
+	python3 scripts/grade_design.py $(ECO_BUILD)/design.json 0.8 $(G25_SDC_DIR)/dunedin_vxp_func.sdc \
+	  $(ECO_RTL_DIR) $(G25_RTL_DIR) > $@
+
+1g25-design: $(G25_BUILD)/design.json
+
+signoff-1g25: signoff-memory 1g25-design 1g25-layout 1g25-handoff
+	status=0; \
+	$(SIGNOFF) run signoff/dunedin_vxp_1g25.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory 1g25-own-checks || status=1; \
+	exit $$status

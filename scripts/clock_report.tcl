@@ -7,7 +7,9 @@ set platform $::env(PLATFORM_DIR)
 set lib_dir  $platform/lib/NLDM
 set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set root     [file dirname [file dirname [file normalize [info script]]]]
-set sdc      [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$root/constraints/dunedin_vxp_func.sdc"}]
+# CHECK_SDC_DIR names the folder of a speed grade's mode constraints.
+set sdc_dir  [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "$root/constraints"}]
+set sdc      [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$sdc_dir/dunedin_vxp_func.sdc"}]
 
 set skew_limit      80.0
 set insertion_limit 350.0

@@ -74,7 +74,9 @@ set lib_dir  $platform/lib/NLDM
 set root     [file dirname [file dirname [file normalize [info script]]]]
 set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set mode     [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-set sdc      [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$root/constraints/dunedin_vxp_$mode.sdc"}]
+# CHECK_SDC_DIR names the folder of a speed grade's mode constraints.
+set sdc_dir  [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "$root/constraints"}]
+set sdc      [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$sdc_dir/dunedin_vxp_$mode.sdc"}]
 set limit_pct 10.0
 
 proc fail {reason} {
