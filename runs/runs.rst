@@ -34,6 +34,7 @@ N      4c453ed   GDS, ECO 1.1     +79.9   0    +2.1     0         0    55.7% of 
 O      4c453ed   GDS, sign-off    +79.9   0    +2.1     0         0    55.7% of the L          r15_release_11
 P      4c453ed   mutants          -       -    -        -         -    -                       r16_release_111
 Q      4c453ed   GDS, release     +79.9   0    +2.1     0         0    55.7% of the L          r16_release_111
+R      4c453ed   timing, 800 ps   -12.5   -21  -        -         -    -                       r17_1g25_paths
 =====  ========  ===============  ======  ===  =======  ========  ===  ======================  ==================
 
 Runs P1 to H used layout scripts from the working tree before they were
@@ -63,6 +64,9 @@ included, with the bench case of 6e4f2b2 that catches mutant 27. Run Q is
 release 1.1.1, a clean checkout of 6e4f2b2 rebuilt by ``make signoff`` and
 judged by the ECO's configuration at the release bars. Its netlists and
 routed DEFs are byte for byte run O's.
+Run R times release 1.1.1's placed and routed layouts, rebuilt from 6f80340
+with run Q's hashes, against the 1.25 GHz speed grade's constraints: the
+path table from which the speed grade's closure works.
 
 For S1 and S2, setup is the synthesis report with ideal clocks and no wire
 buffering, and area gives cells and instances. For E and F, hold is before
@@ -102,3 +106,4 @@ fix that followed and the figures before and after.
    r14_eco_issue_rule
    r15_release_11
    r16_release_111
+   r17_1g25_paths
