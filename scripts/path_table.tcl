@@ -216,4 +216,28 @@ foreach path $worst_paths {
     $cells $repeaters $share $total [short_name [get_full_name $start]] [short_name [get_full_name $end]]]
 }
 puts ""
+# The worst path into and out of the SRAMs and the block's pins, met or not.
+# The timer reuses its path objects, so this comes after the table above.
+set srams [get_cells -filter "ref_name =~ fakeram*" *]
+set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {core_clk ptp_clk scan_clk}} {
+    lappend data_inputs $port
+  }
+}
+puts [format "%-14s %8s %5s %4s %6s %8s  %s" "worst of" "slack" cells bufs "wire%" "data ps" "start -> end"]
+foreach {name options} [list sram_in [list -to $sram_inputs] sram_out [list -from $srams] \
+                             port_in [list -from $data_inputs] port_out [list -to [all_outputs]]] {
+  set found [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 {*}$options]
+  if {[llength $found] == 0} {
+    fail "no setup path for $name"
+  }
+  set path [lindex [lsort -real -index 0 [lmap item $found {list [get_property $item slack] $item}]] 0 1]
+  lassign [path_shape $path] cells repeaters share total
+  puts [format "%-14s %8.1f %5d %4d %6.1f %8.1f  %s -> %s" $name [get_property $path slack] $cells $repeaters \
+    $share $total [short_name [get_full_name [get_property $path startpoint]]] \
+    [short_name [get_full_name [get_property $path endpoint]]]]
+}
+puts ""
 puts "path_table PASS  [llength $worst_paths] paths listed, $total_missed endpoints missed"
