@@ -46,13 +46,14 @@ $(STAMP_DIR)/%.stamp: FORCE
 .PHONY: ci-flow
 ci-flow: synth floorplan ir global
 
-# The test command: the function checks of sign-off on release 1.0 and on the
-# patched RTL and bench of release 1.1, the sustained-rate runs at 4 and 8
+# The test command: the function checks of sign-off on release 1.0, on the
+# patched RTL and bench of release 1.1 and on the 1.25 GHz speed grade, the
+# sustained-rate runs at 4 and 8
 # release lanes, the flow through placement with its own checks,
 # the equivalence of the placed netlist with the RTL and the early sign-off of
 # the placed DEF. Every step runs whatever failed before it, and the last line
 # counts them.
-CI_STEPS = ci-function ci-eco-function lanes ci-flow place equiv-layout ci-early \
+CI_STEPS = ci-function ci-eco-function ci-1g25-function lanes ci-flow place equiv-layout ci-early \
   check-floorplan check-floorplan-bad ci-own-bad
 CI_OUT  ?= build/ci
 
@@ -76,6 +77,12 @@ ci-function:
 ci-eco-function: $(ECO_RTL_DIR)/rtl.patch
 	$(SIGNOFF) run signoff/dunedin_vxp_eco.toml --only lock,design,bench,coverage,mutants -j 8 \
 	  --out $(CI_OUT)/eco_function
+
+# The 1.25 GHz speed grade's lock, design description, bench at 0.8 ns and
+# coverage (about 2 minutes); its mutants run in sign-off
+ci-1g25-function: 1g25-design
+	$(SIGNOFF) run signoff/dunedin_vxp_1g25.toml --only lock,design,bench,coverage -j 8 \
+	  --out $(CI_OUT)/1g25_function
 
 ci-early: $(PNR_DIR)/2_place.odb
 	$(SIGNOFF) run signoff/dunedin_vxp.toml --early $(PNR_DIR)/2_place.def --out $(CI_OUT)/early
