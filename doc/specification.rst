@@ -974,3 +974,111 @@ input that this specification allows.
        reaches reorder after the first and meets a new head or an empty
        window, so it is discarded. At most it holds a release-queue credit
        for a few cycles.
+
+18 Speed grade at 1.25 GHz
+==========================
+
+18.1 Why 1.25 GHz
+-----------------
+
+Release 1.2 is a faster speed grade of the same block, the configuration
+``dunedin_vxp_1g25``, for a chip whose packet clock runs at 1.25 GHz. The
+fabric and the MAC move to the same clock. At one 384-bit word a cycle the
+port then carries 1.25 Gword/s, or 480 Gb/s each way: 20% over the 400 Gb/s
+line, where 1.125 GHz leaves 8% (section 2.1). The rate in cycles is
+unchanged, so the line-rate goals of releases 1.0 and 1.1 (1000 words per
+1000 cycles in and out) stand at the new clock. Releases 1.0.1 and 1.1.1
+stay as they are, built and signed off at 1.125 GHz.
+
+18.2 Budgets
+------------
+
+The neighbors keep the share of the period that they take at 1.125 GHz, so
+the block's own share of each port path shrinks with the period.
+
+===========================  ===========  ===========  ================
+Budget                       1.125 GHz    1.25 GHz     Share of period
+===========================  ===========  ===========  ================
+core_clk period              888.9 ps     800 ps       -
+fab_* in and out             445 ps       400 ps       50%
+mac_ready in                 400 ps       360 ps       45%
+mac_* out                    355 ps       320 ps       40%
+tod_* in (ptp_clk)           1.6 ns       1.6 ns       40% of 4 ns
+scan ports (scan_clk)        3 ns         3 ns         30% of 10 ns
+core_clk uncertainty         10 / 27 ps   10 / 27 ps   -
+reset, crossing bounds       888.9 ps     800 ps       one period
+===========================  ===========  ===========  ================
+
+ptp_clk (4 ns), scan_clk (10 ns) and both modes are release 1.x's. The
+speed grade's constraints stand in a folder of their own; they source the
+unchanged files of release 1.x and replace the four that carry the period.
+
+18.3 What is kept from release 1.1
+----------------------------------
+
+- The RTL of release 1.1, with its issue rule (section 6.4), changed only as
+  section 18.4 says.
+- The bench of release 1.1, unchanged, with every run at a core_clk period
+  of 0.8 ns. No test is dropped or weakened.
+- The outline, pins, pin order, macros and their placement rules (section
+  11), the power grid and its bumps (section 12), and the clock tree targets
+  (section 13).
+- The scan plan of section 14 and the layout stages and scripts of release
+  1.0. The speed grade is built from its own synthesis in its own build
+  folder; no database of release 1.x is reused.
+
+18.4 Local time at 0.8 ns a cycle
+---------------------------------
+
+The local time counter of section 7.1 adds a fixed nominal increment each
+cycle, trimmed at each capture within +-4,096 units of 2^-24 ns (0.03%). At
+1.25 GHz the release 1.1 increment of 8/9 ns would run local time 11% fast,
+far outside the trim, so packets would leave before their release time. The
+speed grade's patch sets the nominal increment to 0.8 ns (13,421,773 units
+of 2^-24 ns) and the capture's load latency to one ptp_clk period, half a
+core_clk period and 26 core_clk periods, plus half a ns: 25.70 ns at 0.8 ns
+a cycle. Nothing else changes. Every other time in the design is kept in ns
+of local time (the 500 ns reorder wait, the 2000 ns early limit, the media
+periods), or in cycles (the egress latency, the pipeline depths).
+
+18.5 Figures at 1.25 GHz
+------------------------
+
+The figures of section 15.1 that depend on the clock become the following.
+
+=====================================  ==================================================
+Quantity                               Value at 1.25 GHz
+=====================================  ==================================================
+word rate                              1.25 Gword/s, 480 Gb/s each way
+1,296-byte payload                     27 words, 21.6 ns
+buffer depth at the word rate          768 x 0.8 ns = 614 ns
+buffer depth at 400 Gb/s               737 ns, as at 1.125 GHz
+due table sweep, 8 lanes               32 rows, each flow seen every 25.6 ns
+egress latency bound                   9 cycles, 7.2 ns
+=====================================  ==================================================
+
+18.6 Targets of the speed grade
+-------------------------------
+
+Sign-off judges the speed grade by its own locked limits: setup and hold met
+in both modes at all three corners with core_clk at 800 ps, the port budgets
+above, IR drop at most 3% per rail, routing up to M7, the outline of the L,
+and the 17 line-rate goals. The project's own checks hold the layout to the
+targets below, at SS, TT and FF, on the routed and extracted layout.
+
+=====================================  ===============================================
+Quantity                               Target
+=====================================  ===============================================
+core_clk skew, all sinks               80 ps at most, at each corner
+core_clk insertion delay               350 ps at most, at each corner
+SLVT share of cells                    25% at most
+hold and delay cells                   under 10% of standard-cell area, by group (SRAM,
+                                       scan within one domain, scan across domains,
+                                       functional), in both modes
+utilization over the L                 reported
+IR drop                                3% per rail at most
+power                                  reported, per supply
+=====================================  ===============================================
+
+The worst setup paths are reported by group (SRAM in and out, ports, paths
+across units, and each unit's own) at placement and after routing.
