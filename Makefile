@@ -266,7 +266,10 @@ doc/floorplan.png: $(FINAL_DEF) flow/floorplan_picture.tcl
 # at 800 ps, in its own build folder and with the speed grade's constraints
 # (constraints/1g25). The stages, recipes and layout scripts are release
 # 1.0's; only their folders, RTL and constraints differ, so release 1.0 and
-# 1.1 build and sign as before.
+# 1.1 build and sign as before. One stage is the speed grade's own: its ECO
+# repairs on an extraction with the kit's via resistances (G25_VIA_DIR,
+# flow/extract_vias.tcl), since its first layout missed hold by 3 ps where
+# the flow's own extraction, with 0 ohm vias, saw 5 ps to spare.
 G25_BUILD   ?= build/1g25
 G25_PATCH   ?= 1g25/rtl.patch
 G25_SDC_DIR  = constraints/1g25
@@ -280,7 +283,15 @@ G25_VARS = SYNTH_DIR=$(G25_BUILD)/synth PNR_DIR=$(G25_PNR_DIR) STAMP_DIR=$(G25_B
   PNR_SDC=$(G25_SDC_DIR)/dunedin_vxp_flow.sdc MODE_SDCS="$(G25_MODES)" \
   HANDOFF_DIR=$(G25_BUILD)/handoff OWN_CHECKS_DIR=$(G25_BUILD)/checks \
   CHECK_SDC_DIR=$(CURDIR)/$(G25_SDC_DIR) EQUIV_DIR=$(G25_BUILD)/equiv \
-  LAYOUT_NETLIST=$(G25_PNR_DIR)/dunedin_vxp.v
+  LAYOUT_NETLIST=$(G25_PNR_DIR)/dunedin_vxp.v ECO_SPEF_DIR=$(G25_VIA_DIR)
+G25_VIA_DIR  = $(G25_PNR_DIR)/vias
+
+# The balanced database extracted with the kit's via resistances, for the ECO.
+# The rule serves any build folder; only the speed grade asks for it.
+VIA_SPEF_DIR ?= $(PNR_DIR)/vias
+$(VIA_SPEF_DIR)/SS.spef: $(STAMP_DIR)/4_balance.stamp flow/extract_vias.tcl | $(PNR_DIR)/4_balance.odb
+	$(call run_pnr,flow/extract_vias.tcl,4_balance_vias,VIA_SPEF_DIR=$(VIA_SPEF_DIR))
+	grep -h "^Via extraction" $(PNR_REPORTS)/4_balance_vias.log
 
 .PHONY: 1g25-synth 1g25-place 1g25-layout 1g25-handoff 1g25-own-checks 1g25-hold-groups \
   1g25-equiv 1g25-paths 1g25-design signoff-1g25 handoff-1g25
@@ -304,6 +315,7 @@ $(G25_RTL_DIR)/rtl.patch: $(ECO_RTL_DIR)/rtl.patch $(G25_PATCH)
 	$(MAKE) --no-print-directory place $(G25_VARS)
 
 1g25-layout: 1g25-synth
+	$(MAKE) --no-print-directory $(G25_VIA_DIR)/SS.spef $(G25_VARS) VIA_SPEF_DIR=$(G25_VIA_DIR)
 	$(MAKE) --no-print-directory final $(G25_VARS)
 
 1g25-handoff handoff-1g25: 1g25-layout
