@@ -267,9 +267,10 @@ doc/floorplan.png: $(FINAL_DEF) flow/floorplan_picture.tcl
 # (constraints/1g25). The stages, recipes and layout scripts are release
 # 1.0's; only their folders, RTL and constraints differ, so release 1.0 and
 # 1.1 build and sign as before. One stage is the speed grade's own: its ECO
-# repairs on an extraction with the kit's via resistances (G25_VIA_DIR,
-# flow/extract_vias.tcl), since its first layout missed hold by 3 ps where
-# the flow's own extraction, with 0 ohm vias, saw 5 ps to spare.
+# repairs on OpenROAD's extraction of the balanced layout (G25_RC_DIR,
+# flow/extract_rc.tcl), since its first layout missed hold at sign-off by
+# 3 ps where the router's extraction, with 8% more capacitance, saw 5 ps to
+# spare.
 G25_BUILD   ?= build/1g25
 G25_PATCH   ?= 1g25/rtl.patch
 G25_SDC_DIR  = constraints/1g25
@@ -283,15 +284,18 @@ G25_VARS = SYNTH_DIR=$(G25_BUILD)/synth PNR_DIR=$(G25_PNR_DIR) STAMP_DIR=$(G25_B
   PNR_SDC=$(G25_SDC_DIR)/dunedin_vxp_flow.sdc MODE_SDCS="$(G25_MODES)" \
   HANDOFF_DIR=$(G25_BUILD)/handoff OWN_CHECKS_DIR=$(G25_BUILD)/checks \
   CHECK_SDC_DIR=$(CURDIR)/$(G25_SDC_DIR) EQUIV_DIR=$(G25_BUILD)/equiv \
-  LAYOUT_NETLIST=$(G25_PNR_DIR)/dunedin_vxp.v ECO_SPEF_DIR=$(G25_VIA_DIR)
-G25_VIA_DIR  = $(G25_PNR_DIR)/vias
+  LAYOUT_NETLIST=$(G25_PNR_DIR)/dunedin_vxp.v ECO_SPEF_DIR=$(G25_RC_DIR)
+G25_RC_DIR   = $(G25_PNR_DIR)/rc
 
-# The balanced database extracted with the kit's via resistances, for the ECO.
-# The rule serves any build folder; only the speed grade asks for it.
-VIA_SPEF_DIR ?= $(PNR_DIR)/vias
-$(VIA_SPEF_DIR)/SS.spef: $(STAMP_DIR)/4_balance.stamp flow/extract_vias.tcl | $(PNR_DIR)/4_balance.odb
-	$(call run_pnr,flow/extract_vias.tcl,4_balance_vias,VIA_SPEF_DIR=$(VIA_SPEF_DIR))
-	grep -h "^Via extraction" $(PNR_REPORTS)/4_balance_vias.log
+# The balanced layout extracted by OpenROAD, as sign-off extracts it, for the
+# ECO. The rule serves any build folder; only the speed grade asks for it.
+RC_SPEF_DIR ?= $(PNR_DIR)/rc
+$(RC_SPEF_DIR)/SS.spef: $(STAMP_DIR)/4_balance.stamp flow/extract_rc.tcl | $(PNR_DIR)/4_balance.odb
+	mkdir -p $(PNR_REPORTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) RESULTS_DIR=$(PNR_DIR) \
+	  REPORTS_DIR=$(PNR_REPORTS) RC_SPEF_DIR=$(RC_SPEF_DIR) $(OPENROAD) -exit flow/extract_rc.tcl \
+	  > $(PNR_REPORTS)/4_balance_rc.log 2>&1 || (tail -20 $(PNR_REPORTS)/4_balance_rc.log && false)
+	grep -h "^RC extraction" $(PNR_REPORTS)/4_balance_rc.log
 
 .PHONY: 1g25-synth 1g25-place 1g25-layout 1g25-handoff 1g25-own-checks 1g25-hold-groups \
   1g25-equiv 1g25-paths 1g25-design signoff-1g25 handoff-1g25
@@ -315,7 +319,7 @@ $(G25_RTL_DIR)/rtl.patch: $(ECO_RTL_DIR)/rtl.patch $(G25_PATCH)
 	$(MAKE) --no-print-directory place $(G25_VARS)
 
 1g25-layout: 1g25-synth
-	$(MAKE) --no-print-directory $(G25_VIA_DIR)/SS.spef $(G25_VARS) VIA_SPEF_DIR=$(G25_VIA_DIR)
+	$(MAKE) --no-print-directory $(G25_RC_DIR)/SS.spef $(G25_VARS) RC_SPEF_DIR=$(G25_RC_DIR)
 	$(MAKE) --no-print-directory final $(G25_VARS)
 
 1g25-handoff handoff-1g25: 1g25-layout
