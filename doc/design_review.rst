@@ -394,3 +394,101 @@ findings are listed below.
        trace is kept (specification section 6.7).
      - make model (rmw_pipeline for both rules, no error; the spacing run
        fails as required)
+
+5 Risks of the 1.25 GHz speed grade
+===================================
+
+The risks below were found while planning and building the speed grade
+(specification section 18), by reading release 1.1's RTL, bench and path
+reports at 800 ps and by the runs named. Each has its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The local time counter adds a fixed 8/9 ns a cycle, trimmed by at
+       most 0.03%. At 1.25 GHz local time runs 11% fast, so packets leave
+       before their release time: with release 1.1's RTL and every bench
+       run at 0.8 ns, 8 of the 12 runs fail (packets 29.6 ns early, local
+       time read back out of range).
+     - serious
+     - The speed grade's patch sets the nominal increment to 0.8 ns and the
+       capture's load latency to 25.70 ns (specification section 18.4).
+     - the 12 bench runs at 0.8 ns, in CI (make ci-1g25-function) and in
+       sign-off's bench and gatesim groups of the speed grade
+   * - G2
+     - Release 1.1.1's routed layout timed at 800 ps misses setup at 2
+       endpoints, by up to 12.5 ps, and its placement at 204, by up to
+       49.9 ps: the scheduler's compare tree, the parser's checksum, the
+       repacker's sums and the time units' adders are 13 to 23 cells
+       deep, with wires under 8% of the delay.
+     - serious
+     - A new synthesis at 800 ps and the whole flow again, with repair at
+       placement, after the tree and on the routed database. No RTL change
+       for timing unless a report shows that the netlist cannot meet
+       800 ps.
+     - runs record r17 (the paths of release 1.1.1 at 800 ps) and the
+       path tables of the speed grade at placement and after routing
+   * - G3
+     - Cells sized for 800 ps are faster, so more paths come in under
+       hold: the first layout at 800 ps (run T, runs record r18) met
+       -17.1 ps of hold before the ECO stage, against -5.5 ps in release
+       1.0 (run J, runs record r08), and hold cells could pass 10% of
+       standard-cell area in a group.
+     - moderate
+     - The ECO stage pads only the ends within its 5 ps margin, as in
+       release 1.0.
+     - make 1g25-own-checks (hold_share) and make 1g25-hold-groups, in both
+       modes at SS, TT and FF
+   * - G4
+     - Dynamic power, and with it IR drop, grows with the clock: release
+       1.1.1's 169.4 mW and 2.06/2.20% drop were estimated at about 188 mW
+       and 2.3/2.4% at 1.25 GHz, with the same grid and bumps. Run V
+       measured 182.9 mW and 2.16/2.32%.
+     - minor
+     - None needed if the limit of 3% holds; the grid is release 1.x's.
+     - sign-off's ir and power groups of the speed grade
+   * - G5
+     - The block's share of each port path shrinks by 44 to 54 ps
+       (fabric 443.9 to 400 ps, MAC in 488.9 to 440, MAC out 533.9 to 480),
+       and the port budgets count from the mean clock arrival.
+     - moderate
+     - Port registers keep their balanced leaf nets (specification
+       section 13); synthesis and repair time the port paths at the new
+       budgets.
+     - sign-off's slack group (port paths at SS), the path table's port
+       group
+   * - G6
+     - The speed grade's patch changes constants of ptp_time, so its
+       mutants differ from release 1.1's, and a change made for release
+       1.2 could leak into make signoff or make signoff-1.0.
+     - moderate
+     - Mutants are drawn again on the speed grade's RTL. The speed grade
+       has its own RTL copy, constraint folder, build folder and targets;
+       release 1.x's stage inputs are unchanged, and make final and make
+       eco-layout rebuilt nothing after the speed grade's files were added.
+     - sign-off's mutants group of the speed grade; make ci on a clean
+       checkout, which builds and checks release 1.0 and 1.1 as before
+   * - G7
+     - The router's extraction reads 8% more capacitance than OpenROAD's
+       with the same rules, which sign-off uses (a median of 19% more a
+       net). Hold ends that the ECO padded to its 5 ps margin on the
+       router's extraction can then miss at sign-off: in run V, the first
+       whole sign-off of the speed grade, 7 time-of-day inputs missed hold
+       in shift at FF by up to 3.0 ps, on a path that the router's
+       extraction read at +5.1 ps. The kit's via resistances were not the
+       cause (run W).
+     - serious
+     - The speed grade's ECO repairs on OpenROAD's extraction of the
+       balanced layout, with the kit's via resistances
+       (flow/extract_rc.tcl, run X). Release 1.x keeps its ECO, whose
+       figures were judged by sign-off in its own runs.
+     - sign-off's slack group of the speed grade (hold in both modes at
+       SS, TT and FF): +5.1 ps at FF on run X, in a partial run; runs
+       record r18
