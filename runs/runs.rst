@@ -35,6 +35,11 @@ O      4c453ed   GDS, sign-off    +79.9   0    +2.1     0         0    55.7% of 
 P      4c453ed   mutants          -       -    -        -         -    -                       r16_release_111
 Q      4c453ed   GDS, release     +79.9   0    +2.1     0         0    55.7% of the L          r16_release_111
 R      4c453ed   timing, 800 ps   -12.5   -21  -        -         -    -                       r17_1g25_paths
+T      4c453ed   GDS, ECO         +18.2   -    +5.1     -         -    -                       r18_1g25_layout
+U      d40f927   GDS, ECO         +16.5   0    +5.1     0         0    56.0% of the L          r18_1g25_layout
+V      d40f927   GDS, sign-off    +20.8   0    -3.0     0         0    56.0% of the L          r18_1g25_layout
+W      d40f927   GDS, ECO         +16.5   0    +5.1     0         0    56.0% of the L          r18_1g25_layout
+X      d40f927   GDS, ECO         +20.8   0    +5.1     0         0    56.0% of the L          r18_1g25_layout
 =====  ========  ===============  ======  ===  =======  ========  ===  ======================  ==================
 
 Runs P1 to H used layout scripts from the working tree before they were
@@ -67,6 +72,17 @@ routed DEFs are byte for byte run O's.
 Run R times release 1.1.1's placed and routed layouts, rebuilt from 6f80340
 with run Q's hashes, against the 1.25 GHz speed grade's constraints: the
 path table from which the speed grade's closure works.
+
+Runs T to X are the 1.25 GHz speed grade, built in build/1g25 with core_clk
+at 800 ps. Run U was built from f5869a3 (and first from d40f927), run W
+from 132d9e8 and run X from 8c35dbc. Run T is release 1.1's
+RTL without the speed grade's local-time patch, discarded since its bench
+fails at 0.8 ns. Run U is the patched RTL through the whole flow, and run V
+its whole sign-off with ``--record``, which failed hold in shift at FF by
+3.0 ps; its setup and hold are sign-off's. Run W repeated run U's ECO on an
+extraction with the kit's via resistances and made the same layout. Run X
+repeats it on OpenROAD's extraction of the balanced layout, and its setup
+and hold are sign-off's, from a partial run (slack, electrical, clocks).
 
 For S1 and S2, setup is the synthesis report with ideal clocks and no wire
 buffering, and area gives cells and instances. For E and F, hold is before
@@ -107,3 +123,4 @@ fix that followed and the figures before and after.
    r15_release_11
    r16_release_111
    r17_1g25_paths
+   r18_1g25_layout
