@@ -15,6 +15,54 @@ M8 (horizontal) and M9 (vertical), with signal routing left out. The MAC sits in
 northeast, and the fabric pins run along the west edge. The routed layout is in `doc/layout.png`, and
 the Dunedin-VXP integration page gives the pins, clocks, budgets and views for the chip.
 
+## Release 1.2 (in progress, not signed off)
+
+Release 1.2 is the speed grade `dunedin_vxp_1g25`: release 1.1's RTL and bench at core_clk 1.25 GHz
+(800 ps), for a chip whose fabric and MAC run at that clock (specification section 18). The outline,
+pins, macros, grid and modes are release 1.x's; the neighbor budgets keep their share of the period
+(fabric 400 ps, MAC 360 ps in and 320 ps out). The one RTL change is the speed grade's patch
+`1g25/rtl.patch`, which sets the local time's increment to 0.8 ns a cycle (specification section
+18.4); without it 8 of the 12 bench runs fail at 0.8 ns. No RTL change for timing was needed: a new
+synthesis at 800 ps and the whole flow met setup at every stage on the first attempt. It is built by
+`make 1g25-layout` into `build/1g25` and judged by `make signoff-1g25` with
+`signoff/dunedin_vxp_1g25.toml`. The stage inputs of releases 1.1.1 and 1.0.1 are unchanged, so `make
+signoff` and `make signoff-1.0` build them as before; they were not run again as whole sign-off runs
+with the speed grade in the tree. The layout of run X is in `doc/layout_1g25.png`.
+
+Release 1.2 is not signed off and has no tag. The first whole run, `make THREADS=8 signoff-1g25
+SIGNOFF_FLAGS=--record` on run U (run V, runs record r18), ended in SIGNOFF FAIL: 27 groups passed
+and hold missed in shift at FF by 3.0 ps at 7 time-of-day inputs, because the router's extraction
+reads 8% more capacitance than sign-off's and the ECO had padded those ends on it. The ECO of run X
+repairs on OpenROAD's extraction instead, and a partial sign-off run on run X (`--only
+slack,electrical,clocks`) passed slack, 36 of 36 items, and electrical, 13 of 13. A whole run with
+`--record` and a release run from a clean checkout on run X are still to be made.
+
+The table below gives each target against the run named in the last column, beside release 1.1.1's
+(run Q).
+
+| Target | Limit at 1.25 GHz | Release 1.2 | Run | Release 1.1.1 at 1.125 GHz |
+|---|---|---|---|---|
+| setup at SS, func | slack >= 0 at 800 ps, 27 ps uncertainty | +20.8 ps (func, SS), +658.5 ps (shift) | X, sign-off slack | +79.9 ps at 888.9 ps |
+| hold at SS, TT and FF, both modes | slack >= 0 with 10 ps uncertainty | +5.1 ps worst (FF, both modes); run V: -3.0 ps | X, sign-off slack | +2.1 ps |
+| slew, capacitance, fanout | no violation | 13 of 13 | X, sign-off electrical | 13 of 13 |
+| core_clk skew, all 41,413 sinks | 80 ps | 64.9 ps at SS, 50.5 at TT, 45.0 at FF | X, own check | 73.0, 62.2, 59.6 ps |
+| core_clk insertion delay | 350 ps | 333.8 ps at SS, 251.8 at TT, 207.9 at FF | X, own check | 326.2, 249.3, 210.0 ps |
+| SLVT share | 25% | 5.3% of 167,826 | X, own check | 5.7% of 165,393 |
+| hold and delay cells | under 10% of cell area | 6.07% (by group in runs record r18) | X, own check | 5.59% |
+| static IR drop per rail | 3% | 2.16% VDD, 2.32% VSS | V, sign-off ir | 2.06%, 2.20% |
+| power on the workload | reported | 182.9 mW (SRAM power assumed) | V, sign-off power | 169.4 mW |
+| outline | at most 104,352 um2 | 104,351 um2 | V, sign-off goals | 104,351 um2 |
+| line rate, 17 figures | 1000 words per 1000 cycles | 1000 in all 17 | V, sign-off goals | 1000 in all 17 |
+| bench, gate-level bench | all pass | 12 of 12, 24 of 24 items | V, sign-off bench, gatesim | pass |
+| mutants | 26 of 30 | 26 of 30 (survivors 6, 7, 8, 22) | V, sign-off mutants | 26 of 30 |
+| DRC, LVS by tracing, routing, grid, macros, crossings, equivalence | pass | pass | V, sign-off | pass |
+| utilization over the L | reported | 56.0%, highest tile 57.9% | X, own check | 55.7% |
+| scan shift, 16 chains; four-state reset | pass | pass | X, own checks | pass |
+| hand-off views read back | pass | LEF 956 ports; Liberty 1,774 arcs within 5 ps at SS, TT, FF | X, `make handoff-1g25` | pass |
+
+Run V's figures are of run U's layout, which run X changes by 250 rerouted nets and 26 hold cells;
+they stand for run X only until its own whole run.
+
 ## Release 1.1.1
 
 Release 1.1.1 (tag `v1.1.1`, commit 6e4f2b2) is release 1.1 signed off. Its RTL, layout and hand-off
@@ -149,7 +197,8 @@ Closed with limits that the reader should know:
 | `rtl/` | SystemVerilog RTL, one module per file, with the SRAM, clock-gate, clock-mux and synchronizer wrappers |
 | `tb/` | the self-checking top-level bench and its reference model |
 | `model/` | Murphi models of the reorder window and its read-modify-write pipeline (`make -f model/Makefile model`) |
-| `constraints/` | SDC for modes func and shift, and the flow's own |
+| `constraints/` | SDC for modes func and shift, and the flow's own; `constraints/1g25` holds the speed grade's files that carry the period |
+| `1g25/` | the speed grade's RTL patch (the local time at 0.8 ns a cycle, specification section 18.4) |
 | `eco/` | the functional ECO of release 1.1: its RTL and bench patches and the layout scripts that take the patched netlist into release 1.0's routed database |
 | `flow/` | layout scripts: floorplan, power grid, scan, placement, clock tree, routing, clock balance, ECO, final, hand-off views and pictures |
 | `scripts/` | own measurements: clock skew and insertion, Vt share, hold cells by group, utilization, floorplan, scan and hand-off checks, the IR map, the pin table and the memory sampler |
@@ -167,7 +216,7 @@ the block off. The other tools, and which of them runs each make target, are lis
 
 | Target | Builds or checks |
 |---|---|
-| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) on release 1.0 and on the patched RTL and bench of release 1.1, `make lanes`, synthesis and the flow through placement with its own checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and each own check on its bad input |
+| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) on release 1.0 and on the patched RTL and bench of release 1.1, the lock, design, bench and coverage of the 1.25 GHz speed grade, `make lanes`, synthesis and the flow through placement with its own checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and each own check on its bad input |
 | `make lanes` | test=one_row and test=workload with the top built at 4 and at 8 release lanes |
 | `make late-copies` | test=min_packets at 10, 20, 30 and 50% late copies; fails at 10 to 30%, a listed miss |
 | `make final` | the routed block, its GDS and the routed picture (`doc/layout.png` shows run J, whose layout runs K and L repeat) |
@@ -180,6 +229,10 @@ the block off. The other tools, and which of them runs each make target, are lis
 | `make eco-late-copies`, `make eco-row-bursts` | on release 1.1, test=min_packets at 0 to 50% late copies and bursts of one due-table row at 4, 5 and 6 words, each held to 1000 words per 1000 cycles |
 | `make signoff` | checks the machine's memory, rebuilds release 1.0 and the ECO of release 1.1, runs `signoff run signoff/dunedin_vxp_eco.toml` with `SIGNOFF_FLAGS` (`--record`, or `--release` for a release) and the own checks on the ECO's layout |
 | `make signoff-1.0` | the same for release 1.0 alone, with `signoff/dunedin_vxp.toml` and the own checks on its layout |
+| `make 1g25-layout` | release 1.2, the 1.25 GHz speed grade: release 1.1's RTL with `1g25/rtl.patch` under `build/1g25/rtl`, synthesized and laid out at 800 ps with the constraints of `constraints/1g25`, its ECO repairing on OpenROAD's extraction of the balanced layout, to its GDS and picture |
+| `make handoff-1g25`, `make 1g25-own-checks`, `make 1g25-hold-groups`, `make 1g25-equiv` | the speed grade's views with their read-back, its own checks, its hold cells by group, and its routed netlist proved equal to its RTL |
+| `make 1g25-paths` | the 50 worst func setup paths at SS by group, on the speed grade's placed and routed layouts; `make paths PATHS_DEF=...` times any layout against the speed grade's constraints |
+| `make signoff-1g25` | checks the machine's memory, rebuilds the speed grade, runs `signoff run signoff/dunedin_vxp_1g25.toml` with `SIGNOFF_FLAGS` and its own checks |
 
 A stage is redone when the content of its inputs changes, so `build/` may be kept between checkouts.
 
