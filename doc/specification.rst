@@ -1024,8 +1024,10 @@ unchanged files of release 1.x and replace the four that carry the period.
   11), the power grid and its bumps (section 12), and the clock tree targets
   (section 13).
 - The scan plan of section 14 and the layout stages and scripts of release
-  1.0. The speed grade is built from its own synthesis in its own build
-  folder; no database of release 1.x is reused.
+  1.0, with one stage added: the speed grade's ECO repairs hold on an
+  extraction that matches sign-off's (Dunedin-VXP runs, record r18). The
+  speed grade is built from its own synthesis in its own build folder; no
+  database of release 1.x is reused.
 
 18.4 Local time at 0.8 ns a cycle
 ---------------------------------
