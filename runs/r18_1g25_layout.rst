@@ -251,14 +251,14 @@ extraction are unchanged.
 
 ``signoff run signoff/dunedin_vxp_1g25.toml --only slack,electrical,clocks
 -j 4 --out build/1g25/signoff_timing`` on run X (8c35dbc) timed both modes
-at SS, TT and FF on sign-off's own extraction. Its clocks group had not
-ended when this record was written (it took about an hour in run V).
-Excerpt:
+at SS, TT and FF on sign-off's own extraction. Excerpt:
 
 ::
 
    PASS  electrical   13 of 13 items passed, 2413 s
    PASS  slack        36 of 36 items passed, 2418 s
+   PASS  clocks       13 of 13 items passed, 5976 s
+   SIGNOFF PARTIAL dunedin_vxp_1g25 (not signed off): 3 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics
 
 =====  =====================  =====================
 Mode   Setup, SS / TT / FF    Hold, SS / TT / FF
@@ -337,7 +337,7 @@ with scan_en held at 0, as for release 1.x).
 ======
 
 - Release 1.2 is not signed off. Run X has passed sign-off's slack,
-  electrical and clocks groups in a partial run only; a whole run of run X
+  electrical and clocks groups in a partial run only (SIGNOFF PARTIAL); a whole run of run X
   with ``--record``, then a release run from a clean checkout, are still to
   be made, and the tag v1.2 waits for them. Run V's figures for the other
   groups (IR, power, DRC, LVS, routing, goals, mutants and the rest) are of

@@ -34,7 +34,7 @@ SIGNOFF_FLAGS=--record` on run U (run V, runs record r18), ended in SIGNOFF FAIL
 and hold missed in shift at FF by 3.0 ps at 7 time-of-day inputs, because the router's extraction
 reads 8% more capacitance than sign-off's and the ECO had padded those ends on it. The ECO of run X
 repairs on OpenROAD's extraction instead, and a partial sign-off run on run X (`--only
-slack,electrical,clocks`) passed slack, 36 of 36 items, and electrical, 13 of 13. A whole run with
+slack,electrical,clocks`) passed slack, 36 of 36 items, electrical, 13 of 13, and clocks, 13 of 13 (SIGNOFF PARTIAL). A whole run with
 `--record` and a release run from a clean checkout on run X are still to be made.
 
 The table below gives each target against the run named in the last column, beside release 1.1.1's
