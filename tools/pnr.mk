@@ -14,12 +14,12 @@ PNR_SDC         ?= constraints/dunedin_vxp_flow.sdc
 # aims its leaves at the slew given here (SS, ps).
 CTS_ARGS ?= -max_skew 30 -max_slew 55
 
-# The ECO extracts the routed database itself. A folder of sign-off's
-# parasitics (SS.spef, FF.spef) may be given instead, but only for the same
-# routed database. The ECO's hold repair pads only the ends within its margin,
-# where the router's repair would also keep slack in hand at thousands of
-# ends that meet.
-ECO_SPEF_DIR    ?=
+# The ECO repairs on OpenROAD's extraction of the balanced database
+# (SS.spef, FF.spef), as sign-off extracts, since the router's own extraction
+# reads 8% more capacitance and hold padded on it missed at sign-off. The
+# ECO's hold repair pads only the ends within its margin, where the router's
+# repair would also keep slack in hand at thousands of ends that meet.
+ECO_SPEF_DIR    ?= $(PNR_DIR)/rc
 ECO_REPAIR_ARGS ?= -hold_missed_only
 
 # Sign-off's modes, which the ECO times as scenes at SS and FF
@@ -58,12 +58,13 @@ stage_settings_3_cts      = $(CTS_ARGS)
 stage_inputs_4_route      = $(STAMP_DIR)/3_cts.stamp flow/route.tcl
 stage_inputs_4_balance    = $(STAMP_DIR)/4_route.stamp flow/clock_balance.tcl
 stage_inputs_5_eco        = $(STAMP_DIR)/4_balance.stamp flow/eco.tcl \
-                            $(sort $(wildcard $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef))
+                            $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef
 stage_settings_5_eco      = $(ECO_REPAIR_ARGS)
 stage_inputs_6_final      = $(STAMP_DIR)/5_eco.stamp flow/finish.tcl
 stage_inputs_6_final_gds  = $(STAMP_DIR)/6_final.stamp flow/stream_gds.py
 stage_settings_6_final_gds = $(KLAYOUT)
-stage_inputs_handoff      = $(STAMP_DIR)/6_final_gds.stamp flow/handoff.tcl $(PNR_SETUP)
+stage_inputs_handoff      = $(STAMP_DIR)/6_final_gds.stamp flow/handoff.tcl $(PNR_SETUP) \
+                            $(FINAL_RC_DIR)/SS.spef
 
 $(STAMP_DIR)/1_floorplan.stamp: $(PNR_NETLIST)
 $(STAMP_DIR)/1_floorplan_ir.stamp: $(STAMP_DIR)/1_floorplan.stamp
@@ -72,10 +73,10 @@ $(STAMP_DIR)/2_place.stamp: $(STAMP_DIR)/2_1_global.stamp
 $(STAMP_DIR)/3_cts.stamp: $(STAMP_DIR)/2_place.stamp
 $(STAMP_DIR)/4_route.stamp: $(STAMP_DIR)/3_cts.stamp
 $(STAMP_DIR)/4_balance.stamp: $(STAMP_DIR)/4_route.stamp
-$(STAMP_DIR)/5_eco.stamp: $(STAMP_DIR)/4_balance.stamp
+$(STAMP_DIR)/5_eco.stamp: $(STAMP_DIR)/4_balance.stamp $(ECO_SPEF_DIR)/SS.spef
 $(STAMP_DIR)/6_final.stamp: $(STAMP_DIR)/5_eco.stamp
 $(STAMP_DIR)/6_final_gds.stamp: $(STAMP_DIR)/6_final.stamp
-$(STAMP_DIR)/handoff.stamp: $(STAMP_DIR)/6_final_gds.stamp
+$(STAMP_DIR)/handoff.stamp: $(STAMP_DIR)/6_final_gds.stamp $(FINAL_RC_DIR)/SS.spef
 
 # ------------------------------------------------------------------------------
 # Floorplan and placement
@@ -134,7 +135,7 @@ HANDOFF_TOLERANCE ?= 5
 HANDOFF_DEF       ?= $(PNR_DIR)/6_final.def
 
 define run_handoff
-	$(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) $(PNR) -exit flow/handoff.tcl \
+	$(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF_DIR=$(FINAL_RC_DIR) HANDOFF_VIEW=$(1) $(PNR) -exit flow/handoff.tcl \
 	  > $(HANDOFF_LOGS)/$(1).log 2>&1 || (grep -h "ERROR\|Error" $(HANDOFF_LOGS)/$(1).log | tail -20 && false)
 endef
 
