@@ -12,7 +12,6 @@ STAMP_DIR ?= build/stamps
 
 include tools/synth.mk
 include tools/pnr.mk
-include tools/eco.mk
 include tests/lanes/lanes.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -46,15 +45,13 @@ $(STAMP_DIR)/%.stamp: FORCE
 .PHONY: ci-flow
 ci-flow: synth floorplan ir global
 
-# The test command: the function checks of sign-off on release 1.0, on the
-# patched RTL and bench of release 1.1 and on the 1.25 GHz speed grade, the
-# sustained-rate runs at 4 and 8
-# release lanes, the flow through placement with its own checks,
-# the equivalence of the placed netlist with the RTL and the early sign-off of
-# the placed DEF. Every step runs whatever failed before it, and the last line
-# counts them.
-CI_STEPS = ci-function ci-eco-function ci-1g25-function lanes ci-flow place equiv-layout ci-early \
-  check-floorplan check-floorplan-bad ci-own-bad
+# The test command: the function checks of sign-off on the block and on the
+# 1.25 GHz speed grade, the sustained-rate runs at 4 and 8 release lanes, the
+# flow through placement with its own checks, the equivalence of the placed
+# netlist with the RTL and the early sign-off of the placed DEF. Every step
+# runs whatever failed before it, and the last line counts them.
+CI_STEPS = ci-function ci-1g25-function lanes late-copies row-bursts ci-flow place equiv-layout \
+  ci-early check-floorplan check-floorplan-bad ci-own-bad
 CI_OUT  ?= build/ci
 
 .PHONY: ci ci-function ci-early ci-own-bad print-tools
@@ -72,11 +69,6 @@ ci:
 ci-function:
 	$(SIGNOFF) run signoff/dunedin_vxp.toml --only lock,design,bench,coverage,mutants -j 8 \
 	  --out $(CI_OUT)/function
-
-# Release 1.1's patched RTL and bench, with its mutants (about 10 minutes)
-ci-eco-function: $(ECO_RTL_DIR)/rtl.patch
-	$(SIGNOFF) run signoff/dunedin_vxp_eco.toml --only lock,design,bench,coverage,mutants -j 8 \
-	  --out $(CI_OUT)/eco_function
 
 # The 1.25 GHz speed grade's lock, design description, bench at 0.8 ns and
 # coverage (about 2 minutes); its mutants run in sign-off
@@ -109,6 +101,29 @@ model:
 	$(MAKE) -f model/Makefile model
 
 # ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+# OpenROAD's extraction, as sign-off extracts, of the balanced layout for the
+# ECO to repair on and of the final layout for the own checks and the hand-off
+# views (flow/extract_rc.tcl). The router's own extraction reads 8% more
+# capacitance.
+FINAL_RC_DIR = $(PNR_DIR)/rc_final
+
+define run_extract_rc
+	mkdir -p $(PNR_REPORTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) RESULTS_DIR=$(PNR_DIR) \
+	  REPORTS_DIR=$(PNR_REPORTS) RC_SPEF_DIR=$(1) RC_DEF=$(2) $(OPENROAD) -exit flow/extract_rc.tcl \
+	  > $(PNR_REPORTS)/$(3).log 2>&1 || (tail -20 $(PNR_REPORTS)/$(3).log && false)
+	grep -h "^RC extraction" $(PNR_REPORTS)/$(3).log
+endef
+
+$(ECO_SPEF_DIR)/SS.spef: $(STAMP_DIR)/4_balance.stamp flow/extract_rc.tcl | $(PNR_DIR)/4_balance.odb
+	$(call run_extract_rc,$(ECO_SPEF_DIR),4_balance.def,4_balance_rc)
+
+$(FINAL_RC_DIR)/SS.spef: $(STAMP_DIR)/6_final.stamp flow/extract_rc.tcl | $(PNR_DIR)/6_final.odb
+	$(call run_extract_rc,$(FINAL_RC_DIR),6_final.def,6_final_rc)
+
+# ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
 # The cell layouts are merged in; the SRAMs have no layout and stay empty.
@@ -131,7 +146,7 @@ handoff: $(HANDOFF_DIR)/dunedin_vxp.lef
 OWN_CHECKS_DIR ?= build/checks
 OWN_LAYOUT     ?= $(PNR_DIR)
 FINAL_DEF       = $(OWN_LAYOUT)/6_final.def
-FINAL_SPEF      = $(OWN_LAYOUT)/6_final.spef
+FINAL_SPEF      = $(OWN_LAYOUT)/rc_final/SS.spef
 
 # A whole sign-off run of this block at four jobs held 47 GB at its peak
 # (record r09), and on a 47 GB machine without swap it was killed in its DRC
@@ -144,7 +159,7 @@ SIGNOFF_MEMORY_GB ?= 64
 # runs/signoff.csv, which only a run without --release may write (--record)
 SIGNOFF_FLAGS     ?=
 
-.PHONY: signoff signoff-1.0 own-checks eco-own-checks signoff-memory
+.PHONY: signoff own-checks signoff-memory
 signoff-memory:
 	@total=$$(awk '/^(MemTotal|SwapTotal):/ {sum += $$2} END {print int(sum / 1048576)}' /proc/meminfo); \
 	if [ $$total -lt $(SIGNOFF_MEMORY_GB) ]; then \
@@ -154,25 +169,13 @@ signoff-memory:
 	fi; \
 	echo "signoff: $$total GB of memory and swap"
 
-# Release 1.1: release 1.0's layout, the ECO on it, and the ECO's own
-# configuration and checks
-signoff: signoff-memory final handoff eco-layout eco-handoff
-	status=0; \
-	$(SIGNOFF) run signoff/dunedin_vxp_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	exit $$status
-
-# Release 1.0 alone
-signoff-1.0: signoff-memory final handoff
+signoff: signoff-memory final handoff
 	status=0; \
 	$(SIGNOFF) run signoff/dunedin_vxp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-eco-own-checks: eco-layout
-	$(MAKE) --no-print-directory own-checks OWN_LAYOUT=$(ECO_PNR_DIR) OWN_CHECKS_DIR=$(ECO_BUILD)/checks
-
-own-checks: $(OWN_LAYOUT)/6_final.gds
+own-checks: $(OWN_LAYOUT)/6_final.gds $(FINAL_SPEF)
 	mkdir -p $(OWN_CHECKS_DIR)
 	status=0; \
 	for corner in SS TT FF; do \
@@ -260,17 +263,11 @@ doc/floorplan.png: $(FINAL_DEF) flow/floorplan_picture.tcl
 # ------------------------------------------------------------------------------
 # Release 1.2: the 1.25 GHz speed grade, dunedin_vxp_1g25
 # ------------------------------------------------------------------------------
-# Release 1.1's RTL (the ECO's patched copy, made by eco-rtl) with the speed
-# grade's own patch (1g25/rtl.patch: the local time's increment and load
-# latency at 0.8 ns a cycle) taken through the whole flow again with core_clk
-# at 800 ps, in its own build folder and with the speed grade's constraints
-# (constraints/1g25). The stages, recipes and layout scripts are release
-# 1.0's; only their folders, RTL and constraints differ, so release 1.0 and
-# 1.1 build and sign as before. One stage is the speed grade's own: its ECO
-# repairs on OpenROAD's extraction of the balanced layout (G25_RC_DIR,
-# flow/extract_rc.tcl), since its first layout missed hold at sign-off by
-# 3 ps where the router's extraction, with 8% more capacitance, saw 5 ps to
-# spare.
+# The block's RTL with the speed grade's own patch (1g25/rtl.patch: the local
+# time's increment and load latency at 0.8 ns a cycle) taken through the
+# whole flow with core_clk at 800 ps, in its own build folder and with the
+# speed grade's constraints (constraints/1g25). The stages, recipes and layout
+# scripts are the block's; only their folders, RTL and constraints differ.
 G25_BUILD   ?= build/1g25
 G25_PATCH   ?= 1g25/rtl.patch
 G25_SDC_DIR  = constraints/1g25
@@ -284,28 +281,17 @@ G25_VARS = SYNTH_DIR=$(G25_BUILD)/synth PNR_DIR=$(G25_PNR_DIR) STAMP_DIR=$(G25_B
   PNR_SDC=$(G25_SDC_DIR)/dunedin_vxp_flow.sdc MODE_SDCS="$(G25_MODES)" \
   HANDOFF_DIR=$(G25_BUILD)/handoff OWN_CHECKS_DIR=$(G25_BUILD)/checks \
   CHECK_SDC_DIR=$(CURDIR)/$(G25_SDC_DIR) EQUIV_DIR=$(G25_BUILD)/equiv \
-  LAYOUT_NETLIST=$(G25_PNR_DIR)/dunedin_vxp.v ECO_SPEF_DIR=$(G25_RC_DIR)
-G25_RC_DIR   = $(G25_PNR_DIR)/rc
-
-# The balanced layout extracted by OpenROAD, as sign-off extracts it, for the
-# ECO. The rule serves any build folder; only the speed grade asks for it.
-RC_SPEF_DIR ?= $(PNR_DIR)/rc
-$(RC_SPEF_DIR)/SS.spef: $(STAMP_DIR)/4_balance.stamp flow/extract_rc.tcl | $(PNR_DIR)/4_balance.odb
-	mkdir -p $(PNR_REPORTS)
-	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) RESULTS_DIR=$(PNR_DIR) \
-	  REPORTS_DIR=$(PNR_REPORTS) RC_SPEF_DIR=$(RC_SPEF_DIR) $(OPENROAD) -exit flow/extract_rc.tcl \
-	  > $(PNR_REPORTS)/4_balance_rc.log 2>&1 || (tail -20 $(PNR_REPORTS)/4_balance_rc.log && false)
-	grep -h "^RC extraction" $(PNR_REPORTS)/4_balance_rc.log
+  LAYOUT_NETLIST=$(G25_PNR_DIR)/dunedin_vxp.v
 
 .PHONY: 1g25-synth 1g25-place 1g25-layout 1g25-handoff 1g25-own-checks 1g25-hold-groups \
   1g25-equiv 1g25-paths 1g25-design signoff-1g25 handoff-1g25
 
-# The speed grade's patch goes on a copy of release 1.1's RTL, and the applied
-# patch is kept beside the copy as its record.
-$(G25_RTL_DIR)/rtl.patch: $(ECO_RTL_DIR)/rtl.patch $(G25_PATCH)
+# The speed grade's patch goes on a copy of the RTL, and the applied patch is
+# kept beside the copy as its record.
+$(G25_RTL_DIR)/rtl.patch: $(RTL_FILES) $(G25_PATCH)
 	rm -rf $(G25_RTL_DIR)
 	mkdir -p $(G25_RTL_DIR)
-	cp $(ECO_RTL_FILES) $(G25_RTL_DIR)/
+	cp $(RTL_FILES) $(G25_RTL_DIR)/
 	patch -p1 -d $(G25_BUILD) --forward --batch < $(G25_PATCH)
 	cp $(G25_PATCH) $@
 
@@ -319,7 +305,6 @@ $(G25_RTL_DIR)/rtl.patch: $(ECO_RTL_DIR)/rtl.patch $(G25_PATCH)
 	$(MAKE) --no-print-directory place $(G25_VARS)
 
 1g25-layout: 1g25-synth
-	$(MAKE) --no-print-directory $(G25_RC_DIR)/SS.spef $(G25_VARS) RC_SPEF_DIR=$(G25_RC_DIR)
 	$(MAKE) --no-print-directory final $(G25_VARS)
 
 1g25-handoff handoff-1g25: 1g25-layout
@@ -358,11 +343,11 @@ endef
 paths:
 	$(call run_paths,$(PATHS_DEF),$(PATHS_SPEF),$(PATHS_NAME))
 
-# Sign-off reads release 1.1's design description with the speed grade's
-# RTL, the clock at 800 ps and every bench run at that period.
-$(G25_BUILD)/design.json: $(G25_RTL_DIR)/rtl.patch scripts/grade_design.py
-	python3 scripts/grade_design.py $(ECO_BUILD)/design.json 0.8 $(G25_SDC_DIR)/dunedin_vxp_func.sdc \
-	  $(ECO_RTL_DIR) $(G25_RTL_DIR) > $@
+# Sign-off reads the block's design description with the speed grade's RTL,
+# the clock at 800 ps and every bench run at that period.
+$(G25_BUILD)/design.json: design.json $(G25_RTL_DIR)/rtl.patch scripts/grade_design.py
+	python3 scripts/grade_design.py design.json 0.8 $(G25_SDC_DIR)/dunedin_vxp_func.sdc \
+	  rtl $(G25_RTL_DIR) > $@
 
 1g25-design: $(G25_BUILD)/design.json
 

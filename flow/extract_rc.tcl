@@ -1,21 +1,21 @@
 # ============================================================================
 # extract_rc.tcl
-# The balanced database extracted as sign-off extracts it, for the ECO
+# A routed layout extracted as sign-off extracts it
 # ============================================================================
-# Run by OpenROAD, not by the router. The router's own extraction of the
-# speed grade's routed layout reads 8% more capacitance in all (a median of
-# 19% more a net) than OpenROAD's extraction with the same rules, which
-# sign-off uses. Hold ends that the ECO padded to its 5 ps margin on the
-# router's extraction then missed at sign-off: 7 time-of-day inputs by up to
-# 3.0 ps in shift at FF (run V). This script reads the balanced layout's DEF,
-# gives the cut layers V1 to V8 the kit's via resistances (setRC.tcl gives
-# them in kohm a cut; the technology LEF gives none) and writes OpenROAD's
-# extraction for the ECO to repair on (ECO_SPEF_DIR). The kit has one set
-# of extraction rules, so SS and FF read the same file.
+# Run by OpenROAD, not by the router. The router's own extraction reads 8%
+# more capacitance in all (a median of 19% more a net) than OpenROAD's with
+# the same rules, which sign-off uses, so hold repaired or reported on it
+# reads up to 8 ps better than at sign-off. The balanced layout's extraction
+# is what the ECO repairs on (ECO_SPEF_DIR), and the final layout's is what
+# the own checks and the hand-off views read. The cut layers V1 to V8 take
+# the kit's via resistances (setRC.tcl gives them in kohm a cut, and the
+# technology LEF gives none). The kit has one set of extraction rules, so SS,
+# TT and FF read the same file.
 
 source $::env(FLOW_DIR)/setup.tcl
 read_physical_views
-read_def $results/4_balance.def
+set rc_def [expr {[info exists ::env(RC_DEF)] ? $::env(RC_DEF) : "4_balance.def"}]
+read_def $results/$rc_def
 
 set spef_dir $::env(RC_SPEF_DIR)
 set tech [ord::get_db_tech]
@@ -40,5 +40,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 file mkdir $spef_dir
 write_spef $spef_dir/SS.spef.new
 file rename -force $spef_dir/SS.spef.new $spef_dir/SS.spef
-file copy -force $spef_dir/SS.spef $spef_dir/FF.spef
-puts "RC extraction: [llength [[ord::get_db_block] getNets]] nets, $count cut layers with resistance, written to $spef_dir"
+foreach corner {TT FF} {
+  file copy -force $spef_dir/SS.spef $spef_dir/$corner.spef
+}
+puts "RC extraction of $rc_def: [llength [[ord::get_db_block] getNets]] nets, $count cut layers with resistance, written to $spef_dir"

@@ -8,6 +8,7 @@ set view    $::env(HANDOFF_VIEW)
 set handoff $::env(HANDOFF_DIR)
 set modes   $::env(MODE_SDCS)
 set corner  [expr {[dict exists $modes $view] ? "SS" : $view}]
+set rc_dir  $::env(HANDOFF_SPEF_DIR)
 stage_start $corner
 read_db $results/6_final.odb
 set ::clock_tree_built 1
@@ -17,9 +18,9 @@ source $platform/setRC.tcl
 # Constraints of one mode
 # ----------------------------------------------------------------------------
 # The port budgets follow the built tree, so each mode is read over the SS
-# extraction, and its SDC is written with the tree propagated.
+# parasitics, and its SDC is written with the tree propagated.
 if {[dict exists $modes $view]} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  read_spef $rc_dir/SS.spef
   read_sdc [dict get $modes $view]
   set_propagated_clock [all_clocks]
   write_sdc $handoff/dunedin_vxp_$view.sdc
@@ -152,9 +153,11 @@ if {$view eq "func"} {
 # ----------------------------------------------------------------------------
 # Parasitics and timing view of one corner
 # ----------------------------------------------------------------------------
+# The parasitics are OpenROAD's extraction of the final layout, as sign-off
+# extracts it, not the router's, which reads 8% more capacitance and would
+# make the views optimistic in hold.
 if {![dict exists $modes $view]} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $handoff/dunedin_vxp_$corner.spef
+  file copy -force $rc_dir/$corner.spef $handoff/dunedin_vxp_$corner.spef
   read_spef $handoff/dunedin_vxp_$corner.spef
   read_sdc $views_sdc
   write_timing_model -library_name dunedin_vxp_$corner $handoff/dunedin_vxp_$corner.lib

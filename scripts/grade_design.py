@@ -3,8 +3,7 @@
 
 Usage: grade_design.py DESIGN_JSON PERIOD_NS FUNC_SDC FROM_DIR TO_DIR > GRADE_JSON
 
-The speed grade's description is the given one (release 1.1's, written by
-make eco-rtl) with core_clk's period and target set to PERIOD_NS, every bench
+The speed grade's description is the given one (the block's) with core_clk's period and target set to PERIOD_NS, every bench
 run given +period_ns=PERIOD_NS, the flow's constraints set to FUNC_SDC, and
 every source in FROM_DIR taken from TO_DIR instead (the speed grade's patched
 copy). Its bench is that of the given description. The output is generated;

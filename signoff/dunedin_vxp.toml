@@ -26,6 +26,72 @@ def   = "$layout_dir/6_final.def"
 gds   = "$layout_dir/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Line rate with late copies
+# ------------------------------------------------------------------------------
+# Ingress at line rate for 4, 8 and 27-word packets over eight flows with 0 to
+# 50% late copies, as printed by test min_packets
+
+[[goal]]
+figure = "bench_late_w4_p0_ingress_words_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_late_w4_p10_ingress_words_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_late_w4_p20_ingress_words_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_late_w4_p30_ingress_words_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_late_w4_p50_ingress_words_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_late_w8_p0_ingress_words_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_late_w8_p10_ingress_words_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_late_w8_p20_ingress_words_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_late_w8_p30_ingress_words_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_late_w8_p50_ingress_words_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_late_w27_p0_ingress_words_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_late_w27_p10_ingress_words_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_late_w27_p20_ingress_words_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_late_w27_p30_ingress_words_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_late_w27_p50_ingress_words_per_kcycle"
+min = 1000
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

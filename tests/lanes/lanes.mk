@@ -11,26 +11,13 @@ lanes:
 	tests/lanes/run.sh 4 $(LANES_DIR)/lanes4
 	tests/lanes/run.sh 8 $(LANES_DIR)/lanes8
 
-# Listed miss: 4-word packets with 10 to 30% late copies stay under line rate
-.PHONY: late-copies
+# 4, 8 and 27-word packets over eight flows with 0 to 50% late copies, and
+# bursts of one due-table row at 4, 5 and 6 words, each at line rate
+.PHONY: late-copies row-bursts
 late-copies:
 	tests/lanes/run.sh 8 $(LANES_DIR)/lanes8
-	tests/late_copies/run.sh $(LANES_DIR)/lanes8/obj/bench 10 20 30 50
+	LATE_COPIES_BAR=1000 tests/late_copies/run.sh $(LANES_DIR)/lanes8/obj/bench 0 10 20 30 50
 
-# ------------------------------------------------------------------------------
-# Release 1.1 ECO
-# ------------------------------------------------------------------------------
-# The same runs on the patched RTL and bench of build/eco, where 4-word packets
-# with late copies and bursts of one due-table row must keep line rate.
-ECO_LANES_DIR ?= $(ECO_BUILD)/lanes
-
-.PHONY: eco-lanes eco-late-copies eco-row-bursts
-eco-lanes: $(ECO_RTL_DIR)/rtl.patch
-	DESIGN_JSON=$(ECO_BUILD)/design.json tests/lanes/run.sh 4 $(ECO_LANES_DIR)/lanes4
-	DESIGN_JSON=$(ECO_BUILD)/design.json tests/lanes/run.sh 8 $(ECO_LANES_DIR)/lanes8
-
-eco-late-copies: eco-lanes
-	LATE_COPIES_BAR=1000 tests/late_copies/run.sh $(ECO_LANES_DIR)/lanes8/obj/bench 0 10 20 30 50
-
-eco-row-bursts: eco-lanes
-	$(ECO_BUILD)/tests/row_bursts/run.sh $(ECO_LANES_DIR)/lanes8/obj/bench
+row-bursts:
+	tests/lanes/run.sh 8 $(LANES_DIR)/lanes8
+	tests/row_bursts/run.sh $(LANES_DIR)/lanes8/obj/bench
