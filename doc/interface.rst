@@ -149,6 +149,13 @@ put back in order. The gap before a head that leaves is counted as lost.
 Packets of a flow still in the fabric with numbers below the packet that
 synchronized the flow are dropped as late when they arrive.
 
+The window holds 8 numbers, so it covers the 500 ns of fabric reordering and
+the 500 ns wait of a head with a gap only for flows whose packets are at
+least 72 ns apart (about 14 Mpps). A faster flow loses the packets that
+arrive 8 or more numbers ahead of its expected number. A copy that arrives 8
+or more numbers behind an empty window is taken as a sender restart and sent
+again, which under this limit needs a copy more than 500 ns late.
+
 fab_ready is low while 4 or fewer of the 24 slots are free, while the
 context clear after a core_clk reset runs, while the link queue or the
 configuration request queue is nearly full, and during reset. A packet that
@@ -158,8 +165,9 @@ flight only when they are 4 words or longer, so back-to-back packets of 2 or
 fewer than 4 words may
 be back-pressured, because line rate is specified for packets of 4 words or
 more. One flow on its own is released at most about once every 20 cycles, so
-a single flow keeps line rate only with packets of about 20 words or more;
-back-to-back shorter packets of one flow fill its window of 8 and the rest
+a single flow keeps line rate only with packets of about 20 words or more,
+and then only while its packets arrive in order and none is lost.
+Back-to-back shorter packets of one flow fill its window of 8, and the rest
 are dropped beyond the window (counter 0x01B).
 
 4 Output packets

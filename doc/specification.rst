@@ -436,6 +436,10 @@ the gap. When time is not valid, or the release time is more than 2000 ns
 ahead, an expected head (d = 0) is released at once and counted, and any
 other head is released at its arrival plus 500 ns.
 
+A flow holds at most 8 packets, so a paced flow's packets must arrive no
+more than 8 intervals before their release times. A packet beyond that is
+dropped beyond the window (counter 0x01B).
+
 7.3 Due table, sweep and pick
 -----------------------------
 
@@ -757,7 +761,8 @@ covers the packets that are already past fab_ready when it falls. A packet
 that still finds no slot is dropped and counted. The 24 slots hold 683 ns of
 packets at line rate, which covers the 500 ns of fabric reordering. Flows
 whose release times lie further ahead hold their slots longer and
-back-pressure the fabric through fab_ready.
+back-pressure the fabric through fab_ready, up to the 8 packets that one
+flow can hold (section 7.2).
 
 15.4 Outline area
 -----------------
