@@ -162,13 +162,14 @@ configuration request queue is nearly full, and during reset. A packet that
 still finds no slot is dropped (no slot). The reserve covers the packets in
 flight only when they are 4 words or longer, so back-to-back packets of 2 or
 3 words can be dropped for no slot while most slots are held. Packets of
-fewer than 4 words may
-be back-pressured, because line rate is specified for packets of 4 words or
-more. One flow on its own is released at most about once every 20 cycles, so
-a single flow keeps line rate only with packets of about 20 words or more,
-and then only while its packets arrive in order and none is lost.
-Back-to-back shorter packets of one flow fill its window of 8, and the rest
-are dropped beyond the window (counter 0x01B).
+fewer than 4 words may be back-pressured, because line rate is specified for
+packets of 4 words or more, and at 4 words for flows that take turns
+(Dunedin-VXP specification, section 15.2). One flow on its own is released
+at most about once every 20 cycles, so a single flow keeps line rate only
+with packets of about 20 words or more, and then only while its packets
+arrive in order and none is lost. Back-to-back shorter packets of one flow
+fill its window of 8, and the rest are dropped beyond the window (counter
+0x01B).
 
 4 Output packets
 ================

@@ -691,10 +691,11 @@ egress latency bound                   9 cycles, 8.0 ns
 
 Each access takes two port cycles of the receive context SRAM, one read and
 one write, so the pipeline serves one access every 2 cycles. A packet costs
-two accesses, its link and its release, or 4 cycles. Line rate therefore
-holds for packets of 4 words or more, and shorter packets are back-pressured
-by fab_ready. At the typical 27-word packet the data path uses 4 of every 27
-port cycles (15%), and configuration accesses take the rest.
+two accesses, its link and its release, or 4 cycles. The port therefore has
+room for line rate with packets of 4 words or more, and shorter packets are
+back-pressured by fab_ready. At the typical 27-word packet the data path
+uses 4 of every 27 port cycles (15%), and configuration accesses take the
+rest.
 
 One flow is limited by its own round trip rather than by the port. Its next
 head can be picked only once the previous release has passed the RMW pipeline
@@ -702,8 +703,13 @@ and release_time has written the new due entry, about 20 cycles, so a single
 flow is released at most about once every 20 cycles. A flow alone therefore
 keeps line rate only with packets of about 20 words or more. Back-to-back
 shorter packets of one flow fill its window of 8, and the packets after that
-are dropped beyond the window and counted. Line rate over several flows holds
-from 4 words, as above.
+are dropped beyond the window and counted.
+
+Line rate from 4 words holds when the flows take turns. With eight flows in
+random order, 4-word packets reach about 920 words per 1000 cycles, and
+packets of 5 words or more reach line rate. A flow that draws several
+packets in a row meets its own limit of one release per about 20 cycles, its
+backlog takes slots, and at 4 words the port has no spare cycle to catch up.
 
 A late copy takes one access and no write-back, so late copies leave the
 port room to spare. Release 1.0 nevertheless misses line rate with 4-word
