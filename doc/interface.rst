@@ -75,44 +75,50 @@ last has bytes = 48.
 -------------------
 
 A data packet (cfg = 0) is Ethernet II without VLAN, IPv4, UDP and RTP
-version 2, then the payload. The checks below are made in order of the bytes,
-and the first that fails decides the drop counter (section 7).
+version 2, then the payload. The checks are listed below with the counter of
+the drop that each causes (section 7).
 
-=========================  ===================================================
-Field                      Rule
-=========================  ===================================================
-ethertype, bytes 12-13     0x0800
-IPv4 version and IHL       version 4, IHL 5 to 15 (options are skipped)
-IPv4 flags and offset      MF = 0 and offset = 0, a fragment is dropped
-IPv4 protocol              17
-IPv4 header checksum       valid over 4 x IHL bytes
-UDP length                 IPv4 total length - 4 x IHL
-UDP checksum               verified when non-zero (pseudo-header, UDP header, data)
-RTP version                2
-RTP X                      0 (an extension is not supported)
-RTP CC                     0 to 15, the CSRC words are skipped
-payload length L           UDP length - 8 - 12 - 4 x CC, 1 to 1536 bytes
-frame length               at least 14 + IPv4 total length
-=========================  ===================================================
+=========================  =========================================================  =======
+Field                      Rule                                                       Counter
+=========================  =========================================================  =======
+ethertype, bytes 12-13     0x0800                                                     0x013
+IPv4 version and IHL       version 4, IHL 5 to 15 (options are skipped)               0x013
+IPv4 flags and offset      MF = 0 and offset = 0, a fragment is dropped               0x013
+IPv4 protocol              17                                                         0x013
+IPv4 header checksum       valid over 4 x IHL bytes                                   0x014
+UDP length                 IPv4 total length - 4 x IHL                                0x015
+UDP checksum               verified when non-zero (pseudo-header, UDP header, data)   0x016
+RTP version                2                                                          0x013
+RTP X                      0 (an extension is not supported)                          0x013
+RTP CC                     0 to 15, the CSRC words are skipped                        -
+payload length L           UDP length - 8 - 12 - 4 x CC, 1 to 1536 bytes              0x015
+frame length               at least 14 + IPv4 total length                            0x015
+=========================  =========================================================  =======
 
 The payload starts at byte P = 54 + 4 x (IHL - 5) + 4 x CC, which is 54 to
 154 and always even. The MAC addresses, the IPv4 addresses, the UDP ports and
 the SSRC and CSRCs are not checked and are not kept. P, M, PT, the sequence
 number and the timestamp are kept.
 
-Bytes beyond 14 + IPv4 total length are Ethernet padding. They are ignored
-only when the frame is at most 60 bytes, and otherwise the packet is dropped
-for length. A packet that ends before 14 + IPv4 total length is truncated and
-dropped for length.
+Bytes beyond 14 + IPv4 total length are Ethernet padding, which is allowed
+only in a frame of at most 60 bytes.
 
 3.2 Framing
 -----------
 
-A word with sop while a packet is open ends the open packet as a length drop
-and starts a new packet. A word without sop outside a packet is discarded and
-counted as a length drop. err on any word of a packet drops the packet. A
-packet on a disabled flow is dropped. The flow enable is read at the packet's
-first word.
+A word with sop while a packet is open ends the open packet and starts a new
+packet. A word without sop outside a packet is discarded and counted as a
+length drop (0x015). The flow enable is read at the packet's first word.
+
+The drop counter of a packet is decided in order. err on any word decides
+first (0x017), and a packet cut by a new sop is a length drop (0x015). The
+checks of section 3.1 then decide in this order: ethertype, version and IHL,
+flags and offset, protocol (0x013); IPv4 header checksum (0x014); UDP length
+(0x015); RTP version, RTP X (0x013); payload length L (0x015); a frame that
+ends before 14 + IPv4 total length (0x015); UDP checksum (0x016); padding on
+a frame above 60 bytes (0x015). A check whose bytes did not arrive does not
+fail. A packet on a disabled flow that passes every check is counted in
+0x018.
 
 3.3 Payload sum
 ---------------
@@ -411,9 +417,9 @@ Address  Counts
 =======  ========================================================
 
 Every data packet that is accepted ends in exactly one of linked or one of
-the drop counters 0x013 to 0x01C. A header check that fails is counted in the
-counter of the first failing check in section 3.1. A linked packet is later
-sent, or freed by a flush, or lost to a core_clk reset.
+the drop counters 0x013 to 0x01C. Counters 0x013 to 0x018 are decided in the
+order of section 3.2. A linked packet is later sent, or freed by a flush, or
+lost to a core_clk reset.
 
 8 Resets
 ========
