@@ -61,7 +61,7 @@ Bits    Field      Meaning
 9       sop        first word of a packet
 10      eop        last word of a packet
 16:11   bytes      valid bytes in the word, 1 to 48, read on eop words only
-17      err        error from upstream, the packet is dropped
+17      err        error from upstream, a data packet is dropped
 31:18   reserved   ignored on input, 0 on output
 ======  =========  ==========================================================
 
@@ -250,10 +250,12 @@ A packet is never interleaved with another packet or a response.
 5.1 Request
 -----------
 
-A request is a one-word packet on fab_* with cfg = 1 and sop = eop = 1. A
-request of another shape is discarded and counted as a length drop. The flow
-tag is ignored. Every request gets exactly one response, and responses leave
-in request order. The request fields are listed below.
+A request is a one-word packet on fab_* with cfg = 1 and sop = eop = 1. It is
+executed and answered whatever its err bit and its bytes field. Each word of
+a configuration packet of another shape is discarded and counted as a length
+drop (0x015), and not in 0x01F. The flow tag is ignored. Every request gets
+exactly one response, and responses leave in request order. The request
+fields are listed below.
 
 =======  ===========================================================
 Bytes    Field
@@ -331,7 +333,7 @@ Bytes    Field
 0        opcode OR 0x80
 1        tag
 2-3      address
-4-19     read data, aligned to the last bytes, 0 for writes
+4-19     read data, aligned to the last bytes, 0 for writes and for status 1
 20       status: 0 ok, 1 unknown opcode or address, 2 refused
 21-47    0
 =======  ===========================================================
