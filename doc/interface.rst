@@ -43,7 +43,9 @@ may drop mac_ready in any cycle without losing or reordering a word.
 
 tod_time holds seconds in bits 79:32 and nanoseconds in bits 31:0. It is
 captured when tod_sync is high, and tod_sync pulses at most once every 8
-ptp_clk cycles.
+ptp_clk cycles. A capture loads local time, and sets time valid, 27 to 28 ns
+after the ptp_clk edge that samples tod_sync high (one ptp_clk cycle and 26
+to 27 core_clk cycles).
 
 2 Words and sideband
 ====================
@@ -297,8 +299,9 @@ as address, and a larger address gives status 1.
    * - 0x05
      - flow flush
      - Frees every slot of the flow, empties its window, leaves it
-       unsynchronized and clears its due entry. Write-data bit 0 = 1 also
-       disables the flow.
+       unsynchronized and clears its due entry. The release context is
+       kept, and must be written to restart the flow's pacing. Write-data
+       bit 0 = 1 also disables the flow.
    * - 0x06
      - release context read
      - the 64-bit row (section 5.4)
@@ -363,10 +366,15 @@ template           47:32     destination UDP port
 template           31:0      SSRC
 =================  ========  ======================================================
 
-An unsynchronized receive context has bitmap 0 and pointer 0 = 31. The idle
-receive context after a core_clk reset has expected 0, bitmap 0, pointer 0 =
-31 and the other pointers 0, and the idle release context is 0. Templates are
-not cleared by reset.
+Within a frame, a release sets the position to position + 1 + d, modulo
+2^14, where d is the released head's gap, so a frame of a paced flow holds at
+most 16,384 packets.
+
+An unsynchronized receive context has bitmap 0 and pointer 0 = 31. Its
+expected number and pointers 1 to 7 are free, except in the idle row after a
+core_clk reset, which has expected 0, bitmap 0, pointer 0 = 31 and the other
+pointers 0. The idle release context is 0. Templates are not cleared by
+reset.
 
 6 Registers
 ===========
@@ -439,7 +447,9 @@ core_clk     fab_ready and mac_valid are low from the third core_clk edge,
              packet held in the port is lost. Counters read 0, registers
              0x002 to 0x008 read their reset values, every flow is disabled,
              every sequence offset is 0, and time valid is 0 until the first
-             capture after the reset. Receive and release contexts are idle.
+             capture after the reset. Register 0x009 restarts at 0 when the
+             reset ends and counts from there until the first capture.
+             Receive and release contexts are idle.
              Templates keep their contents. fab_ready rises after the
              256-cycle context clear, and the first word offered in that
              cycle is accepted.

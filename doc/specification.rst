@@ -425,10 +425,11 @@ starts a frame (position 0, or a per-packet flow) is released at
   T = local_now + (ts - media_now) x period - media_phase + TR offset,
 
 with (ts - media_now) signed and saturated to +-32767 ticks, media_phase the
-time already spent in the current tick, and a period of 11,111.11 ns at
-90 kHz or 20,833.33 ns at 48 kHz. T is then the local time at which the
-media clock reaches ts, plus the TR offset. Any other head is released
-at next_release + d x interval, where d is the head's gap.
+time already spent in the current tick, and a period held in units of
+2^-12 ns (45,511,111 at 90 kHz, 85,333,333 at 48 kHz). Up to the saturation
+limit, T lies within 4 ns of the TR offset plus the local time at which the
+media clock reaches ts. Any other head is released at next_release + d x
+interval, where d is the head's gap.
 
 A head that is not the expected packet (d > 0) is released no earlier than
 500 ns after its arrival, so that a packet still crossing the fabric can fill
@@ -454,16 +455,22 @@ due flow not yet picked and the release queue has room, where room counts
 picks still on their way to reorder. A pick invalidates the entry and sends
 the flow, slot and time to reorder. A confirmed release enters the release
 queue, which holds 16 entries (32 at RELEASE_LANES = 4) so that flows sharing
-one row keep egress busy.
+one row keep egress busy. While mac_ready is low, confirmed packets beyond
+the queue's 16 (32) may wait in the egress pipeline, and their number is
+free.
 
 While the release queue has room, a due head is picked within one sweep of
 the occupied rows, so a packet whose release time has passed leaves within
 400 ns of the later of its release time and its arrival, unless other
 released packets stand before it at the MAC.
 
-At a confirmed release, the release context is updated: next_release becomes
-the base time plus the interval, and the position becomes 0 after a marker,
-else position + 1 + d. Per-packet flows keep position 0.
+At a confirmed release, next_release in the release context becomes the base
+time plus the interval. The base time is the time in the head's due entry,
+which is the release time T, also when the head was released at once, or the
+arrival + 500 ns where the 500 ns floor set the release of a head with a gap.
+The position becomes 0 after a marker, else position + 1 + d, modulo 2^14,
+so a frame of a paced flow holds at most 16,384 packets. Per-packet flows
+keep position 0.
 
 8 Egress latency
 ================
