@@ -434,9 +434,10 @@ lost to a core_clk reset.
 8 Resets
 ========
 
-The resets act at the third edge of their clock after the pin falls. The
-outcome of each reset alone, as seen at the ports and registers, is listed
-below.
+The resets act at the third edge of their clock after the pin falls. A reset
+pin held low for at least two cycles of its clock resets its domain in full.
+The outcome of each reset alone, as seen at the ports and registers, is
+listed below.
 
 ===========  ===============================================================
 Reset alone  Outcome at the ports and registers

@@ -68,9 +68,10 @@ is synchronized in its own domain by a two-stage reset synchronizer and then
 used as a synchronous, active-high reset (``rst`` in core_clk, ``ptp_rst`` in
 ptp_clk), because no ASAP7 scan flop has an asynchronous reset. The reset
 acts at the third edge of its clock after the pin falls, and the clock must
-run while the reset is asserted. scan_mode holds both internal resets
-inactive. Only control registers are reset. Data registers, SRAM contents and
-the template SRAM keep their values.
+run while the reset is asserted. A reset pin held low for at least two
+cycles of its clock resets its domain in full. scan_mode holds both internal
+resets inactive. Only control registers are reset. Data registers, SRAM
+contents and the template SRAM keep their values.
 
 The outcome of each reset alone is given below. Both are tested in
 mid-traffic, each followed by an access in the first cycle after it ends.
