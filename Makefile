@@ -10,6 +10,9 @@ SIGNOFF  ?= signoff
 
 STAMP_DIR ?= build/stamps
 
+# OpenROAD's extraction of the final layout (see Extraction below)
+FINAL_RC_DIR = $(PNR_DIR)/rc_final
+
 include tools/synth.mk
 include tools/pnr.mk
 include tests/lanes/lanes.mk
@@ -107,8 +110,6 @@ model:
 # ECO to repair on and of the final layout for the own checks and the hand-off
 # views (flow/extract_rc.tcl). The router's own extraction reads 8% more
 # capacitance.
-FINAL_RC_DIR = $(PNR_DIR)/rc_final
-
 define run_extract_rc
 	mkdir -p $(PNR_REPORTS)
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) RESULTS_DIR=$(PNR_DIR) \

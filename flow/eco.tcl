@@ -15,12 +15,12 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The balance stage's extraction is read, or sign-off's parasitics of this
-# same routed database where a folder of them is given, one file per corner.
+# OpenROAD's extraction of this same routed database is read where a folder
+# of it is given (one file per corner), else the balance stage's own.
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
 if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
   set spef_files [dict create SS $spef_dir/SS.spef FF $spef_dir/FF.spef]
-  set spef_source "sign-off parasitics in $spef_dir"
+  set spef_source "OpenROAD extraction in $spef_dir"
 } else {
   set spef_files [dict create SS $results/4_balance.spef FF $results/4_balance.spef]
   set spef_source "own extraction"
