@@ -82,8 +82,6 @@ package vxp_ref_pkg;
     bit         time_valid;
     realtime    time_uncertain_from;
     realtime    time_uncertain_to;
-    realtime    jump_from;
-    realtime    jump_to;
     bit         local_known;
     response_t  responses[$];
     int         held;
@@ -141,8 +139,6 @@ package vxp_ref_pkg;
       local_known = 0;
       time_uncertain_from = now;
       time_uncertain_to = now;
-      jump_from = now;
-      jump_to = now;
       responses.delete();
       held = 0;
     endfunction
@@ -202,11 +198,11 @@ package vxp_ref_pkg;
       rate = 1.0 + ppm * 1.0e-6;
     endfunction
 
-    // Held packets must leave soon after a time step reaches the port
+    // Held packets must leave soon after a time step reaches the port. A head
+    // with a gap still waits 500 ns from its arrival, because that wait is not
+    // measured on local time.
     function void time_jump(input realtime from_t, input realtime effective);
       mark_time_uncertain(from_t, effective);
-      jump_from = from_t;
-      jump_to = effective;
       for (int f = 0; f < 256; f++) begin
         for (int p = 0; p < 8; p++) begin
           vxp_packet h;
@@ -215,6 +211,12 @@ package vxp_ref_pkg;
             h.timed = 0;
             h.release_early = 0.0;
             if (h.release_late > effective + 400.0) h.release_late = effective + 400.0;
+            if (h == current_head[f] && h.gap > 0) begin
+              h.release_early = h.t_eop_in + REORDER_WAIT_NS;
+              if (h.release_late < h.release_early + LINK_LATENCY_NS) begin
+                h.release_late = h.release_early + LINK_LATENCY_NS;
+              end
+            end
           end
         end
         next_known[f] = 0;
@@ -577,13 +579,11 @@ package vxp_ref_pkg;
       h.release_early = low;
       h.release_late = high;
 
-      // Time changing under the head. A load that moves local time also
-      // moves the end of a 500 ns wait, which is measured on local time.
+      // Time changing under the head
       if (high >= time_uncertain_from && low <= time_uncertain_to + 200.0) begin
         h.timed = 0;
         h.at_once_known = 0;
         h.release_early = h.gap > 0 ? arrival_wait : 0.0;
-        if (h.t_eop_in <= jump_to + 200.0 && arrival_wait >= jump_from) h.release_early = 0.0;
         h.release_late = high + 2.0 * EARLY_LIMIT_NS;
         return;
       end
@@ -826,6 +826,7 @@ package vxp_ref_pkg;
           match = flushed[flow][i];
           flushed[flow].delete(i);
           count[CNT_SENT]++;
+          if (match.at_once) count[CNT_AT_ONCE]++;
           match.t_released = t_sop;
           return match;
         end
