@@ -66,16 +66,16 @@
     "plusargs": [
       "+test=workload",
       "+test=reorder +seed=3",
-      "+test=one_row",
+      "+test=one_row +then=row_phases",
       "+test=pacing",
       "+test=timestep +ppm=50",
       "+test=config",
       "+test=mac_ready +seed=5",
       "+test=errors",
       "+test=min_packets",
-      "+test=no_time",
+      "+test=no_time +then=flush_count",
       "+test=core_reset +seed=7",
-      "+test=ptp_reset"
+      "+test=ptp_reset +then=gap_wait"
     ]
   },
   "spec": "doc/specification.rst",

@@ -68,6 +68,11 @@ module vxp_tb;
   int           late_percent;
   int           row_burst_words;
   int           row_burst_lead;
+  real          row_burst_due;
+  bit           row_burst_due_given;
+  real          gap_step_ns;
+  bit           gap_step_given;
+  string        then_name;
   bit [63:0]    rng;
   vxp_ref_model model;
 
@@ -81,6 +86,9 @@ module vxp_tb;
     if (!$value$plusargs("late_percent=%d", late_percent)) late_percent = 50;
     if (!$value$plusargs("row_burst_words=%d", row_burst_words)) row_burst_words = 0;
     if (!$value$plusargs("row_burst_lead=%d", row_burst_lead)) row_burst_lead = 7;
+    row_burst_due_given = $value$plusargs("row_burst_due=%f", row_burst_due);
+    gap_step_given = $value$plusargs("gap_step=%f", gap_step_ns);
+    if (!$value$plusargs("then=%s", then_name)) then_name = "";
     verbose = $test$plusargs("verbose");
     rng = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 20) ^ 64'(test_name.len());
     for (int i = 0; i < test_name.len(); i++) rng = rng * 64'd31 + 64'(test_name[i]);
@@ -176,6 +184,8 @@ module vxp_tb;
   bit        junk_sideband = 0;
   longint    ingress_words = 0;
   longint    egress_words = 0;
+  int        data_started = 0;
+  int        data_dropped = 0;
   // Cycles at which a request's word and its response crossed the pins, by
   // tag, and the cycle of the last data word accepted
   longint    request_cycle  [256];
@@ -217,6 +227,7 @@ module vxp_tb;
     int n;
     n = (current.data.size() + 47) / 48;
     if (word_index == 0) current.t_sop_in = now;
+    if (word_index == 0 && !current.cfg && !current.no_sop) data_started++;
     ingress_words++;
     word_index++;
     if (word_index < n) return;
@@ -225,6 +236,7 @@ module vxp_tb;
     end else begin
       data_end_cycle = cycle;
       model.ingress_end(current, now);
+      if (current.verdict != VERDICT_OK && !current.no_sop) data_dropped++;
       if (verbose) begin
         $display("%0.1f ns in  %s verdict %0d ts %0d media90 %0d media48 %0d", now, current.describe(), current.verdict,
                  current.timestamp, media_now(0), media_now(1));
@@ -468,6 +480,38 @@ module vxp_tb;
     end else begin
       core_low_edges <= 0;
       core_high_edges <= core_high_edges + 1;
+    end
+  end
+
+  // ==========================================================================
+  // Slot monitor
+  // ==========================================================================
+
+  // A packet holds its slot from its first word in to its last word out. The
+  // port frees a slot before the last word leaves and lowers fab_ready a cycle
+  // or two after the count reaches 20, so a low fab_ready is accepted while
+  // any of the last four counts reached 20.
+  localparam int SLOTS = 24;
+  localparam int SLOT_RESERVE = 4;
+
+  bit slot_watch = 0;
+  int slot_misses = 0;
+  int slots_recent [4];
+
+  always @(posedge core_clk) begin
+    int most;
+    for (int i = 3; i > 0; i--) slots_recent[i] = slots_recent[i - 1];
+    slots_recent[0] = data_started - data_dropped - packets_out;
+    most = 0;
+    foreach (slots_recent[i]) if (slots_recent[i] > most) most = slots_recent[i];
+    if (slot_watch) begin
+      fab_ready_reserve: assert (fab_ready_seen === 1'b1 || most > SLOTS - SLOT_RESERVE - 1) else begin
+        if (slot_misses < 8) begin
+          $display("%0.1f ns fab_ready low with %0d packets held, %0d slots free", $realtime, slots_recent[0],
+                   SLOTS - slots_recent[0]);
+        end
+        slot_misses++;
+      end
     end
   end
 
@@ -829,6 +873,22 @@ module vxp_tb;
       $display("%0.1f ns test %s: %0d checks, %0d packets out, %0d words in, %0d words out", $realtime, test_name,
                checks, packets_out, ingress_words, egress_words);
       if (verdict_given) return;
+
+      // A following test starts from power-up in the same run
+      if (then_name != "") begin
+        $display("%0.1f ns test %s passed, test %s follows", $realtime, test_name, then_name);
+        test_name = then_name;
+        then_name = "";
+        vary_headers = 0;
+        bubble_percent = 0;
+        junk_sideband = 0;
+        ready_mode = 0;
+        model.flush_lenient = 0;
+        model.slot_uncertain = 0;
+        watchdog_ns = $realtime + 150000.0;
+        run();
+        return;
+      end
       verdict_given = 1;
       $display("BENCH PASS");
       $finish;
@@ -2694,6 +2754,330 @@ module vxp_tb;
       finish_test();
     endtask
 
+    // --------------------------------------------------------------------------
+    // Heads with a gap while a capture moves local time
+    // --------------------------------------------------------------------------
+
+    localparam int GAP_FLOWS = 6;
+    localparam real GAP_FILL_NS = 350.0;
+
+    vxp_packet gap_heads [GAP_FLOWS];
+    vxp_packet gap_fills [GAP_FLOWS][2];
+
+    // E + 2 of each flow goes first, and E and E + 1 follow 350 ns behind it,
+    // inside the 500 ns that E + 2 must wait for them
+    task send_gap_heads(int first_flow, bit [15:0] base, realtime delay);
+      for (int i = 0; i < GAP_FLOWS; i++) begin
+        gap_heads[i] = word_packet(first_flow + i, base + 16'd2, 2, past_ts());
+        send(gap_heads[i], delay);
+      end
+      while (gap_heads[GAP_FLOWS - 1].t_eop_in == 0.0) @(posedge core_clk);
+    endtask
+
+    task send_gap_fills(int first_flow, bit [15:0] base);
+      for (int i = 0; i < GAP_FLOWS; i++) begin
+        realtime delay;
+        delay = gap_heads[i].t_eop_in + GAP_FILL_NS - $realtime;
+        for (int k = 0; k < 2; k++) begin
+          gap_fills[i][k] = word_packet(first_flow + i, base + 16'(k), 2, past_ts());
+          send(gap_fills[i][k], delay);
+        end
+      end
+    endtask
+
+    function int released_at(vxp_packet p, int first);
+      for (int i = first; i < released.size(); i++) begin
+        if (released[i] == p) return i;
+      end
+      return -1;
+    endfunction
+
+    task check_gap_case(string name, int first, longint count_before [16]);
+      longint delta [16];
+      longint value;
+      real shortest;
+      real longest;
+
+      for (int i = 0; i < 16; i++) begin
+        read_counter(i, value);
+        delta[i] = value - count_before[i];
+      end
+      shortest = 1.0e9;
+      longest = 0.0;
+      for (int i = 0; i < GAP_FLOWS; i++) begin
+        int at_head;
+        int at_first;
+        int at_second;
+        real wait_ns;
+        at_head = released_at(gap_heads[i], first);
+        at_first = released_at(gap_fills[i][0], first);
+        at_second = released_at(gap_fills[i][1], first);
+        if (at_head < 0 || at_first < 0 || at_second < 0 || !(at_first < at_second && at_second < at_head)) begin
+          fail($sformatf("%s: flow %0d sent E at %0d, E + 1 at %0d and E + 2 at %0d of its output order", name,
+                         gap_heads[i].flow, at_first, at_second, at_head));
+        end
+        wait_ns = gap_heads[i].t_released - gap_heads[i].t_eop_in;
+        if (wait_ns < shortest) shortest = wait_ns;
+        if (wait_ns > longest) longest = wait_ns;
+      end
+      $display("%0.1f ns %s: E + 2 left %0.1f to %0.1f ns after its last word, %0d linked, %0d sent, %0d late",
+               $realtime, name, shortest, longest, delta[CNT_LINKED], delta[CNT_SENT], delta[CNT_LATE]);
+      if (delta[CNT_LINKED] != 3 * GAP_FLOWS || delta[CNT_SENT] != 3 * GAP_FLOWS || delta[CNT_LATE] != 0
+          || delta[CNT_LOST] != 0) begin
+        fail($sformatf("%s: %0d linked, %0d sent, %0d late and %0d lost, expected %0d, %0d, 0 and 0", name,
+                       delta[CNT_LINKED], delta[CNT_SENT], delta[CNT_LATE], delta[CNT_LOST], 3 * GAP_FLOWS,
+                       3 * GAP_FLOWS));
+      end
+      checks++;
+    endtask
+
+    // Case A: the second capture after power-up loads local time for the
+    // first time while E + 2 waits
+    task gap_power_up(bit [15:0] base);
+      longint count_before [16];
+      int captures_before;
+      int first;
+
+      start_port(500000.0, 0, 0);
+      check_late = 1;
+      captures_before = captures;
+      tod_next_edge = ptp_edges + 3;
+      while (captures == captures_before) @(posedge core_clk);
+      configure_port();
+      for (int f = 0; f < GAP_FLOWS; f++) begin
+        void'(request(OP_TPL_WRITE, 16'(f), template_of(f)));
+        void'(request(OP_RX_WRITE, 16'(f), {112'h0, base}));
+      end
+      config_sync();
+      for (int i = 0; i < 16; i++) read_counter(i, count_before[i]);
+      if (model.time_valid) fail("time valid after the first capture of power-up");
+
+      first = released.size();
+      send_gap_heads(0, base, 0.0);
+      send_gap_fills(0, base);
+      while ($realtime < gap_heads[GAP_FLOWS - 1].t_eop_in + 88.0) @(posedge core_clk);
+      tod_next_edge = ptp_edges + 3;
+      wait_quiet();
+      if (!model.time_valid) fail("no second capture after power-up");
+      check_gap_case("power-up, second capture", first, count_before);
+    endtask
+
+    // Case B: a step of PTP time reaches the port 60 cycles after E + 2
+    task gap_step(bit [15:0] base, real step_ns);
+      longint count_before [16];
+      realtime start;
+      bit [31:0] next_release;
+      string name;
+      int first;
+
+      wait_quiet();
+      for (int i = 0; i < 16; i++) read_counter(i, count_before[i]);
+      start = $realtime + 300.0;
+      next_release = model.linear_at(start) + 32'd100;
+      for (int f = 0; f < GAP_FLOWS; f++) begin
+        void'(request(OP_REL_WRITE, 16'(f), {64'h0, next_release, 16'd10, 2'b00, 14'd1}));
+        void'(request(OP_RX_WRITE, 16'(f), {112'h0, base}));
+      end
+      config_sync();
+      if ($realtime > start - 10.0) fail("gap step: configuration took longer than 290 ns");
+
+      first = released.size();
+      send_gap_heads(0, base, start - $realtime);
+      send_gap_fills(0, base);
+      while ($realtime < gap_heads[GAP_FLOWS - 1].t_eop_in + 48.0 * period_ns) @(posedge core_clk);
+      model.step_time($realtime, step_ns);
+      tod_next_edge = ptp_edges + 3;
+      model.time_jump($realtime, $realtime + 212.0);
+      wait_quiet();
+      name = $sformatf("step of %0d ns", int'(step_ns));
+      check_gap_case(name, first, count_before);
+    endtask
+
+    // gap_step runs case B alone with the given step
+    task test_gap_wait();
+      if (gap_step_given) begin
+        start_port();
+        check_late = 1;
+        for (int f = 0; f < GAP_FLOWS; f++) void'(request(OP_TPL_WRITE, 16'(f), template_of(f)));
+        gap_step(16'd4100, gap_step_ns);
+        finish_test();
+      end
+      gap_power_up(16'd4000);
+      tod_interval = 250;
+      tod_next_edge = ptp_edges + 4;
+      wait_ns(1500.0);
+      gap_step(16'd4100, 5000.0);
+      gap_step(16'd4200, -5000.0);
+      gap_step(16'd4300, -300000.0);
+      finish_test();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Packets released at once against a flush of their flow
+    // --------------------------------------------------------------------------
+
+    // With no time, an expected head is released at once. A flush follows its
+    // last word by 5 to 19 cycles, so it frees some heads before their release
+    // and meets others already in the release queue. Counter 0x01E must move
+    // with 0x012 every time.
+    task test_flush_count();
+      localparam int FLOW = 90;
+      localparam int FIRST_DELAY = 5;
+      localparam int LAST_DELAY = 19;
+      bit [15:0] base;
+      bit [7:0] tag;
+      vxp_packet head;
+      longint sent_before;
+      longint sent_after;
+      longint once_before;
+      longint once_after;
+      longint gap;
+      int first;
+      bit sent;
+      string outcome;
+      int freed;
+      int misses;
+
+      start_port(500000.0, 1, 0);
+      check_late = 1;
+      model.flush_lenient = 1;
+      enable_flow(FLOW);
+      config_sync();
+      freed = 0;
+      misses = 0;
+      for (int delay = FIRST_DELAY; delay <= LAST_DELAY; delay++) begin
+        base = 16'(1000 * delay);
+        void'(request(OP_RX_WRITE, 16'(FLOW), {112'h0, base}));
+        config_sync();
+        read_counter(CNT_SENT, sent_before);
+        read_counter(CNT_AT_ONCE, once_before);
+
+        first = released.size();
+        head = word_packet(FLOW, base, 2, past_ts());
+        send(head, 0.0);
+        tag = request(OP_FLUSH, 16'(FLOW), 0, period_ns * (delay + 1) + 0.1);
+        wait_quiet();
+        read_counter(CNT_SENT, sent_after);
+        read_counter(CNT_AT_ONCE, once_after);
+
+        gap = request_cycle[tag] - data_end_cycle;
+        sent = released_at(head, first) >= 0;
+        if (!sent) freed++;
+        outcome = sent ? "sent" : "freed";
+        $display("%0.1f ns flush %0d cycles after the last word: head %s, 0x012 +%0d, 0x01E +%0d", $realtime, gap,
+                 outcome, sent_after - sent_before, once_after - once_before);
+        if (gap != delay) fail($sformatf("flush went %0d cycles after the last word, not %0d", gap, delay));
+        if (sent_after - sent_before != longint'(sent) || once_after - once_before != longint'(sent)) misses++;
+      end
+      if (freed == 0) fail("no flush met a head released at once before its release");
+      if (misses != 0) fail($sformatf("0x01E did not follow the packets sent in %0d of %0d flushes", misses,
+                                      LAST_DELAY - FIRST_DELAY + 1));
+      finish_test();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Bursts of one due-table row at every lead
+    // --------------------------------------------------------------------------
+
+    // Flows 0 to 7 release one packet a group from next_release on, with the
+    // group's time at line rate rounded up as interval. The groups come back
+    // to back, so each falls due 0.2 to 0.6 ns later against its arrival than
+    // the one before. T0 at 0, 15 and 30 ns after group 0's last word leads
+    // the groups by 0 to 47 ns, up to 13 packets.
+    task row_phase(int words, real due_ns, output longint rate, output int groups);
+      localparam int GROUPS = 30;
+      bit [15:0] seq [8];
+      vxp_packet first_of [GROUPS];
+      vxp_packet last_of [GROUPS];
+      int interval;
+      realtime start;
+      realtime due;
+      realtime full_at;
+      longint span;
+      int misses_before;
+
+      wait_quiet();
+      interval = int'($ceil(8.0 * words * period_ns));
+      foreach (seq[f]) seq[f] = 16'(1000 * f + 100 * words + int'(due_ns) + 50);
+
+      // Group 0's last word is taken at the falling edge 8 x words cycles
+      // after the first word is driven
+      @(negedge core_clk);
+      start = $realtime + 300.0 * period_ns;
+      due = start + real'(8 * words) * period_ns + due_ns;
+      for (int f = 0; f < 8; f++) begin
+        void'(request(OP_REL_WRITE, 16'(f), {64'h0, model.linear_at(due), 16'(interval), 2'b00, 14'd1}));
+        void'(request(OP_RX_WRITE, 16'(f), {112'h0, seq[f]}));
+      end
+      config_sync();
+      if ($realtime > start - 20.0) fail("row phase: configuration took longer than its lead");
+
+      for (int n = 0; n < 8 * GROUPS; n++) begin
+        vxp_packet p;
+        p = word_packet(n % 8, seq[n % 8], words, past_ts());
+        seq[n % 8]++;
+        if (n % 8 == 0) first_of[n / 8] = p;
+        if (n % 8 == 7) last_of[n / 8] = p;
+        send(p, start - 0.1 - $realtime);
+      end
+
+      // Watch fab_ready until the last word, and note when 20 slots are held
+      misses_before = slot_misses;
+      full_at = 0.0;
+      while (first_of[0].t_sop_in == 0.0) @(posedge core_clk);
+      slot_watch = 1;
+      while (last_of[GROUPS - 1].t_eop_in == 0.0) begin
+        @(posedge core_clk);
+        if (full_at == 0.0 && slots_recent[0] > SLOTS - SLOT_RESERVE - 1) full_at = $realtime;
+      end
+      slot_watch = 0;
+
+      // Rate over the groups that were in before the slots ran short
+      groups = 0;
+      while (groups < GROUPS && (full_at == 0.0 || last_of[groups].t_eop_in < full_at)) groups++;
+      rate = 0;
+      if (groups > 0) begin
+        span = longint'((last_of[groups - 1].t_eop_in - first_of[0].t_sop_in) / period_ns) + 1;
+        rate = longint'(8 * words * groups) * 1000 / span;
+      end
+      $display("%0.1f ns row phase, %0d-word groups due at %0.0f ns from the last word: %0d words in per kcycle",
+               $realtime, words, due_ns, rate);
+      $display("  over %0d of %0d groups, fab_ready low in %0d cycles with 5 or more slots free", groups, GROUPS,
+               slot_misses - misses_before);
+      wait_quiet();
+    endtask
+
+    // Phases at -15 and 0 ns, and at 15 ns until the slots run short, cover
+    // every lead of 0 to 29 ns modulo one group. Later phases fill 20 slots
+    // within a few groups, and there only fab_ready is checked.
+    task test_row_phases();
+      localparam int PHASES = 5;
+      int sizes [PHASES] = '{4, 4, 4, 4, 5};
+      real dues [PHASES] = '{-15.0, 0.0, 15.0, 30.0, 15.0};
+      longint rate;
+      int groups;
+      string missed;
+
+      start_port();
+      for (int f = 0; f < 8; f++) enable_flow(f);
+      config_sync();
+      missed = "";
+      for (int c = 0; c < PHASES; c++) begin
+        int words;
+        real due_ns;
+        words = (row_burst_words > 0) ? row_burst_words : sizes[c];
+        due_ns = row_burst_due_given ? row_burst_due : dues[c];
+        if (c > 0 && (row_burst_words > 0 || row_burst_due_given)) break;
+        row_phase(words, due_ns, rate, groups);
+        if (rate < 1000 || groups < 2) begin
+          missed = {missed, $sformatf(" %0d words at %0.0f ns (%0d over %0d groups)", words, due_ns, rate, groups)};
+        end
+      end
+      if (missed != "") fail({"row bursts below 1000 words per kcycle:", missed});
+      if (slot_misses != 0) fail($sformatf("fab_ready low in %0d cycles with 5 or more slots free", slot_misses));
+      finish_test();
+    endtask
+
     task run();
       check_early = 1;
       check_late = 0;
@@ -2714,6 +3098,9 @@ module vxp_tb;
         "no_time":     test_no_time();
         "core_reset":  test_core_reset();
         "ptp_reset":   test_ptp_reset();
+        "gap_wait":    test_gap_wait();
+        "flush_count": test_flush_count();
+        "row_phases":  test_row_phases();
         default:       fail({"unknown test ", test_name});
       endcase
       fail("test returned without a verdict");
