@@ -5,11 +5,16 @@
 
 LANES_DIR ?= build/lanes
 
+# Cases that sign-off's bench runs at 8 lanes and that also run here at 4:
+# the wait of a head with a gap across captures, 0x01E against a flush, and
+# bursts of one due-table row at every lead
+LANES_CASES = gap_wait flush_count row_phases
+
 # Sign-off's bench keeps the default lane count, so the 4-lane build runs here
 .PHONY: lanes
 lanes:
-	tests/lanes/run.sh 4 $(LANES_DIR)/lanes4
 	tests/lanes/run.sh 8 $(LANES_DIR)/lanes8
+	tests/lanes/run.sh 4 $(LANES_DIR)/lanes4 one_row workload $(LANES_CASES)
 
 # 4, 8 and 27-word packets over eight flows with 0 to 50% late copies, and
 # bursts of one due-table row at 4, 5 and 6 words, each at line rate

@@ -3,12 +3,14 @@
 # run.sh
 # Sustained-rate bench runs at a chosen release lane count
 # ============================================================================
-# Usage: [DESIGN_JSON=FILE] tests/lanes/run.sh [LANES] [BUILD_DIR]
+# Usage: [DESIGN_JSON=FILE] tests/lanes/run.sh [LANES] [BUILD_DIR] [TEST ...]
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 lanes=${1:-4}
 build=${2:-$root/build/lanes/lanes$lanes}
+shift $(($# < 2 ? $# : 2))
+tests=${*:-one_row workload}
 verilator=${VERILATOR:-verilator}
 threads=${THREADS:-4}
 
@@ -81,26 +83,33 @@ fi
 # ----------------------------------------------------------------------------
 
 status=0
-for test in one_row workload; do
+for test in $tests; do
   log=$build/$test.log
   # one_row sends one burst per due-table row, so it needs the lane count
   "$build/obj/bench" +test="$test" +lanes="$lanes" +period_ns="$period" > "$log" 2>&1 || true
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
   last=$(grep -v "^- " "$log" | tail -1 || true)
-  if [ "$test" = one_row ]; then
-    grep "burst [0-9]:" "$log" | sed "s/^/  /" || true
-    figure=$(sed -n "s/^one_row \([0-9]*\) words per kcycle.*/\1/p" "$log")
-    text="$figure words per kcycle out"
-  else
-    figure=$(sed -n "s/^FIGURE egress_words_per_kcycle //p" "$log")
-    ingress=$(sed -n "s/^FIGURE ingress_words_per_kcycle //p" "$log")
-    text="$ingress words per kcycle in, $figure out"
-  fi
+  case "$test" in
+    one_row)
+      grep "burst [0-9]:" "$log" | sed "s/^/  /" || true
+      figure=$(sed -n "s/^one_row \([0-9]*\) words per kcycle.*/\1/p" "$log")
+      text="$figure words per kcycle out"
+      ;;
+    workload)
+      figure=$(sed -n "s/^FIGURE egress_words_per_kcycle //p" "$log")
+      ingress=$(sed -n "s/^FIGURE ingress_words_per_kcycle //p" "$log")
+      text="$ingress words per kcycle in, $figure out"
+      ;;
+    *)
+      figure=none
+      text=
+      ;;
+  esac
   if [ -z "$figure" ]; then
     text="no throughput figure"
     status=1
   fi
-  echo "lanes $lanes test=$test: $text: ${verdict:-no verdict}"
+  echo "lanes $lanes test=$test: ${text:+$text: }${verdict:-no verdict}"
   if [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
     status=1
   fi
