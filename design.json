@@ -69,7 +69,7 @@
       "+test=one_row +then=row_phases",
       "+test=pacing",
       "+test=timestep +ppm=50",
-      "+test=config",
+      "+test=config +then=hdr_writes",
       "+test=mac_ready +seed=5",
       "+test=errors",
       "+test=min_packets",

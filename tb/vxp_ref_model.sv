@@ -40,6 +40,29 @@ package vxp_ref_pkg;
     int         slack;
   } response_t;
 
+  // Values that the header of one packet takes from registers and tables
+  typedef struct {
+    bit [31:0]  mac_high;
+    bit [31:0]  mac_low;
+    bit [31:0]  src_ip;
+    bit [31:0]  src_port;
+    bit [31:0]  tos_ttl;
+    bit [31:0]  vlan;
+    bit [127:0] template_row;
+    bit [15:0]  offset;
+  } header_values_t;
+
+  // A value replaced by a write whose response has not been seen yet.
+  // Registers are named by address, tables by a base plus the flow.
+  localparam int TARGET_TEMPLATE = 'h100;
+  localparam int TARGET_OFFSET   = 'h200;
+
+  typedef struct {
+    int         target;
+    bit [7:0]   tag;
+    bit [127:0] value;
+  } older_value_t;
+
   class vxp_ref_model;
 
     // ========================================================================
@@ -88,6 +111,14 @@ package vxp_ref_pkg;
     bit         flush_lenient;
     bit         slot_uncertain;
     int         ambiguous;
+
+    // Header values that a packet in the egress pipeline may still carry
+    older_value_t older[$];
+    bit         record_torn;
+    int         torn_headers;
+    string      torn_notes[$];
+    int         outputs_in_write;
+    int         outputs_with_older;
 
     // PTP time base, identified with simulation time plus an anchor
     longint     base_sec;
@@ -140,6 +171,7 @@ package vxp_ref_pkg;
       time_uncertain_from = now;
       time_uncertain_to = now;
       responses.delete();
+      older.delete();
       held = 0;
     endfunction
 
@@ -656,9 +688,41 @@ package vxp_ref_pkg;
     // Output packets
     // ========================================================================
 
-    function bytes_t build_output(vxp_packet h, int flow);
+    function bit [127:0] current_value(int target);
+      case (target)
+        REG_MAC_HIGH: return 128'(mac_high);
+        REG_MAC_LOW:  return 128'(mac_low);
+        REG_SRC_IP:   return 128'(src_ip);
+        REG_SRC_PORT: return 128'(src_port);
+        REG_TOS_TTL:  return 128'(tos_ttl);
+        REG_VLAN:     return 128'(vlan);
+        default: begin
+          if (target >= TARGET_OFFSET) return 128'(offset[target - TARGET_OFFSET]);
+          return template_row[target - TARGET_TEMPLATE];
+        end
+      endcase
+    endfunction
+
+    function header_values_t header_values(int flow);
+      header_values_t values;
+      values.mac_high = mac_high;
+      values.mac_low = mac_low;
+      values.src_ip = src_ip;
+      values.src_port = src_port;
+      values.tos_ttl = tos_ttl;
+      values.vlan = vlan;
+      values.template_row = template_row[flow];
+      values.offset = offset[flow];
+      return values;
+    endfunction
+
+    function bytes_t build_with(vxp_packet h, header_values_t values);
       bytes_t out;
       bit [127:0] row;
+      bit [31:0] vlan;
+      bit [31:0] tos_ttl;
+      bit [31:0] src_ip;
+      bit [31:0] src_port;
       bit [47:0] source_mac;
       bit [15:0] length;
       bit [15:0] seq;
@@ -666,10 +730,14 @@ package vxp_ref_pkg;
       int ip_at;
       int udp_at;
 
-      row = template_row[flow];
-      source_mac = {mac_high[15:0], mac_low};
+      row = values.template_row;
+      vlan = values.vlan;
+      tos_ttl = values.tos_ttl;
+      src_ip = values.src_ip;
+      src_port = values.src_port;
+      source_mac = {values.mac_high[15:0], values.mac_low};
       length = 16'(h.rx_payload.size());
-      seq = h.rx_seq + offset[flow];
+      seq = h.rx_seq + values.offset;
 
       for (int i = 5; i >= 0; i--) out.push_back(row[80 + 8 * i +: 8]);
       for (int i = 5; i >= 0; i--) out.push_back(source_mac[8 * i +: 8]);
@@ -723,6 +791,132 @@ package vxp_ref_pkg;
       return out;
     endfunction
 
+    function bit [127:0] value_of(header_values_t values, int target);
+      case (target)
+        REG_MAC_HIGH: return 128'(values.mac_high);
+        REG_MAC_LOW:  return 128'(values.mac_low);
+        REG_SRC_IP:   return 128'(values.src_ip);
+        REG_SRC_PORT: return 128'(values.src_port);
+        REG_TOS_TTL:  return 128'(values.tos_ttl);
+        REG_VLAN:     return 128'(values.vlan);
+        default:      return (target >= TARGET_OFFSET) ? 128'(values.offset) : values.template_row;
+      endcase
+    endfunction
+
+    function header_values_t with_value(header_values_t values, int target, bit [127:0] value);
+      case (target)
+        REG_MAC_HIGH: values.mac_high = value[31:0];
+        REG_MAC_LOW:  values.mac_low = value[31:0];
+        REG_SRC_IP:   values.src_ip = value[31:0];
+        REG_SRC_PORT: values.src_port = value[31:0];
+        REG_TOS_TTL:  values.tos_ttl = value[31:0];
+        REG_VLAN:     values.vlan = value[31:0];
+        default: begin
+          if (target >= TARGET_OFFSET) values.offset = value[15:0];
+          else values.template_row = value;
+        end
+      endcase
+      return values;
+    endfunction
+
+    // Whether two values of a target give the same header. An untagged
+    // header shows no TCI.
+    function bit same_header(int target, bit [127:0] a, bit [127:0] b);
+      case (target)
+        REG_VLAN:                                return a[16] == b[16] && (!a[16] || a[15:0] == b[15:0]);
+        REG_MAC_HIGH, REG_SRC_PORT, REG_TOS_TTL: return a[15:0] == b[15:0];
+        REG_MAC_LOW, REG_SRC_IP:                 return a[31:0] == b[31:0];
+        default:                                 return (target >= TARGET_OFFSET) ? a[15:0] == b[15:0] : a == b;
+      endcase
+    endfunction
+
+    function string target_name(int target);
+      if (target >= TARGET_OFFSET) return $sformatf("sequence offset of flow %0d", target - TARGET_OFFSET);
+      if (target >= TARGET_TEMPLATE) return $sformatf("template of flow %0d", target - TARGET_TEMPLATE);
+      return $sformatf("register 0x%03h", target);
+    endfunction
+
+    // Output of h while writes are in flight. All fields of one target must
+    // come from one value, older or present. Where none fits, the frame's
+    // own fields stand in so that the rest is still compared, and torn names
+    // the mix. Choice is 0 with no write in flight, 2 if an older value fits.
+    function bytes_t expected_output(vxp_packet h, int flow, input bytes_t got, output string torn,
+                                     output int choice);
+      header_values_t values;
+      header_values_t seen;
+      int targets[8];
+      int ip_at;
+      int udp_at;
+      int rtp_at;
+
+      values = header_values(flow);
+      torn = "";
+      choice = 0;
+      if (older.size() == 0) return build_with(h, values);
+      ip_at = carries_tag(got) ? 18 : 14;
+      udp_at = ip_at + 20;
+      rtp_at = udp_at + 8;
+      if (got.size() < rtp_at + 12) return build_with(h, values);
+
+      // Fields as the frame shows them
+      seen.vlan = carries_tag(got) ? {15'h0, 1'b1, get16(got, 14)} : 32'h0;
+      seen.mac_high = {16'h0, get16(got, 6)};
+      seen.mac_low = get32(got, 8);
+      seen.tos_ttl = {16'h0, got[ip_at + 1], got[ip_at + 8]};
+      seen.src_ip = get32(got, ip_at + 12);
+      seen.src_port = {16'h0, get16(got, udp_at)};
+      seen.template_row = {get16(got, 0), get32(got, 2), get32(got, ip_at + 16), get16(got, udp_at + 2),
+                           get32(got, rtp_at + 8)};
+      seen.offset = get16(got, rtp_at + 2) - h.rx_seq;
+
+      // One write for each target
+      targets = '{REG_MAC_HIGH, REG_MAC_LOW, REG_SRC_IP, REG_SRC_PORT, REG_TOS_TTL, REG_VLAN,
+                  TARGET_TEMPLATE + flow, TARGET_OFFSET + flow};
+      foreach (targets[k]) begin
+        bit [127:0] allowed[$];
+        bit [127:0] shown;
+        string listed;
+        int found;
+
+        foreach (older[i]) begin
+          if (older[i].target == targets[k]) allowed.push_back(older[i].value);
+        end
+        if (allowed.size() == 0) continue;
+        allowed.push_back(current_value(targets[k]));
+        if (choice == 0) choice = 1;
+        shown = value_of(seen, targets[k]);
+        found = -1;
+        for (int i = allowed.size() - 1; i >= 0; i--) begin
+          if (found < 0 && same_header(targets[k], allowed[i], shown)) found = i;
+        end
+        if (found >= 0) begin
+          values = with_value(values, targets[k], allowed[found]);
+          if (found != allowed.size() - 1) choice = 2;
+        end else begin
+          values = with_value(values, targets[k], shown);
+          listed = "";
+          foreach (allowed[i]) listed = {listed, (i == 0) ? "" : ", ", $sformatf("0x%0h", allowed[i])};
+          torn = {torn, (torn == "") ? "" : "; ", $sformatf("%s shows 0x%0h, not one of the values allowed (%s)",
+                                                              target_name(targets[k]), shown, listed)};
+        end
+      end
+      return build_with(h, values);
+    endfunction
+
+    // Counts an output made while writes were in flight, and records or
+    // reports a header that mixes writes
+    function string judge_header(vxp_packet h, string torn, int choice);
+      if (choice > 0) outputs_in_write++;
+      if (choice == 2) outputs_with_older++;
+      if (torn == "") return "";
+      if (record_torn) begin
+        torn_headers++;
+        torn_notes.push_back($sformatf("%s: %s", h.describe(), torn));
+        return "";
+      end
+      return $sformatf("%s left with a header of no single write: %s", h.describe(), torn);
+    endfunction
+
     function string field_name(int at, bit has_tag);
       int shift;
       shift = has_tag ? 4 : 0;
@@ -751,7 +945,7 @@ package vxp_ref_pkg;
 
     function string compare(input bytes_t got, input bytes_t want);
       bit has_tag;
-      has_tag = vlan[16];
+      has_tag = carries_tag(want);
       if (got.size() != want.size()) begin
         return $sformatf("length %0d bytes, expected %0d", got.size(), want.size());
       end
@@ -763,12 +957,16 @@ package vxp_ref_pkg;
       return "";
     endfunction
 
+    function bit carries_tag(input bytes_t frame);
+      return frame.size() >= 14 && get16(frame, 12) == 16'h8100;
+    endfunction
+
     // Independent check of the output checksums
     function string verify_checksums(input bytes_t got);
       int ip_at;
       int udp_at;
       int udp_length;
-      ip_at = vlan[16] ? 18 : 14;
+      ip_at = carries_tag(got) ? 18 : 14;
       udp_at = ip_at + 20;
       if (got.size() < udp_at + 20) return "output shorter than its headers";
       if (fold(sum_bytes(got, ip_at, 20, 0)) != 16'hFFFF) return "output IPv4 header checksum does not verify";
@@ -787,6 +985,8 @@ package vxp_ref_pkg;
       int gap;
       bytes_t want;
       string difference;
+      string torn;
+      int choice;
 
       reason = verify_checksums(got);
       if (reason != "") return null;
@@ -795,9 +995,11 @@ package vxp_ref_pkg;
       h = head(flow, gap);
       difference = "";
       if (h != null) begin
-        want = build_output(h, flow);
+        want = expected_output(h, flow, got, torn, choice);
         difference = compare(got, want);
         if (difference == "") begin
+          reason = judge_header(h, torn, choice);
+          if (reason != "") return null;
           release_head(h, flow, gap, t_sop);
           return h;
         end
@@ -813,6 +1015,9 @@ package vxp_ref_pkg;
           reason = $sformatf("%s left but is not the head after the skip", match.describe());
           return null;
         end
+        void'(expected_output(match, flow, got, torn, choice));
+        reason = judge_header(match, torn, choice);
+        if (reason != "") return null;
         current_head[flow] = null;
         update_head(flow, last_release[flow] - 100.0, t_sop);
         release_head(match, flow, gap, t_sop);
@@ -821,9 +1026,11 @@ package vxp_ref_pkg;
 
       for (int i = 0; i < flushed[flow].size(); i++) begin
         bytes_t alternative;
-        alternative = build_output(flushed[flow][i], flow);
+        alternative = expected_output(flushed[flow][i], flow, got, torn, choice);
         if (compare(got, alternative) == "") begin
           match = flushed[flow][i];
+          reason = judge_header(match, torn, choice);
+          if (reason != "") return null;
           flushed[flow].delete(i);
           count[CNT_SENT]++;
           if (match.at_once) count[CNT_AT_ONCE]++;
@@ -844,22 +1051,24 @@ package vxp_ref_pkg;
     // Received sequence number of an output packet
     function bit [15:0] output_seq(bytes_t got, int flow);
       int at;
-      at = vlan[16] ? 48 : 44;
+      at = carries_tag(got) ? 48 : 44;
       if (got.size() < at + 2) return 0;
       return get16(got, at) - offset[flow];
     endfunction
 
     // A packet of the row or of the optional queue that the output matches
     function vxp_packet later_match(int flow, bytes_t got);
+      string torn;
+      int choice;
       for (int i = 0; i < 8; i++) begin
         vxp_packet other;
         other = window[flow][i];
         if (other != null) begin
-          if (compare(got, build_output(other, flow)) == "") return other;
+          if (compare(got, expected_output(other, flow, got, torn, choice)) == "") return other;
         end
       end
       for (int i = 0; i < deferred[flow].size(); i++) begin
-        if (compare(got, build_output(deferred[flow][i], flow)) == "") return deferred[flow][i];
+        if (compare(got, expected_output(deferred[flow][i], flow, got, torn, choice)) == "") return deferred[flow][i];
       end
       return null;
     endfunction
@@ -1003,6 +1212,7 @@ package vxp_ref_pkg;
       endcase
 
       if (write) begin
+        if (address >= REG_MAC_HIGH && address <= REG_VLAN) older.push_back('{address, r.tag, current_value(address)});
         case (address)
           REG_MAC_HIGH:  mac_high = value & mask;
           REG_MAC_LOW:   mac_low = value;
@@ -1106,6 +1316,7 @@ package vxp_ref_pkg;
           if (!template_known[flow]) r.mask = 0;
         end
         OP_TPL_WRITE: begin
+          if (template_known[flow]) older.push_back('{TARGET_TEMPLATE + flow, r.tag, template_row[flow]});
           template_row[flow] = wdata;
           template_known[flow] = 1;
           enabled[flow] = 1;
@@ -1114,6 +1325,7 @@ package vxp_ref_pkg;
           r.data = {112'h0, offset[flow]};
         end
         OP_OFFSET_WRITE: begin
+          older.push_back('{TARGET_OFFSET + flow, r.tag, current_value(TARGET_OFFSET + flow)});
           offset[flow] = wdata[15:0];
         end
         default: ;
@@ -1127,6 +1339,11 @@ package vxp_ref_pkg;
 
       if (responses.size() == 0) return "response with no request outstanding";
       r = responses.pop_front();
+
+      // Every packet built from now on uses the value this request wrote
+      for (int i = older.size() - 1; i >= 0; i--) begin
+        if (older[i].tag == r.tag) older.delete(i);
+      end
       if (word[0] != r.opcode) return $sformatf("opcode 0x%02h, expected 0x%02h", word[0], r.opcode);
       if (word[1] != r.tag) return $sformatf("tag 0x%02h, expected 0x%02h", word[1], r.tag);
       if (get16(word, 2) != r.address) return $sformatf("address 0x%04h, expected 0x%04h", get16(word, 2), r.address);

@@ -3078,6 +3078,98 @@ module vxp_tb;
       finish_test();
     endtask
 
+    // ========================================================================
+    // Header writes and the order of the drop checks
+    // ========================================================================
+
+    localparam int HEADER_FLOW = 200;
+
+    bit        vlan_tagged = 0;
+    bit [15:0] vlan_tci = 0;
+
+    function bit [31:0] random32();
+      return {16'(urand(65536)), 16'(urand(65536))};
+    endfunction
+
+    // One write of a header register, template or sequence offset, chosen by
+    // kind. Each VLAN write flips the tag bit and changes the TCI.
+    function void header_write(int kind, int flow, realtime delay);
+      case (kind)
+        0: void'(request(OP_REG_WRITE, REG_TOS_TTL, {112'h0, 16'(urand(65536))}, delay));
+        1: void'(request(OP_REG_WRITE, REG_SRC_IP, {96'h0, random32()}, delay));
+        2: void'(request(OP_REG_WRITE, REG_SRC_PORT, {112'h0, 16'(urand(65536))}, delay));
+        3: void'(request(OP_REG_WRITE, REG_MAC_HIGH, {112'h0, 16'(urand(65536))}, delay));
+        4: void'(request(OP_REG_WRITE, REG_MAC_LOW, {96'h0, random32()}, delay));
+        5: void'(request(OP_TPL_WRITE, 16'(flow), {random32(), random32(), random32(), random32()}, delay));
+        6: void'(request(OP_OFFSET_WRITE, 16'(flow), {112'h0, 16'(urand(65536))}, delay));
+        default: begin
+          vlan_tagged = !vlan_tagged;
+          vlan_tci += 16'(1 + urand(65535));
+          void'(request(OP_REG_WRITE, REG_VLAN, {111'h0, vlan_tagged, vlan_tci}, delay));
+        end
+      endcase
+    endfunction
+
+    // Packets of 2 to 5 words for four flows in turn, one every 6 to 8 cycles
+    // so that no window fills, and a write after every seventh packet
+    task header_stream(int writes, bit vlan_only, ref bit [15:0] seq [4]);
+      realtime at;
+      at = 0.0;
+      for (int w = 0; w < writes; w++) begin
+        for (int n = 0; n < 7; n++) begin
+          int flow;
+          flow = (7 * w + n) % 4;
+          send(word_packet(HEADER_FLOW + flow, seq[flow], 2 + urand(4), past_ts()), at);
+          seq[flow]++;
+          at += period_ns * real'(6 + urand(3));
+        end
+        header_write(vlan_only ? 7 : w % 8, HEADER_FLOW + (w / 8) % 4, at - 3.0 * period_ns);
+      end
+      wait_quiet();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Header registers written under a stream of short packets
+    // --------------------------------------------------------------------------
+
+    // A packet may carry the value from before or after a write, but every
+    // field that it takes from one register, template or offset must come
+    // from the same write. Mixed headers are collected and listed at the end.
+    task test_hdr_writes();
+      bit [15:0] seq [4];
+      int in_write;
+      int with_older;
+
+      start_port();
+      model.record_torn = 1;
+      for (int i = 0; i < 4; i++) begin
+        enable_flow(HEADER_FLOW + i);
+        seq[i] = 16'(urand(65536));
+      end
+      config_sync();
+
+      // VLAN tag and TCI alone
+      header_stream(40, 1, seq);
+      in_write = model.outputs_in_write;
+      with_older = model.outputs_with_older;
+      $display("%0.1f ns VLAN writes: %0d packets left during a write, %0d with the value before it, %0d mixed",
+               $realtime, in_write, with_older, model.torn_headers);
+      if (in_write == 0 || with_older == 0) fail("no packet was in the egress pipeline at a VLAN write");
+
+      // Every header register, the templates and the sequence offsets
+      header_stream(48, 0, seq);
+      $display("%0.1f ns all header writes: %0d packets left during a write, %0d with the value before it, %0d mixed",
+               $realtime, model.outputs_in_write - in_write, model.outputs_with_older - with_older,
+               model.torn_headers);
+      if (model.outputs_with_older == with_older) fail("no packet was in the egress pipeline at a header write");
+
+      if (model.torn_headers != 0) begin
+        foreach (model.torn_notes[i]) $display("  mixed header: %s", model.torn_notes[i]);
+        fail($sformatf("%0d packets left with a header that mixes two writes", model.torn_headers));
+      end
+      finish_test();
+    endtask
+
     task run();
       check_early = 1;
       check_late = 0;
@@ -3101,6 +3193,7 @@ module vxp_tb;
         "gap_wait":    test_gap_wait();
         "flush_count": test_flush_count();
         "row_phases":  test_row_phases();
+        "hdr_writes":  test_hdr_writes();
         default:       fail({"unknown test ", test_name});
       endcase
       fail("test returned without a verdict");
