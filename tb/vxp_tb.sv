@@ -3111,7 +3111,9 @@ module vxp_tb;
     endfunction
 
     // Packets of 2 to 5 words for four flows in turn, one every 6 to 8 cycles
-    // so that no window fills, and a write after every seventh packet
+    // so that no window fills, and a write after every seventh packet. The
+    // flows time each packet by its own timestamp, which lies 1000 ticks
+    // ahead, so every packet is released at once.
     task header_stream(int writes, bit vlan_only, ref bit [15:0] seq [4]);
       realtime at;
       at = 0.0;
@@ -3119,7 +3121,7 @@ module vxp_tb;
         for (int n = 0; n < 7; n++) begin
           int flow;
           flow = (7 * w + n) % 4;
-          send(word_packet(HEADER_FLOW + flow, seq[flow], 2 + urand(4), past_ts()), at);
+          send(word_packet(HEADER_FLOW + flow, seq[flow], 2 + urand(4), media_now(0) + 32'd1000), at);
           seq[flow]++;
           at += period_ns * real'(6 + urand(3));
         end
@@ -3143,7 +3145,7 @@ module vxp_tb;
       start_port();
       model.record_torn = 1;
       for (int i = 0; i < 4; i++) begin
-        enable_flow(HEADER_FLOW + i);
+        enable_flow(HEADER_FLOW + i, release_row(0, 0, 1));
         seq[i] = 16'(urand(65536));
       end
       config_sync();
