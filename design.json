@@ -71,7 +71,7 @@
       "+test=timestep +ppm=50",
       "+test=config +then=hdr_writes",
       "+test=mac_ready +seed=5",
-      "+test=errors",
+      "+test=errors +then=drop_order",
       "+test=min_packets",
       "+test=no_time +then=flush_count",
       "+test=core_reset +seed=7",

@@ -111,6 +111,7 @@ package vxp_ref_pkg;
     bit         flush_lenient;
     bit         slot_uncertain;
     int         ambiguous;
+    bit         counters_unjudged;
 
     // Header values that a packet in the egress pipeline may still carry
     older_value_t older[$];
@@ -264,6 +265,8 @@ package vxp_ref_pkg;
     // Ingress checks
     // ========================================================================
 
+    // A check whose bytes did not arrive is skipped, and the frame length
+    // check then drops the packet.
     function int parse(vxp_packet p);
       int n;
       int ihl;
@@ -277,34 +280,52 @@ package vxp_ref_pkg;
       bit [15:0] fragment;
 
       n = p.data.size();
-      if (n < 14) return CNT_LENGTH;
-      if (get16(p.data, 12) != 16'h0800) return CNT_HEADER;
-      if (n < 34) return CNT_LENGTH;
-      if (p.data[14][7:4] != 4) return CNT_HEADER;
-      ihl = p.data[14][3:0];
-      if (ihl < 5) return CNT_HEADER;
-      if (n < 14 + 4 * ihl) return CNT_LENGTH;
-      if (fold(sum_bytes(p.data, 14, 4 * ihl, 0)) != 16'hFFFF) return CNT_IP_CSUM;
-      fragment = get16(p.data, 20);
-      if (fragment[13] || fragment[12:0] != 0) return CNT_HEADER;
-      if (p.data[23] != 8'd17) return CNT_HEADER;
-      total_length = get16(p.data, 16);
-      if (n < 14 + total_length) return CNT_LENGTH;
-      if (n > 14 + total_length && n > 60) return CNT_LENGTH;
+      ihl = (n > 14) ? p.data[14][3:0] : 5;
+      total_length = (n >= 18) ? get16(p.data, 16) : -1;
       udp_at = 14 + 4 * ihl;
-      if (total_length < 4 * ihl + 8 + 12) return CNT_LENGTH;
-      udp_length = get16(p.data, udp_at + 4);
-      if (udp_length != total_length - 4 * ihl) return CNT_LENGTH;
       rtp_at = udp_at + 8;
-      if (p.data[rtp_at][7:6] != 2) return CNT_HEADER;
-      if (p.data[rtp_at][4]) return CNT_HEADER;
-      cc = p.data[rtp_at][3:0];
+      udp_length = (n >= udp_at + 6) ? get16(p.data, udp_at + 4) : -1;
+
+      // Header unsupported
+      if (n >= 14 && get16(p.data, 12) != 16'h0800) return CNT_HEADER;
+      if (n > 14 && (p.data[14][7:4] != 4 || ihl < 5)) return CNT_HEADER;
+      if (n >= 22) begin
+        fragment = get16(p.data, 20);
+        if (fragment[13] || fragment[12:0] != 0) return CNT_HEADER;
+      end
+      if (n >= 24 && p.data[23] != 8'd17) return CNT_HEADER;
+
+      // IPv4 header checksum
+      if (n >= 14 + 4 * ihl && fold(sum_bytes(p.data, 14, 4 * ihl, 0)) != 16'hFFFF) return CNT_IP_CSUM;
+
+      // UDP length
+      if (total_length >= 0 && udp_length >= 0 && udp_length != total_length - 4 * ihl) return CNT_LENGTH;
+
+      // RTP version and extension
+      if (n > rtp_at) begin
+        if (p.data[rtp_at][7:6] != 2) return CNT_HEADER;
+        if (p.data[rtp_at][4]) return CNT_HEADER;
+      end
+
+      // Payload length
+      cc = (n > rtp_at) ? p.data[rtp_at][3:0] : 0;
       payload_at = rtp_at + 12 + 4 * cc;
       payload_length = udp_length - 8 - 12 - 4 * cc;
-      if (payload_length < 1 || payload_length > 1536) return CNT_LENGTH;
+      if (udp_length >= 0 && n > rtp_at && (payload_length < 1 || payload_length > 1536)) return CNT_LENGTH;
+
+      // Frame shorter than the IPv4 packet. A frame whose UDP or RTP header
+      // is missing though its total length arrived holds no payload, so it
+      // is taken as a length drop as well.
+      if (total_length < 0 || n < 14 + total_length) return CNT_LENGTH;
+      if (udp_length < 0 || n <= rtp_at) return CNT_LENGTH;
+
+      // UDP checksum
       if (get16(p.data, udp_at + 6) != 0) begin
         if (udp_check(p.data, 14, udp_at, udp_length) != 16'h0000) return CNT_UDP_CSUM;
       end
+
+      // Padding is kept only up to a 60-byte frame
+      if (n > 14 + total_length && n > 60) return CNT_LENGTH;
 
       p.rx_padding = p.data[rtp_at][5];
       p.rx_marker = p.data[rtp_at + 1][7];
@@ -316,7 +337,8 @@ package vxp_ref_pkg;
       return VERDICT_OK;
     endfunction
 
-    // A data packet's last word was accepted
+    // A data packet's last word was accepted. err on any word decides first,
+    // then a cut by the next sop, then the header checks.
     function void ingress_end(vxp_packet p, realtime now);
       int verdict;
       int flow;
@@ -329,10 +351,10 @@ package vxp_ref_pkg;
         return;
       end
       count[CNT_ACCEPTED]++;
-      if (p.no_eop) begin
-        verdict = CNT_LENGTH;
-      end else if (p.err_word >= 0) begin
+      if (p.err_word >= 0 && p.err_word < p.words()) begin
         verdict = CNT_ERR_FLAG;
+      end else if (p.no_eop) begin
+        verdict = CNT_LENGTH;
       end else begin
         verdict = parse(p);
         if (verdict == VERDICT_OK && !enabled[flow]) verdict = CNT_DISABLED;
@@ -1253,7 +1275,7 @@ package vxp_ref_pkg;
             r.mode = CHECK_COUNTER;
             r.counter_low = count[index];
             r.counter_high = count[index] + ((index == CNT_CONFIG) ? 1 : 0);
-            if (!count_exact[index]) r.counter_high = -1;
+            if (!count_exact[index] || counters_unjudged) r.counter_high = -1;
           end else begin
             r.status = 1;
             r.mode = CHECK_STATUS;

@@ -3172,6 +3172,356 @@ module vxp_tb;
       finish_test();
     endtask
 
+    // --------------------------------------------------------------------------
+    // Drop counter of the first failing check
+    // --------------------------------------------------------------------------
+
+    localparam int ORDER_FLOW    = 210;
+    localparam int ORDER_NEXT    = 211;
+    localparam int ORDER_OFF     = 212;
+
+    localparam int ERR_LAST      = 1 << 0;
+    localparam int ERR_FIRST     = 1 << 1;
+    localparam int CUT_BY_SOP    = 1 << 2;
+    localparam int ETHERTYPE     = 1 << 3;
+    localparam int VERSION       = 1 << 4;
+    localparam int IHL_4         = 1 << 5;
+    localparam int MF            = 1 << 6;
+    localparam int OFFSET        = 1 << 7;
+    localparam int PROTOCOL      = 1 << 8;
+    localparam int IP_CHECKSUM   = 1 << 9;
+    localparam int UDP_LENGTH    = 1 << 10;
+    localparam int RTP_VERSION   = 1 << 11;
+    localparam int RTP_X         = 1 << 12;
+    localparam int PAYLOAD_EMPTY = 1 << 13;
+    localparam int PAYLOAD_LONG  = 1 << 14;
+    localparam int CUT           = 1 << 15;
+    localparam int LENGTH_ABOVE  = 1 << 16;
+    localparam int LENGTH_BELOW  = 1 << 17;
+    localparam int UDP_CHECKSUM  = 1 << 18;
+    localparam int PADDING       = 1 << 19;
+    localparam int DISABLED      = 1 << 20;
+
+    bit [15:0] order_seq;
+    bit [15:0] follow_seq;
+    longint    port_count [16];
+    int        order_cases;
+    int        order_misses;
+
+    function void reseal_ipv4(vxp_packet p);
+      put16(p.data, 24, 16'h0000);
+      put16(p.data, 24, ~fold(sum_bytes(p.data, 14, 20, 0)) ^ (p.bad_ip_csum ? 16'h0101 : 16'h0000));
+    endfunction
+
+    // A plain frame of the order flow with the given faults. Padding and
+    // cut give byte counts, and keep, when above 0, cuts the frame to that
+    // many bytes after the faults are in.
+    function vxp_packet fault_frame(int faults, int padding = 4, int cut = 5, int keep = 0, int length = 0);
+      vxp_packet p;
+      int flow;
+
+      flow = (faults & DISABLED) ? ORDER_OFF : ORDER_FLOW;
+      if (length == 0) length = 100 + urand(200);
+      if (faults & PAYLOAD_EMPTY) length = 0;
+      if (faults & PAYLOAD_LONG) length = 1540;
+      p = new_packet(flow, order_seq, length, past_ts());
+      order_seq++;
+
+      // Faults applied by the builder
+      if (faults & ETHERTYPE) p.ethertype = 16'h86DD;
+      if (faults & VERSION) p.ip_version = 4'd6;
+      if (faults & MF) p.fragment = 16'h2000;
+      if (faults & OFFSET) p.fragment = 16'h4010;
+      if (faults & PROTOCOL) p.protocol = 8'd6;
+      if (faults & IP_CHECKSUM) p.bad_ip_csum = 1;
+      if (faults & UDP_LENGTH) p.udp_length_error = 4;
+      if (faults & RTP_VERSION) p.rtp_version = 2'd3;
+      if (faults & RTP_X) p.extension = 1;
+      if (faults & UDP_CHECKSUM) p.flip_bit = 3;
+      if (faults & CUT) p.cut_bytes = cut;
+      if (faults & PADDING) p.extra_bytes = padding;
+      p.no_eop = (faults & CUT_BY_SOP) != 0;
+      p.build();
+
+      // Faults patched into the frame
+      if (faults & IHL_4) p.data[14] = 8'h44;
+      if (faults & LENGTH_ABOVE) put16(p.data, 16, get16(p.data, 16) + 16'd8);
+      if (faults & LENGTH_BELOW) put16(p.data, 16, get16(p.data, 16) - 16'd8);
+      if (faults & (IHL_4 | LENGTH_ABOVE | LENGTH_BELOW)) reseal_ipv4(p);
+      while (keep > 0 && p.data.size() > keep) void'(p.data.pop_back());
+      if (faults & ERR_FIRST) p.err_word = 0;
+      if (faults & ERR_LAST) p.err_word = p.words() - 1;
+      return p;
+    endfunction
+
+    // IPv6, UDP and RTP with a flow label whose low bits read as a total
+    // length of 41921 bytes
+    function vxp_packet ipv6_frame();
+      vxp_packet p;
+      bytes_t payload;
+      bit [31:0] acc;
+      int udp_length;
+
+      p = new();
+      p.id = next_id++;
+      p.flow = ORDER_FLOW;
+      p.raw = 1;
+      payload = make_payload(200, p.id);
+      udp_length = 8 + 12 + payload.size();
+      p.data = '{8'h33, 8'h33, 8'h00, 8'h00, 8'h12, 8'h34, 8'h02, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55, 8'h86, 8'hDD,
+                 8'h6B, 8'h85, 8'hA3, 8'hC1, 8'(udp_length >> 8), 8'(udp_length), 8'd17, 8'd64};
+      p.data.push_back(8'hFD);
+      for (int i = 1; i < 15; i++) p.data.push_back(8'h00);
+      p.data.push_back(8'h01);
+      p.data.push_back(8'hFF);
+      p.data.push_back(8'h3E);
+      for (int i = 2; i < 14; i++) p.data.push_back(8'h00);
+      p.data.push_back(8'h12);
+      p.data.push_back(8'h34);
+      for (int i = 0; i < 2; i++) begin
+        p.data.push_back(8'h13);
+        p.data.push_back(8'h8C);
+      end
+      p.data.push_back(8'(udp_length >> 8));
+      p.data.push_back(8'(udp_length));
+      p.data.push_back(8'h00);
+      p.data.push_back(8'h00);
+      p.data.push_back(8'h80);
+      p.data.push_back(8'd96);
+      for (int i = 0; i < 10; i++) p.data.push_back(8'(i * 17));
+      foreach (payload[i]) p.data.push_back(payload[i]);
+
+      // UDP checksum over the IPv6 pseudo-header
+      acc = sum_bytes(p.data, 22, 32, 0) + 32'(udp_length) + 32'd17;
+      acc = sum_bytes(p.data, 54, udp_length, acc);
+      put16(p.data, 60, (fold(acc) == 16'hFFFF) ? 16'hFFFF : ~fold(acc));
+      return p;
+    endfunction
+
+    // ARP request, bare or padded to 60 bytes
+    function vxp_packet arp_frame(bit padded);
+      vxp_packet p;
+      p = new();
+      p.id = next_id++;
+      p.flow = ORDER_FLOW;
+      p.raw = 1;
+      p.data = '{8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'h02, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55, 8'h08, 8'h06,
+                 8'h00, 8'h01, 8'h08, 8'h00, 8'h06, 8'h04, 8'h00, 8'h01,
+                 8'h02, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55, 8'hC0, 8'hA8, 8'h0A, 8'h02,
+                 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hC0, 8'hA8, 8'h0A, 8'h01};
+      while (padded && p.data.size() < 60) p.data.push_back(8'h00);
+      return p;
+    endfunction
+
+    task read_drop_counters(output longint value [16]);
+      bit [7:0] tags [16];
+      for (int i = CNT_ACCEPTED; i <= CNT_DISABLED; i++) tags[i] = request(OP_REG_READ, 16'(REG_COUNTERS + i), 0);
+      config_sync();
+      for (int i = CNT_ACCEPTED; i <= CNT_DISABLED; i++) value[i] = response_data[tags[i]][31:0];
+    endtask
+
+    function string counter_list(longint delta [16]);
+      string text;
+      text = "";
+      for (int i = CNT_LINKED; i <= CNT_DISABLED; i++) begin
+        if (i == CNT_SENT || delta[i] == 0) continue;
+        text = {text, (text == "") ? "" : ", ", $sformatf("0x%03h (%s)", REG_COUNTERS + i, counter_name(i))};
+        if (delta[i] != 1) text = {text, $sformatf(" x%0d", delta[i])};
+      end
+      return (text == "") ? "no counter" : text;
+    endfunction
+
+    // Sends one frame, then compares the counters that moved in the port
+    // with those of the model. The case gives the counter of the first
+    // failing check, which the model must agree with.
+    task drop_case(string name, int expected, vxp_packet p);
+      longint model_before [16];
+      longint after [16];
+      longint port_delta [16];
+      longint model_delta [16];
+      bit differs;
+
+      model_before = model.count;
+      send(p, 0.0);
+      if (p.no_eop) begin
+        send(word_packet(ORDER_NEXT, follow_seq, 3, past_ts()), 0.0);
+        follow_seq++;
+      end
+      wait_quiet();
+      read_drop_counters(after);
+      if (p.verdict != ((expected == CNT_LINKED) ? VERDICT_OK : expected)) begin
+        fail($sformatf("case %s: the model counts %s, the case %s", name, counter_name(p.verdict),
+                       counter_name(expected)));
+      end
+
+      differs = 0;
+      foreach (port_delta[i]) begin
+        port_delta[i] = 0;
+        model_delta[i] = 0;
+      end
+      for (int i = CNT_LINKED; i <= CNT_DISABLED; i++) begin
+        if (i == CNT_SENT) continue;
+        port_delta[i] = after[i] - port_count[i];
+        model_delta[i] = model.count[i] - model_before[i];
+        if (port_delta[i] != model_delta[i]) differs = 1;
+      end
+      port_count = after;
+      order_cases++;
+      if (differs) begin
+        order_misses++;
+        $display("drop_order %-32s counted in %s, expected %s", name, counter_list(port_delta),
+                 counter_list(model_delta));
+      end else if (verbose) begin
+        $display("drop_order %-32s counted in %s", name, counter_list(port_delta));
+      end
+    endtask
+
+    function string fault_name(int fault);
+      case (fault)
+        ETHERTYPE:    return "ethertype";
+        VERSION:      return "version";
+        IHL_4:        return "ihl_4";
+        MF:           return "mf";
+        OFFSET:       return "offset";
+        PROTOCOL:     return "protocol";
+        IP_CHECKSUM:  return "ip_checksum";
+        CUT:          return "cut";
+        PADDING:      return "padding";
+        LENGTH_ABOVE: return "length_above";
+        LENGTH_BELOW: return "length_below";
+        default:      return $sformatf("fault_0x%0h", fault);
+      endcase
+    endfunction
+
+    task test_drop_order();
+      int header_faults [6];
+      int later_faults [4];
+
+      start_port();
+      enable_flow(ORDER_FLOW);
+      enable_flow(ORDER_NEXT);
+      config_sync();
+      order_seq = 16'(urand(65536));
+      follow_seq = 16'(urand(65536));
+      model.counters_unjudged = 1;
+      read_drop_counters(port_count);
+
+      // Each check alone
+      drop_case("good", CNT_LINKED, fault_frame(0));
+      drop_case("err_last", CNT_ERR_FLAG, fault_frame(ERR_LAST));
+      drop_case("err_first", CNT_ERR_FLAG, fault_frame(ERR_FIRST));
+      drop_case("cut_by_sop", CNT_LENGTH, fault_frame(CUT_BY_SOP));
+      drop_case("ethertype", CNT_HEADER, fault_frame(ETHERTYPE));
+      drop_case("version", CNT_HEADER, fault_frame(VERSION));
+      drop_case("ihl_4", CNT_HEADER, fault_frame(IHL_4));
+      drop_case("mf", CNT_HEADER, fault_frame(MF));
+      drop_case("offset", CNT_HEADER, fault_frame(OFFSET));
+      drop_case("protocol", CNT_HEADER, fault_frame(PROTOCOL));
+      drop_case("ip_checksum", CNT_IP_CSUM, fault_frame(IP_CHECKSUM));
+      drop_case("udp_length", CNT_LENGTH, fault_frame(UDP_LENGTH));
+      drop_case("rtp_version", CNT_HEADER, fault_frame(RTP_VERSION));
+      drop_case("rtp_x", CNT_HEADER, fault_frame(RTP_X));
+      drop_case("payload_empty", CNT_LENGTH, fault_frame(PAYLOAD_EMPTY));
+      drop_case("payload_long", CNT_LENGTH, fault_frame(PAYLOAD_LONG));
+      drop_case("cut", CNT_LENGTH, fault_frame(CUT));
+      drop_case("length_above", CNT_LENGTH, fault_frame(LENGTH_ABOVE));
+      drop_case("length_below", CNT_LENGTH, fault_frame(LENGTH_BELOW));
+      drop_case("udp_checksum", CNT_UDP_CSUM, fault_frame(UDP_CHECKSUM));
+      drop_case("padding", CNT_LENGTH, fault_frame(PADDING));
+      drop_case("padding_to_60", CNT_LINKED, fault_frame(PADDING, 60 - 56, 0, 0, 2));
+      drop_case("disabled", CNT_DISABLED, fault_frame(DISABLED));
+
+      // Neighbours in the order, the earlier one decides
+      drop_case("err_cut_by_sop", CNT_ERR_FLAG, fault_frame(ERR_LAST | CUT_BY_SOP));
+      drop_case("cut_by_sop_ethertype", CNT_LENGTH, fault_frame(CUT_BY_SOP | ETHERTYPE));
+      drop_case("ethertype_version", CNT_HEADER, fault_frame(ETHERTYPE | VERSION));
+      drop_case("version_mf", CNT_HEADER, fault_frame(VERSION | MF));
+      drop_case("ihl_4_offset", CNT_HEADER, fault_frame(IHL_4 | OFFSET));
+      drop_case("mf_protocol", CNT_HEADER, fault_frame(MF | PROTOCOL));
+      drop_case("protocol_ip_checksum", CNT_HEADER, fault_frame(PROTOCOL | IP_CHECKSUM));
+      drop_case("ip_checksum_udp_length", CNT_IP_CSUM, fault_frame(IP_CHECKSUM | UDP_LENGTH));
+      drop_case("udp_length_rtp_version", CNT_LENGTH, fault_frame(UDP_LENGTH | RTP_VERSION));
+      drop_case("rtp_version_rtp_x", CNT_HEADER, fault_frame(RTP_VERSION | RTP_X));
+      drop_case("rtp_x_payload_long", CNT_HEADER, fault_frame(RTP_X | PAYLOAD_LONG));
+      drop_case("payload_long_cut", CNT_LENGTH, fault_frame(PAYLOAD_LONG | CUT));
+      drop_case("cut_udp_checksum", CNT_LENGTH, fault_frame(CUT | UDP_CHECKSUM));
+      drop_case("udp_checksum_padding", CNT_UDP_CSUM, fault_frame(UDP_CHECKSUM | PADDING));
+      drop_case("padding_disabled", CNT_LENGTH, fault_frame(PADDING | DISABLED));
+
+      // Header checks ahead of every length check
+      header_faults = '{ETHERTYPE, VERSION, IHL_4, MF, OFFSET, PROTOCOL};
+      later_faults = '{CUT, PADDING, LENGTH_ABOVE, LENGTH_BELOW};
+      foreach (header_faults[i]) begin
+        foreach (later_faults[k]) begin
+          drop_case({fault_name(header_faults[i]), "_", fault_name(later_faults[k])}, CNT_HEADER,
+                    fault_frame(header_faults[i] | later_faults[k]));
+        end
+      end
+      drop_case("mf_ip_checksum", CNT_HEADER, fault_frame(MF | IP_CHECKSUM));
+      drop_case("offset_ip_checksum", CNT_HEADER, fault_frame(OFFSET | IP_CHECKSUM));
+      drop_case("version_ip_checksum", CNT_HEADER, fault_frame(VERSION | IP_CHECKSUM));
+      drop_case("rtp_version_cut", CNT_HEADER, fault_frame(RTP_VERSION | CUT));
+      drop_case("rtp_version_padding", CNT_HEADER, fault_frame(RTP_VERSION | PADDING));
+      drop_case("rtp_x_cut", CNT_HEADER, fault_frame(RTP_X | CUT));
+      drop_case("rtp_x_padding", CNT_HEADER, fault_frame(RTP_X | PADDING));
+      drop_case("rtp_version_udp_checksum", CNT_HEADER, fault_frame(RTP_VERSION | UDP_CHECKSUM));
+
+      // IPv4 header checksum ahead of the length checks
+      foreach (later_faults[k]) begin
+        drop_case({"ip_checksum_", fault_name(later_faults[k])}, CNT_IP_CSUM, fault_frame(IP_CHECKSUM | later_faults[k]));
+      end
+      drop_case("ip_checksum_rtp_version", CNT_IP_CSUM, fault_frame(IP_CHECKSUM | RTP_VERSION));
+      drop_case("payload_long_udp_checksum", CNT_LENGTH, fault_frame(PAYLOAD_LONG | UDP_CHECKSUM));
+
+      // UDP checksum ahead of 1 to 40 bytes of padding, and with padding up
+      // to 60 bytes, which is kept
+      for (int padding = 1; padding <= 40; padding++) begin
+        drop_case($sformatf("udp_checksum_padding_%0d", padding), CNT_UDP_CSUM,
+                  fault_frame(UDP_CHECKSUM | PADDING, padding, 0, 0, 10 + urand(300)));
+      end
+      drop_case("udp_checksum_padding_to_60", CNT_UDP_CSUM, fault_frame(UDP_CHECKSUM | PADDING, 4, 0, 0, 2));
+
+      // err and a cut by sop ahead of the header checks
+      drop_case("err_first_ethertype", CNT_ERR_FLAG, fault_frame(ERR_FIRST | ETHERTYPE));
+      drop_case("err_last_ip_checksum", CNT_ERR_FLAG, fault_frame(ERR_LAST | IP_CHECKSUM));
+      drop_case("err_last_udp_checksum", CNT_ERR_FLAG, fault_frame(ERR_LAST | UDP_CHECKSUM));
+      drop_case("err_last_padding", CNT_ERR_FLAG, fault_frame(ERR_LAST | PADDING));
+      drop_case("cut_by_sop_ip_checksum", CNT_LENGTH, fault_frame(CUT_BY_SOP | IP_CHECKSUM));
+      drop_case("cut_by_sop_udp_checksum", CNT_LENGTH, fault_frame(CUT_BY_SOP | UDP_CHECKSUM));
+
+      // A disabled flow counts only a packet that passes every check
+      drop_case("disabled_err", CNT_ERR_FLAG, fault_frame(DISABLED | ERR_LAST));
+      drop_case("disabled_cut_by_sop", CNT_LENGTH, fault_frame(DISABLED | CUT_BY_SOP));
+      drop_case("disabled_ethertype", CNT_HEADER, fault_frame(DISABLED | ETHERTYPE));
+      drop_case("disabled_ip_checksum", CNT_IP_CSUM, fault_frame(DISABLED | IP_CHECKSUM));
+      drop_case("disabled_udp_length", CNT_LENGTH, fault_frame(DISABLED | UDP_LENGTH));
+      drop_case("disabled_rtp_x", CNT_HEADER, fault_frame(DISABLED | RTP_X));
+      drop_case("disabled_cut", CNT_LENGTH, fault_frame(DISABLED | CUT));
+      drop_case("disabled_udp_checksum", CNT_UDP_CSUM, fault_frame(DISABLED | UDP_CHECKSUM));
+
+      // Checks whose bytes did not arrive
+      drop_case("keep_13", CNT_LENGTH, fault_frame(0, 4, 5, 13));
+      drop_case("keep_23_protocol", CNT_LENGTH, fault_frame(PROTOCOL, 4, 5, 23));
+      drop_case("keep_24_protocol", CNT_HEADER, fault_frame(PROTOCOL, 4, 5, 24));
+      drop_case("keep_30_ip_checksum", CNT_LENGTH, fault_frame(IP_CHECKSUM, 4, 5, 30));
+      drop_case("keep_40_udp_length", CNT_LENGTH, fault_frame(UDP_LENGTH, 4, 5, 40));
+      drop_case("keep_42_rtp_version", CNT_LENGTH, fault_frame(RTP_VERSION, 4, 5, 42));
+      drop_case("keep_43_rtp_version", CNT_HEADER, fault_frame(RTP_VERSION, 4, 5, 43));
+      drop_case("keep_43", CNT_LENGTH, fault_frame(0, 4, 5, 43));
+
+      // Frames of other protocols
+      drop_case("ipv6", CNT_HEADER, ipv6_frame());
+      drop_case("arp", CNT_HEADER, arp_frame(0));
+      drop_case("arp_padded", CNT_HEADER, arp_frame(1));
+
+      model.counters_unjudged = 0;
+      $display("%0.1f ns drop order: %0d of %0d cases counted as the first failing check", $realtime,
+               order_cases - order_misses, order_cases);
+      if (order_misses != 0) fail($sformatf("%0d of %0d frames were not counted as their first failing check",
+                                            order_misses, order_cases));
+      finish_test();
+    endtask
+
     task run();
       check_early = 1;
       check_late = 0;
@@ -3196,6 +3546,7 @@ module vxp_tb;
         "flush_count": test_flush_count();
         "row_phases":  test_row_phases();
         "hdr_writes":  test_hdr_writes();
+        "drop_order":  test_drop_order();
         default:       fail({"unknown test ", test_name});
       endcase
       fail("test returned without a verdict");
