@@ -130,6 +130,7 @@ module vxp_repack
   logic [6:0]  stage1_type;
   logic        stage1_padding;
   logic        stage1_vlan;
+  logic [15:0] stage1_tci;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -148,6 +149,8 @@ module vxp_repack
     .gated_clk   (stage1_clock)
   );
 
+  // The tag register is sampled once, here, because its enable sets the word
+  // count at stage 2. Its TCI travels with the packet to the header registers.
   always_ff @(posedge stage1_clock) begin
     stage1_flow      <= rq_flow;
     stage1_slot      <= rq_slot;
@@ -159,6 +162,7 @@ module vxp_repack
     stage1_type      <= rq_type;
     stage1_padding   <= rq_padding;
     stage1_vlan      <= vlan_enable;
+    stage1_tci       <= vlan_tci;
   end
 
   // ==========================================================================
@@ -332,6 +336,7 @@ module vxp_repack
   logic [7:0]  stage2_flow;
   logic [4:0]  stage2_slot;
   logic        stage2_vlan;
+  logic [15:0] stage2_tci;
   logic [10:0] stage2_total_last;
   logic [6:0]  stage2_payload_sixteens;
   logic [15:0] stage2_seq;
@@ -363,6 +368,7 @@ module vxp_repack
     stage2_flow         <= stage1_flow;
     stage2_slot         <= stage1_slot;
     stage2_vlan         <= stage1_vlan;
+    stage2_tci          <= stage1_tci;
     stage2_total_last   <= stage1_len + header_last;
     stage2_payload_sixteens <= 7'((stage1_len - 11'd1) >> 4);
     stage2_seq          <= stage1_seq;
@@ -406,6 +412,7 @@ module vxp_repack
   logic        stage3_response;
   logic        stage3_clock;
   logic [5:0]  stage3_words;
+  logic [15:0] stage3_tci;
   logic [15:0] stage3_seq;
   logic [31:0] stage3_timestamp;
   logic [15:0] stage3_rtp_flags;
@@ -433,6 +440,7 @@ module vxp_repack
 
   always_ff @(posedge stage3_clock) begin
     stage3_words     <= record_words;
+    stage3_tci       <= stage2_tci;
     stage3_seq       <= stage2_seq + offset_value;
     stage3_timestamp <= stage2_timestamp;
     stage3_rtp_flags <= stage2_rtp_flags;
@@ -457,6 +465,7 @@ module vxp_repack
   logic [15:0]  stage4_src_port;
   logic [7:0]   stage4_tos;
   logic [7:0]   stage4_ttl;
+  logic [15:0]  stage4_tci;
   logic [15:0]  stage4_seq;
   logic [31:0]  stage4_timestamp;
   logic [15:0]  stage4_rtp_flags;
@@ -490,6 +499,7 @@ module vxp_repack
     stage4_src_port  <= src_port;
     stage4_tos       <= ip_tos;
     stage4_ttl       <= ip_ttl;
+    stage4_tci       <= stage3_tci;
     stage4_seq       <= stage3_seq;
     stage4_timestamp <= stage3_timestamp;
     stage4_rtp_flags <= stage3_rtp_flags;
@@ -627,7 +637,7 @@ module vxp_repack
     hdr_src_port  <= stage4_src_port;
     hdr_tos       <= stage4_tos;
     hdr_ttl       <= stage4_ttl;
-    hdr_tci       <= vlan_tci;
+    hdr_tci       <= stage4_tci;
   end
 
   // Second fold, complement, and a zero UDP checksum sent as all ones
