@@ -92,11 +92,11 @@ module vxp_reorder
   output logic [2:0]            ev_lost_count
 );
 
-  localparam int LINK_DEPTH = 8;
-  localparam int LINK_HOLD  = 3;
+  // Every link holds its own slot, so a queue of SLOTS entries never fills
+  localparam int LINK_DEPTH = SLOTS;
   localparam int PICK_DEPTH = 4;
   localparam int FREE_HOLD  = 4;
-  localparam int ORDER_BITS = 5;
+  localparam int ORDER_BITS = 6;
   localparam int FLUSH_WAIT = 31;
 
   localparam logic [1:0] KIND_LINK    = 2'd0;
@@ -219,7 +219,6 @@ module vxp_reorder
   logic       word_has_slot;
   logic [5:0] word_index;
   logic       word_long;
-  logic       link_full;
   logic       link_push;
   logic       noslot_drop;
 
@@ -238,9 +237,9 @@ module vxp_reorder
 
     alloc       = word_first && any_free;
     alloc_mask  = alloc ? slot_bit(next_free) : '0;
-    link_push   = word_last && word_has_slot && pay_ok && !word_long && !link_full;
+    link_push   = word_last && word_has_slot && pay_ok && !word_long;
     drop_mask   = (word_last && word_has_slot && !link_push) ? slot_bit(word_slot) : '0;
-    noslot_drop = word_last && pay_ok && !word_long && (!word_has_slot || link_full);
+    noslot_drop = word_last && pay_ok && !word_long && !word_has_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -355,28 +354,32 @@ module vxp_reorder
   logic [4:0]  link_slot [LINK_DEPTH];
   logic [15:0] link_seq  [LINK_DEPTH];
   logic [ORDER_BITS-1:0] link_order [LINK_DEPTH];
-  logic [2:0]  link_read;
-  logic [2:0]  link_write;
-  logic [3:0]  link_count;
-  logic [3:0]  link_count_next;
+  logic [4:0]  link_after;
+  logic [4:0]  link_write;
+  logic [4:0]  link_count;
+  logic        link_load_new;
 
-  always_comb begin
-    link_full       = (link_count == 4'(LINK_DEPTH));
-    link_count_next = link_count + 4'(link_push) - 4'(issue_link);
-  end
+  logic [7:0]  link_head_flow;
+  logic [4:0]  link_head_slot;
+  logic [15:0] link_head_seq;
+  logic [ORDER_BITS-1:0] link_head_order;
+
+  function automatic logic [4:0] link_step(input logic [4:0] index);
+    return (index == 5'(LINK_DEPTH - 1)) ? 5'd0 : index + 5'd1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      link_read  <= '0;
-      link_write <= '0;
-      link_count <= '0;
+      link_after <= 5'd1;
+      link_write <= 5'd0;
+      link_count <= 5'd0;
     end else begin
-      link_count <= link_count_next;
+      link_count <= link_count + 5'(link_push) - 5'(issue_link);
       if (link_push) begin
-        link_write <= link_write + 3'd1;
+        link_write <= link_step(link_write);
       end
       if (issue_link) begin
-        link_read <= link_read + 3'd1;
+        link_after <= link_step(link_after);
       end
     end
   end
@@ -387,6 +390,28 @@ module vxp_reorder
       link_slot[link_write] <= word_slot;
       link_seq[link_write]  <= pay_seq;
       link_order[link_write] <= link_stamp;
+    end
+  end
+
+  // Queue head
+  // The head is held in registers and loaded from the entry behind it, or
+  // from the new link when the queue is empty or about to be, so that the
+  // issue decision never reads through the 24-entry array.
+  assign link_load_new = (link_count == 5'd0) || ((link_count == 5'd1) && issue_link);
+
+  always_ff @(posedge clk) begin
+    if (link_load_new) begin
+      if (link_push) begin
+        link_head_flow  <= pay_flow;
+        link_head_slot  <= word_slot;
+        link_head_seq   <= pay_seq;
+        link_head_order <= link_stamp;
+      end
+    end else if (issue_link) begin
+      link_head_flow  <= link_flow[link_after];
+      link_head_slot  <= link_slot[link_after];
+      link_head_seq   <= link_seq[link_after];
+      link_head_order <= link_order[link_after];
     end
   end
 
@@ -472,8 +497,9 @@ module vxp_reorder
   // Arrival order
   // Every request is stamped in the order it reached reorder, and a link
   // counts as older than a pick, and a pick older than a configuration
-  // access, that arrive in the same cycle. At most 13 requests wait, so the
-  // stamps compare by their 5-bit difference.
+  // access, that arrive in the same cycle. At most 29 requests wait (24
+  // links, 4 picks and one access), so the stamps compare by their 6-bit
+  // difference.
   always_comb begin
     link_stamp   = order_next;
     pick_stamp   = order_next + ORDER_BITS'(link_push);
@@ -538,7 +564,7 @@ module vxp_reorder
     if (rst) begin
       link_ready <= 1'b0;
     end else begin
-      link_ready <= (link_count != 4'd0) && !issue_link && !slot_pending[link_slot[link_read]];
+      link_ready <= (link_count != 5'd0) && !issue_link && !slot_pending[link_head_slot];
     end
   end
 
@@ -562,9 +588,9 @@ module vxp_reorder
   endfunction
 
   always_comb begin
-    link_waiting    = (link_count != 4'd0);
+    link_waiting    = (link_count != 5'd0);
     release_waiting = (pick_count != 3'd0) || pick_push;
-    link_age        = link_order[link_read];
+    link_age        = link_head_order;
     release_age     = (pick_count != 3'd0) ? pick_queue_order[pick_read] : pick_stamp;
 
     link_first    = link_waiting
@@ -604,9 +630,9 @@ module vxp_reorder
   always_comb begin
     issue_any  = issue_link || issue_release || issue_config;
     issue_kind = KIND_LINK;
-    issue_flow = link_flow[link_read];
-    issue_slot = link_slot[link_read];
-    issue_arg  = {16'd0, link_seq[link_read]};
+    issue_flow = link_head_flow;
+    issue_slot = link_head_slot;
+    issue_arg  = {16'd0, link_head_seq};
     issue_op   = OP_READ;
     if (pick_bypass) begin
       issue_kind = KIND_RELEASE;
@@ -1158,9 +1184,7 @@ module vxp_reorder
     if (rst) begin
       rb_hold <= 1'b1;
     end else begin
-      rb_hold <= clearing
-              || (free_count <= 5'(FREE_HOLD))
-              || (link_count_next >= 4'(LINK_HOLD));
+      rb_hold <= clearing || (free_count <= 5'(FREE_HOLD));
     end
   end
 
@@ -1181,7 +1205,7 @@ module vxp_reorder
     else $error("slot allocated while not free");
 
   link_queue_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !(word_last && word_has_slot && pay_ok && link_full))
+      !(link_push && (link_count == 5'(LINK_DEPTH))))
     else $error("link queue full at a packet end");
 
   pick_queue_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
