@@ -130,6 +130,7 @@ module vxp_parser
   logic [5:0]  index_q;
   logic        error_q;
   logic        length_error_q;
+  logic        single_q;
 
   logic        in_packet;
   logic        stray;
@@ -159,6 +160,14 @@ module vxp_parser
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      single_q <= 1'b0;
+    end else begin
+      single_q <= word_valid & sop & eop;
+    end
+  end
+
   // ==========================================================================
   // Word 0 fields
   // ==========================================================================
@@ -171,6 +180,8 @@ module vxp_parser
   logic [15:0] total;
   logic        fragment;
   logic [7:0]  protocol;
+  logic [5:0]  first_bytes;
+  logic        header_ok;
 
   assign ethertype    = {byte_of(word_data, 12), byte_of(word_data, 13)};
   assign version_ihl  = byte_of(word_data, 14);
@@ -181,25 +192,30 @@ module vxp_parser
   assign ihl          = version_ihl[3:0];
   assign fragment     = |(flags_offset & 16'h3FFF);
 
+  // A one-word frame is checked only on the bytes it carries
+  assign first_bytes = eop ? bytes : 6'd48;
+  assign header_ok   = !(((first_bytes >= 6'd14) && (ethertype != 16'h0800))
+                      || ((first_bytes >= 6'd15) && ((version != 4'd4) || (ihl < 4'd5)))
+                      || ((first_bytes >= 6'd22) && fragment)
+                      || ((first_bytes >= 6'd24) && (protocol != 8'd17)));
+
   logic [3:0]  w0_ihl;
   logic [10:0] w0_window_select;
   logic [10:0] w0_csrc_select;
   logic [15:0] w0_total;
-  logic        w0_basic_ok;
-  logic        w0_other_ok;
+  logic        w0_header_ok;
   logic [7:0]  w0_flow;
   logic        w0_err;
   logic [79:0] w0_tail;
 
   always_ff @(posedge clk) begin
     if (word_valid && sop) begin
-      w0_ihl      <= ihl;
-      w0_total    <= total;
-      w0_basic_ok <= (ethertype == 16'h0800) && (version == 4'd4) && (ihl >= 4'd5);
-      w0_other_ok <= !fragment && (protocol == 8'd17);
-      w0_flow     <= flow;
-      w0_err      <= err;
-      w0_tail     <= word_data[WORD_BITS-1-8*38 -: 80];
+      w0_ihl       <= ihl;
+      w0_total     <= total;
+      w0_header_ok <= header_ok;
+      w0_flow      <= flow;
+      w0_err       <= err;
+      w0_tail      <= word_data[WORD_BITS-1-8*38 -: 80];
     end
   end
 
@@ -225,7 +241,8 @@ module vxp_parser
   logic [3:0]   csrc_count;
   logic [6:0]   payload_pairs;
 
-  // Packet bytes 38 to 89
+  // Packet bytes 38 to 89. In the cycle after a one-word frame only w0_tail
+  // is its own, and the fields beyond it do not count as arrived.
   assign window = {w0_tail, word_data[WORD_BITS-1 -: 336]};
 
   // udp_rtp holds UDP length, UDP checksum, RTP bytes 0 to 7
@@ -310,12 +327,29 @@ module vxp_parser
   // Framing checks
   // ==========================================================================
 
-  logic frame_ok;
+  logic       frame_ok;
+  logic       frame_short;
+  logic [3:0] frame_ihl;
+  logic [6:0] header_end;
+  logic [6:0] received;
+  logic       ip_arrived;
+  logic       rtp_arrived;
 
   // Padding after the UDP end is allowed only in frames of 60 bytes or less
   assign frame_ok = (index != 6'd0) && end_within
                   && ((end_position == bytes)
                       || ((index == 6'd1) && (bytes > end_position) && (bytes <= 6'd12)));
+
+  // A one-word frame is always taken as cut, because no valid packet fits in
+  // 48 bytes
+  assign frame_short = (index == 6'd0) || !end_within || (bytes < end_position);
+
+  // Bytes received by the end of word 0 or 1, read on the last word
+  assign frame_ihl   = sop ? ihl : w0_ihl;
+  assign header_end  = 7'd14 + {1'b0, frame_ihl, 2'b00};
+  assign received    = (sop ? 7'd0 : 7'd48) + 7'(bytes);
+  assign ip_arrived  = (index > 6'd1) || ((received >= header_end) && (received >= 7'd34));
+  assign rtp_arrived = (index > 6'd1) || (received >= header_end + 7'd9);
 
   always_ff @(posedge clk) begin
     if (in_packet) begin
@@ -334,6 +368,9 @@ module vxp_parser
   logic [5:0]           s1_index;
   logic                 s1_end;
   logic                 s1_frame_ok;
+  logic                 s1_short;
+  logic                 s1_ip_arrived;
+  logic                 s1_rtp_arrived;
   logic                 s1_err;
   logic                 s1_two_words;
   logic [47:0]          s1_mask_ip;
@@ -370,12 +407,15 @@ module vxp_parser
 
   always_ff @(posedge clk) begin
     if (in_packet) begin
-      s1_sop       <= sop;
-      s1_eop       <= eop;
-      s1_index     <= index;
-      s1_frame_ok  <= frame_ok & ~length_error_q;
-      s1_err       <= error_any;
-      s1_two_words <= (index != 6'd0);
+      s1_sop         <= sop;
+      s1_eop         <= eop;
+      s1_index       <= index;
+      s1_frame_ok    <= frame_ok & ~length_error_q;
+      s1_short       <= frame_short;
+      s1_ip_arrived  <= ip_arrived;
+      s1_rtp_arrived <= rtp_arrived;
+      s1_err         <= error_any;
+      s1_two_words   <= (index != 6'd0);
     end
   end
 
@@ -383,7 +423,12 @@ module vxp_parser
   // Word fields pipeline (from word 1)
   // ==========================================================================
 
+  // A one-word frame enters these stages in the cycle after its word, marked
+  // single, so that its checks reach the drop decision. It never reaches the
+  // aligner.
+  logic        f1_load;
   logic        f1_valid;
+  logic        f1_single;
   logic [15:0] f1_udp_len;
   logic [15:0] f1_udp_checksum;
   logic [7:0]  f1_rtp0;
@@ -393,22 +438,24 @@ module vxp_parser
   logic [6:0]  f1_start;
   logic [3:0]  f1_ihl;
   logic [15:0] f1_total;
-  logic        f1_basic_ok;
-  logic        f1_other_ok;
+  logic        f1_header_ok;
   logic [7:0]  f1_flow;
   logic        f1_enabled;
   logic        f1_err;
+
+  assign f1_load = (in_packet && index == 6'd1) || single_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       f1_valid <= 1'b0;
     end else begin
-      f1_valid <= in_packet & (index == 6'd1);
+      f1_valid <= f1_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_packet && index == 6'd1) begin
+    if (f1_load) begin
+      f1_single       <= single_q;
       f1_udp_len      <= udp_rtp[95:80];
       f1_udp_checksum <= udp_rtp[79:64];
       f1_rtp0         <= udp_rtp[63:56];
@@ -418,8 +465,7 @@ module vxp_parser
       f1_start        <= payload_pairs;
       f1_ihl          <= w0_ihl;
       f1_total        <= w0_total;
-      f1_basic_ok     <= w0_basic_ok;
-      f1_other_ok     <= w0_other_ok;
+      f1_header_ok    <= w0_header_ok;
       f1_flow         <= w0_flow;
       f1_enabled      <= flow_enable[w0_flow];
       f1_err          <= w0_err | err;
@@ -434,8 +480,8 @@ module vxp_parser
   logic [6:0]         f2_end_sixteenths;
   logic               f2_end_small;
   logic [6:0]         f2_start;
-  logic               f2_basic_ok;
-  logic               f2_other_ok;
+  logic               f2_single;
+  logic               f2_header_ok;
   logic [7:0]         f2_flow;
   logic               f2_enabled;
   logic               f2_err;
@@ -462,8 +508,8 @@ module vxp_parser
       f2_end_sixteenths <= 7'((f1_total + 16'd13) >> 4);
       f2_end_small      <= f1_total < 16'd2000;
       f2_start          <= f1_start;
-      f2_basic_ok       <= f1_basic_ok;
-      f2_other_ok       <= f1_other_ok;
+      f2_single         <= f1_single;
+      f2_header_ok      <= f1_header_ok;
       f2_flow           <= f1_flow;
       f2_enabled        <= f1_enabled;
       f2_err            <= f1_err;
@@ -485,8 +531,8 @@ module vxp_parser
   logic [6:0]  f3_end_sixteenths;
   logic        f3_rtp_ok;
   logic        f3_udp_len_ok;
-  logic        f3_basic_ok;
-  logic        f3_other_ok;
+  logic        f3_single;
+  logic        f3_header_ok;
   logic [7:0]  f3_flow;
   logic        f3_enabled;
   logic        f3_err;
@@ -522,8 +568,8 @@ module vxp_parser
       f3_end_sixteenths <= f2_end_sixteenths;
       f3_rtp_ok         <= f2_rtp_ok;
       f3_udp_len_ok     <= f2_udp_len_ok;
-      f3_basic_ok       <= f2_basic_ok;
-      f3_other_ok       <= f2_other_ok;
+      f3_single         <= f2_single;
+      f3_header_ok      <= f2_header_ok;
       f3_flow           <= f2_flow;
       f3_enabled        <= f2_enabled;
       f3_err            <= f2_err;
@@ -538,9 +584,11 @@ module vxp_parser
 
   // Last indexes
   logic        f4_valid;
+  logic        f4_single;
   logic        f4_header_ok;
-  logic        f4_length_ok;
-  logic        f4_basic_ok;
+  logic        f4_udp_len_ok;
+  logic        f4_rtp_ok;
+  logic        f4_len_ok;
   logic [1:0]  f4_start_word;
   logic [4:0]  f4_shift;
   logic [4:0]  f4_last_index;
@@ -566,9 +614,11 @@ module vxp_parser
 
   always_ff @(posedge clk) begin
     if (f3_valid) begin
-      f4_basic_ok      <= f3_basic_ok;
-      f4_header_ok     <= f3_other_ok & f3_rtp_ok;
-      f4_length_ok     <= f3_udp_len_ok & f3_len_ok;
+      f4_single        <= f3_single;
+      f4_header_ok     <= f3_header_ok;
+      f4_udp_len_ok    <= f3_udp_len_ok;
+      f4_rtp_ok        <= f3_rtp_ok;
+      f4_len_ok        <= f3_len_ok;
       f4_start_word    <= f3_start_word;
       f4_shift         <= f3_shift;
       f4_last_index    <= 5'(div48(7'((f3_len - 11'd1) >> 4)));
@@ -595,6 +645,9 @@ module vxp_parser
   logic                 t2_sop;
   logic                 t2_end;
   logic                 t2_frame_ok;
+  logic                 t2_short;
+  logic                 t2_ip_arrived;
+  logic                 t2_rtp_arrived;
   logic                 t2_err;
   logic                 t2_two_words;
   logic [6*18-1:0]      t2_ip;
@@ -629,10 +682,13 @@ module vxp_parser
 
   always_ff @(posedge clk) begin
     if (s1_valid) begin
-      t2_sop       <= s1_sop;
-      t2_frame_ok  <= s1_frame_ok;
-      t2_err       <= s1_err;
-      t2_two_words <= s1_two_words;
+      t2_sop         <= s1_sop;
+      t2_frame_ok    <= s1_frame_ok;
+      t2_short       <= s1_short;
+      t2_ip_arrived  <= s1_ip_arrived;
+      t2_rtp_arrived <= s1_rtp_arrived;
+      t2_err         <= s1_err;
+      t2_two_words   <= s1_two_words;
     end
   end
 
@@ -641,6 +697,9 @@ module vxp_parser
   logic        t3_sop;
   logic        t3_end;
   logic        t3_frame_ok;
+  logic        t3_short;
+  logic        t3_ip_arrived;
+  logic        t3_rtp_arrived;
   logic        t3_err;
   logic        t3_two_words;
   logic [20:0] t3_ip;
@@ -659,19 +718,25 @@ module vxp_parser
 
   always_ff @(posedge clk) begin
     if (t2_valid) begin
-      t3_sop       <= t2_sop;
-      t3_frame_ok  <= t2_frame_ok;
-      t3_err       <= t2_err;
-      t3_two_words <= t2_two_words;
-      t3_ip        <= group_total(t2_ip);
-      t3_udp       <= group_total(t2_udp) + 21'(t2_pseudo);
-      t3_pay       <= group_total(t2_pay);
+      t3_sop         <= t2_sop;
+      t3_frame_ok    <= t2_frame_ok;
+      t3_short       <= t2_short;
+      t3_ip_arrived  <= t2_ip_arrived;
+      t3_rtp_arrived <= t2_rtp_arrived;
+      t3_err         <= t2_err;
+      t3_two_words   <= t2_two_words;
+      t3_ip          <= group_total(t2_ip);
+      t3_udp         <= group_total(t2_udp) + 21'(t2_pseudo);
+      t3_pay         <= group_total(t2_pay);
     end
   end
 
   // Stage 4: packet accumulators
   logic        acc_end;
   logic        acc_frame_ok;
+  logic        acc_short;
+  logic        acc_ip_arrived;
+  logic        acc_rtp_arrived;
   logic        acc_err;
   logic        acc_two_words;
   logic [21:0] acc_ip;
@@ -688,16 +753,20 @@ module vxp_parser
 
   always_ff @(posedge clk) begin
     if (t3_valid) begin
-      acc_ip        <= (t3_sop ? 22'd0 : acc_ip) + 22'(t3_ip);
-      acc_udp       <= (t3_sop ? 27'd0 : acc_udp) + 27'(t3_udp);
-      acc_pay       <= (t3_sop ? 27'd0 : acc_pay) + 27'(t3_pay);
-      acc_frame_ok  <= t3_frame_ok;
-      acc_err       <= t3_err;
-      acc_two_words <= t3_two_words;
+      acc_ip          <= (t3_sop ? 22'd0 : acc_ip) + 22'(t3_ip);
+      acc_udp         <= (t3_sop ? 27'd0 : acc_udp) + 27'(t3_udp);
+      acc_pay         <= (t3_sop ? 27'd0 : acc_pay) + 27'(t3_pay);
+      acc_frame_ok    <= t3_frame_ok;
+      acc_short       <= t3_short;
+      acc_ip_arrived  <= t3_ip_arrived;
+      acc_rtp_arrived <= t3_rtp_arrived;
+      acc_err         <= t3_err;
+      acc_two_words   <= t3_two_words;
     end
   end
 
-  // IPv4 header sum is complete when word 1 reaches the accumulator
+  // The IPv4 header sum is complete when word 1 reaches the accumulator, and
+  // later words add nothing to it
   logic [16:0] ip_folded;
   logic        ip_ok;
 
@@ -708,41 +777,28 @@ module vxp_parser
   // Packet fields to the aligner
   // ==========================================================================
 
-  logic info_basic_ok;
-  logic info_ip_ok;
-  logic info_header_ok;
-  logic info_length_ok;
-  logic info_enabled;
-  logic info_checksum_zero;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       pkt_valid <= 1'b0;
     end else begin
-      pkt_valid <= f4_valid;
+      pkt_valid <= f4_valid & ~f4_single;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (f4_valid) begin
-      pkt_emit           <= f4_basic_ok & ip_ok & f4_header_ok & f4_length_ok & f4_enabled & ~f4_err;
-      pkt_start_word     <= f4_start_word;
-      pkt_shift          <= f4_shift;
-      pkt_last_index     <= f4_last_index;
-      pkt_end_word       <= f4_end_word;
-      pkt_flow           <= f4_flow;
-      pkt_len            <= f4_len;
-      pkt_seq            <= f4_seq;
-      pkt_timestamp      <= f4_timestamp;
-      pkt_marker         <= f4_marker;
-      pkt_type           <= f4_type;
-      pkt_padding        <= f4_padding;
-      info_basic_ok      <= f4_basic_ok;
-      info_ip_ok         <= ip_ok;
-      info_header_ok     <= f4_header_ok;
-      info_length_ok     <= f4_length_ok;
-      info_enabled       <= f4_enabled;
-      info_checksum_zero <= f4_checksum_zero;
+    if (f4_valid && !f4_single) begin
+      pkt_emit       <= ip_ok & f4_header_ok & f4_udp_len_ok & f4_rtp_ok & f4_len_ok & f4_enabled & ~f4_err;
+      pkt_start_word <= f4_start_word;
+      pkt_shift      <= f4_shift;
+      pkt_last_index <= f4_last_index;
+      pkt_end_word   <= f4_end_word;
+      pkt_flow       <= f4_flow;
+      pkt_len        <= f4_len;
+      pkt_seq        <= f4_seq;
+      pkt_timestamp  <= f4_timestamp;
+      pkt_marker     <= f4_marker;
+      pkt_type       <= f4_type;
+      pkt_padding    <= f4_padding;
     end
   end
 
@@ -750,12 +806,19 @@ module vxp_parser
   // End status
   // ==========================================================================
 
+  // The f4 fields still belong to the packet in the cycle of e1_valid, because
+  // the next packet's fields reach f4 no earlier than a cycle later.
   logic        e1_valid;
   logic        e1_frame_ok;
+  logic        e1_short;
+  logic        e1_ip_ok;
+  logic        e1_ip_arrived;
+  logic        e1_rtp_arrived;
   logic        e1_err;
   logic        e1_two_words;
   logic [16:0] e1_udp;
   logic [16:0] e1_pay;
+  logic        udp_ok;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -767,50 +830,19 @@ module vxp_parser
 
   always_ff @(posedge clk) begin
     if (acc_end) begin
-      e1_frame_ok  <= acc_frame_ok;
-      e1_err       <= acc_err;
-      e1_two_words <= acc_two_words;
-      e1_udp       <= 17'(acc_udp[15:0]) + 17'(acc_udp[26:16]);
-      e1_pay       <= 17'(acc_pay[15:0]) + 17'(acc_pay[26:16]);
+      e1_frame_ok    <= acc_frame_ok;
+      e1_short       <= acc_short;
+      e1_ip_ok       <= ip_ok;
+      e1_ip_arrived  <= acc_ip_arrived;
+      e1_rtp_arrived <= acc_rtp_arrived;
+      e1_err         <= acc_err;
+      e1_two_words   <= acc_two_words;
+      e1_udp         <= 17'(acc_udp[15:0]) + 17'(acc_udp[26:16]);
+      e1_pay         <= 17'(acc_pay[15:0]) + 17'(acc_pay[26:16]);
     end
   end
 
-  // Drop reasons in order of priority
-  logic udp_ok;
-  logic drop_error;
-  logic drop_length;
-  logic drop_header;
-  logic drop_ipv4;
-  logic drop_disabled;
-  logic drop_udp;
-
-  assign udp_ok = info_checksum_zero | sum_is_ones(e1_udp);
-
-  always_comb begin
-    drop_error    = 1'b0;
-    drop_length   = 1'b0;
-    drop_header   = 1'b0;
-    drop_ipv4     = 1'b0;
-    drop_disabled = 1'b0;
-    drop_udp      = 1'b0;
-    if (e1_err) begin
-      drop_error = 1'b1;
-    end else if (!e1_frame_ok) begin
-      drop_length = 1'b1;
-    end else if (!info_basic_ok) begin
-      drop_header = 1'b1;
-    end else if (!info_ip_ok) begin
-      drop_ipv4 = 1'b1;
-    end else if (!info_header_ok) begin
-      drop_header = 1'b1;
-    end else if (!info_length_ok) begin
-      drop_length = 1'b1;
-    end else if (!info_enabled) begin
-      drop_disabled = 1'b1;
-    end else if (!udp_ok) begin
-      drop_udp = 1'b1;
-    end
-  end
+  assign udp_ok = f4_checksum_zero | sum_is_ones(e1_udp);
 
   // Packets of one word leave the status alone, so it holds for two cycles at least
   always_ff @(posedge clk) begin
@@ -823,8 +855,89 @@ module vxp_parser
 
   always_ff @(posedge clk) begin
     if (e1_valid && e1_two_words) begin
-      end_ok  <= ~(drop_error | drop_length | drop_header | drop_ipv4 | drop_disabled | drop_udp);
+      end_ok  <= ~e1_err & e1_frame_ok & e1_ip_ok & f4_header_ok & f4_udp_len_ok & f4_rtp_ok
+               & f4_len_ok & f4_enabled & udp_ok;
       end_sum <= e1_pay[15:0] + 16'(e1_pay[16]);
+    end
+  end
+
+  // ==========================================================================
+  // Drop decision
+  // ==========================================================================
+
+  // Every check result is registered on its own a cycle ahead of the priority
+  // encode, which keeps the encode off the checksum compares. The IPv4
+  // checksum and RTP checks fail only on bytes that arrived. The UDP length and
+  // payload length need no such guard, because a frame that lacks their bytes
+  // is cut, and every check from them to the cut is a length drop.
+  logic e2_valid;
+  logic e2_err;
+  logic e2_header_bad;
+  logic e2_ip_bad;
+  logic e2_udp_len_bad;
+  logic e2_rtp_bad;
+  logic e2_len_bad;
+  logic e2_short;
+  logic e2_udp_bad;
+  logic e2_long;
+  logic e2_disabled;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e2_valid <= 1'b0;
+    end else begin
+      e2_valid <= e1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e1_valid) begin
+      e2_err         <= e1_err;
+      e2_header_bad  <= ~f4_header_ok;
+      e2_ip_bad      <= e1_ip_arrived & ~e1_ip_ok;
+      e2_udp_len_bad <= ~f4_udp_len_ok;
+      e2_rtp_bad     <= e1_rtp_arrived & ~f4_rtp_ok;
+      e2_len_bad     <= ~f4_len_ok;
+      e2_short       <= e1_short;
+      e2_udp_bad     <= ~udp_ok;
+      e2_long        <= ~e1_frame_ok & ~e1_short;
+      e2_disabled    <= ~f4_enabled;
+    end
+  end
+
+  // First failing check, in the order of the bytes
+  logic drop_error;
+  logic drop_header;
+  logic drop_ipv4;
+  logic drop_length;
+  logic drop_udp;
+  logic drop_disabled;
+
+  always_comb begin
+    drop_error    = 1'b0;
+    drop_header   = 1'b0;
+    drop_ipv4     = 1'b0;
+    drop_length   = 1'b0;
+    drop_udp      = 1'b0;
+    drop_disabled = 1'b0;
+    if (e2_err) begin
+      drop_error = 1'b1;
+    end else if (e2_header_bad) begin
+      drop_header = 1'b1;
+    end else if (e2_ip_bad) begin
+      drop_ipv4 = 1'b1;
+    end else if (e2_udp_len_bad) begin
+      drop_length = 1'b1;
+    end else if (e2_rtp_bad) begin
+      drop_header = 1'b1;
+    end else if (e2_len_bad || e2_short) begin
+      drop_length = 1'b1;
+    end else if (e2_udp_bad) begin
+      drop_udp = 1'b1;
+    end else if (e2_long) begin
+      drop_length = 1'b1;
+    end else if (e2_disabled) begin
+      drop_disabled = 1'b1;
     end
   end
 
@@ -851,12 +964,12 @@ module vxp_parser
       ev_drop_disabled <= 1'b0;
     end else begin
       ev_accepted      <= word_valid & sop;
-      ev_drop_header   <= e1_valid & drop_header;
-      ev_drop_ipv4     <= e1_valid & drop_ipv4;
-      ev_drop_length   <= 2'(e1_valid & drop_length) + 2'(cut_length);
-      ev_drop_udp      <= e1_valid & drop_udp;
-      ev_drop_error    <= 2'(e1_valid & drop_error) + 2'(cut_error);
-      ev_drop_disabled <= e1_valid & drop_disabled;
+      ev_drop_header   <= e2_valid & drop_header;
+      ev_drop_ipv4     <= e2_valid & drop_ipv4;
+      ev_drop_length   <= 2'(e2_valid & drop_length) + 2'(cut_length);
+      ev_drop_udp      <= e2_valid & drop_udp;
+      ev_drop_error    <= 2'(e2_valid & drop_error) + 2'(cut_error);
+      ev_drop_disabled <= e2_valid & drop_disabled;
     end
   end
 
@@ -970,7 +1083,15 @@ module vxp_parser
 
   // The IPv4 sum read with the word 1 fields belongs to the same packet
   ip_sum_with_fields : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    f4_valid |-> $past(s1_valid && s1_index == 6'd1, 3));
+    f4_valid && !f4_single |-> $past(s1_valid && s1_index == 6'd1, 3));
+
+  // The drop decision reads the f4 fields of the packet that ends
+  fields_with_end : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    e1_valid |-> f4_single == !e1_two_words);
+
+  // The end status and the counters agree on every packet of two words or more
+  status_with_counter : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    end_valid |-> end_ok == !(drop_error | drop_header | drop_ipv4 | drop_length | drop_udp | drop_disabled));
 
   // Packet fields meet word 1 of their packet on body_*
   fields_with_word_one : assert property (@(posedge clk) disable iff (rst !== 1'b0)
