@@ -101,6 +101,7 @@ module dunedin_vxp
   logic         rb_hold;
   logic         rt_busy;
   logic [31:0]  local_ns;
+  logic [31:0]  steady_ns;
   logic         time_valid;
 
   // Head notifications
@@ -426,7 +427,7 @@ module dunedin_vxp
   // ==========================================================================
 
   // Uses the top's clk and rst (core_clk domain) and scan_en. Inter-group
-  // wires keep their contract names: pay_*, rb_hold, rb_clear_done, local_ns,
+  // wires keep their contract names: pay_*, rb_hold, rb_clear_done, steady_ns,
   // head_*, pick_*, conf_*, buf_rd_*, slot_free_*, cfg_rx_*, ev_linked,
   // ev_drop_late, ev_drop_duplicate, ev_drop_beyond, ev_drop_noslot,
   // ev_lost_valid, ev_lost_count. time_valid is not used here.
@@ -456,7 +457,7 @@ module dunedin_vxp
     .pay_padding       (pay_padding),
     .rb_hold           (rb_hold),
     .rb_clear_done     (rb_clear_done),
-    .local_ns          (local_ns),
+    .steady_ns         (steady_ns),
     .buf_wr_valid      (buf_wr_valid),
     .buf_wr_slot       (buf_wr_slot),
     .buf_wr_word       (buf_wr_word),
@@ -539,6 +540,8 @@ module dunedin_vxp
   logic [31:0] due_write_time;
   logic [4:0]  due_write_slot;
   logic        due_write_now;
+  logic        due_write_wait;
+  logic [31:0] due_write_until;
   logic        rt_room;
 
   // --------------------------------------------------------------------------
@@ -601,7 +604,10 @@ module dunedin_vxp
     .due_write_time  (due_write_time),
     .due_write_slot  (due_write_slot),
     .due_write_now   (due_write_now),
+    .due_write_wait  (due_write_wait),
+    .due_write_until (due_write_until),
     .rt_room         (rt_room),
+    .steady_ns       (steady_ns),
     .rt_busy         (rt_busy),
     .rt_clear_done   (rt_clear_done),
     .ev_at_once      (ev_at_once)
@@ -617,12 +623,15 @@ module dunedin_vxp
     .clk             (clk),
     .rst             (rst),
     .local_ns_lead   (local_ns_lead),
+    .steady_ns       (steady_ns),
     .due_write_valid (due_write_valid),
     .due_write_flow  (due_write_flow),
     .due_write_set   (due_write_set),
     .due_write_time  (due_write_time),
     .due_write_slot  (due_write_slot),
     .due_write_now   (due_write_now),
+    .due_write_wait  (due_write_wait),
+    .due_write_until (due_write_until),
     .rt_room         (rt_room),
     .pick_valid      (pick_valid),
     .pick_flow       (pick_flow),

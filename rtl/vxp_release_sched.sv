@@ -12,6 +12,7 @@ module vxp_release_sched
   input  logic         rst,
 
   input  logic [31:0]  local_ns_lead,
+  input  logic [31:0]  steady_ns,
 
   input  logic         due_write_valid,
   input  logic [7:0]   due_write_flow,
@@ -19,6 +20,8 @@ module vxp_release_sched
   input  logic [31:0]  due_write_time,
   input  logic [4:0]   due_write_slot,
   input  logic         due_write_now,
+  input  logic         due_write_wait,
+  input  logic [31:0]  due_write_until,
   input  logic         rt_room,
 
   output logic         pick_valid,
@@ -76,6 +79,10 @@ module vxp_release_sched
   localparam logic [31:0] WINDOW_FIRST = 32'd1;
   localparam logic [31:0] WINDOW_LAST  = 32'(EARLY_LIMIT_NS);
 
+  // Wait ends are compared in steady time modulo the power of two above
+  // twice the wait (1024 ns)
+  localparam int UNTIL_BITS = $clog2(REORDER_WAIT_NS) + 1;
+
   // --------------------------------------------------------------------------
   // Due table
   // --------------------------------------------------------------------------
@@ -114,6 +121,47 @@ module vxp_release_sched
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Wait of each head slot
+  // --------------------------------------------------------------------------
+
+  // A valid entry always names the head slot of its flow, so the wait of a
+  // head with a gap is kept by slot. Each flag is written with the entry and
+  // clears itself in the cycle that steady time reaches the end of the wait.
+  logic [UNTIL_BITS-1:0] slot_until [SLOTS];
+  logic [UNTIL_BITS-1:0] slot_ahead [SLOTS];
+  logic [SLOTS-1:0]      slot_waiting;
+  logic [31:0]           slot_waiting_padded;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_ahead[slot] = slot_until[slot] - steady_ns[UNTIL_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (rst) begin
+        slot_waiting[slot] <= 1'b0;
+      end else if (due_write_valid && due_write_set && (due_write_slot == 5'(slot))) begin
+        slot_waiting[slot] <= due_write_wait;
+      end else if ((slot_ahead[slot] == '0) || slot_ahead[slot][UNTIL_BITS-1]) begin
+        slot_waiting[slot] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (due_write_valid && due_write_set && (due_write_slot == 5'(slot))) begin
+        slot_until[slot] <= due_write_until[UNTIL_BITS-1:0];
+      end
+    end
+  end
+
+  // Numbers from SLOTS up name no slot and read as not waiting
+  assign slot_waiting_padded = 32'(slot_waiting);
 
   // --------------------------------------------------------------------------
   // Due check, one row a cycle ahead of the pick
@@ -172,7 +220,8 @@ module vxp_release_sched
       in_high_page = window_split
                    && (row_time[lane][31:11] == window_high[31:11])
                    && (row_time[lane][10:0] <= window_high[10:0]);
-      check_raw[lane] = row_valid[lane] && (row_now[lane] || !(in_low_page || in_high_page));
+      check_raw[lane] = row_valid[lane] && !slot_waiting_padded[row_slot[lane]]
+                      && (row_now[lane] || !(in_low_page || in_high_page));
     end
   end
 

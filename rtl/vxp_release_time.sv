@@ -46,8 +46,11 @@ module vxp_release_time
   output logic [31:0]  due_write_time,
   output logic [4:0]   due_write_slot,
   output logic         due_write_now,
+  output logic         due_write_wait,
+  output logic [31:0]  due_write_until,
   output logic         rt_room,
 
+  output logic [31:0]  steady_ns,
   output logic         rt_busy,
   output logic         rt_clear_done,
   output logic         ev_at_once
@@ -64,12 +67,53 @@ module vxp_release_time
   localparam logic [31:0] WAIT_NS    = 32'(REORDER_WAIT_NS);
   localparam logic [31:0] EARLY_NS   = 32'(EARLY_LIMIT_NS);
 
+  // core_clk period in fs
+  localparam int CORE_CYCLE_FS = 888_889;
+  localparam int FS_PER_NS     = 1_000_000;
+
   // Picks stop while 8 or more requests wait. The picks still unconfirmed
   // (at most 4) add at most 8 more, so 16 entries never overflow.
   localparam int REQUEST_DEPTH = 16;
   localparam int REQUEST_ROOM  = 8;
   localparam int INDEX_BITS    = $clog2(REQUEST_DEPTH);
   localparam int COUNT_BITS    = INDEX_BITS + 1;
+
+  // --------------------------------------------------------------------------
+  // Steady time
+  // --------------------------------------------------------------------------
+
+  // Counts ns of core_clk cycles from the core reset. No capture loads it, so
+  // a wait timed on it keeps its length when local time is stepped.
+  localparam logic [31:0] CYCLE_WHOLE_NS  = 32'(CORE_CYCLE_FS / FS_PER_NS);
+  localparam logic [20:0] CYCLE_FRACTION  = 21'(CORE_CYCLE_FS % FS_PER_NS);
+  localparam logic [20:0] FRACTION_MODULO = 21'(FS_PER_NS);
+
+  logic [19:0] steady_fraction;
+  logic [20:0] fraction_sum;
+  logic        fraction_carry;
+
+  assign fraction_sum   = {1'b0, steady_fraction} + CYCLE_FRACTION;
+  assign fraction_carry = (fraction_sum >= FRACTION_MODULO);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      steady_fraction <= 20'd0;
+      steady_ns       <= 32'd0;
+    end else if (fraction_carry) begin
+      steady_fraction <= 20'(fraction_sum - FRACTION_MODULO);
+      steady_ns       <= steady_ns + CYCLE_WHOLE_NS + 32'd1;
+    end else begin
+      steady_fraction <= 20'(fraction_sum);
+      steady_ns       <= steady_ns + CYCLE_WHOLE_NS;
+    end
+  end
+
+  // Local time minus steady time, plus the wait
+  logic [31:0] earliest_offset;
+
+  always_ff @(posedge clk) begin
+    earliest_offset <= local_ns_lead - steady_ns + WAIT_NS;
+  end
 
   // --------------------------------------------------------------------------
   // Request queue of confirmations and head notifications
@@ -497,6 +541,8 @@ module vxp_release_time
     logic [7:0]  flow;
     logic [4:0]  slot;
     logic        waits;
+    logic        pending;
+    logic [31:0] until_ns;
     logic [31:0] base;
     logic [31:0] earliest;
   } head_t;
@@ -567,8 +613,10 @@ module vxp_release_time
       stage5.flow        <= stage4.flow;
       stage5.slot        <= stage4.slot;
       stage5.waits       <= (stage4.gap != 3'd0);
+      stage5.pending     <= (stage4.gap != 3'd0) && ((steady_ns - stage4.arrival) < WAIT_NS);
+      stage5.until_ns    <= stage4.arrival + WAIT_NS;
+      stage5.earliest    <= stage4.arrival + earliest_offset;
       stage5_48k         <= stage4_48k;
-      stage5.earliest    <= stage4.arrival + WAIT_NS;
       if (stage4_frame_start) begin
         stage5.base <= local_ns_lead + tr_offset;
       end else begin
@@ -661,6 +709,8 @@ module vxp_release_time
   logic [7:0]  stage8_flow;
   logic [4:0]  stage8_slot;
   logic        stage8_waits;
+  logic        stage8_pending;
+  logic [31:0] stage8_until;
   logic [31:0] stage8_earliest;
   logic [31:0] stage8_time;
   logic [31:0] stage8_ahead;
@@ -680,6 +730,8 @@ module vxp_release_time
       stage8_flow        <= stage7.flow;
       stage8_slot        <= stage7.slot;
       stage8_waits       <= stage7.waits;
+      stage8_pending     <= stage7.pending;
+      stage8_until       <= stage7.until_ns;
       stage8_earliest    <= stage7.earliest;
       stage8_time        <= stage7.base + stage7_offset;
       stage8_ahead       <= stage7.base + stage7_offset - local_ns_lead;
@@ -707,19 +759,23 @@ module vxp_release_time
     end
   end
 
-  // A head behind a gap waits 500 ns from its arrival so that the missing
-  // packet can still overtake it; the at-once rules apply after the wait.
+  // A head behind a gap waits 500 ns of steady time from its arrival, so that
+  // the missing packet can still overtake it. Where the wait decides, the entry
+  // is due at the end of the wait alone and keeps the end in local time only
+  // as the base of the next release time.
   always_ff @(posedge clk) begin
     if (stage8_valid) begin
-      due_write_flow <= stage8_flow;
-      due_write_set  <= stage8_present;
-      due_write_slot <= stage8_slot;
+      due_write_flow  <= stage8_flow;
+      due_write_set   <= stage8_present;
+      due_write_slot  <= stage8_slot;
+      due_write_wait  <= stage8_pending;
+      due_write_until <= stage8_until;
       if (!stage8_waits) begin
         due_write_time <= stage8_time;
         due_write_now  <= at_once;
       end else if (at_once || stage8_before_wait) begin
         due_write_time <= stage8_earliest;
-        due_write_now  <= 1'b0;
+        due_write_now  <= 1'b1;
       end else begin
         due_write_time <= stage8_time;
         due_write_now  <= 1'b0;

@@ -27,8 +27,8 @@ module vxp_reorder
   output logic                  rb_hold,
   output logic                  rb_clear_done,
 
-  // Local time
-  input  logic [31:0]           local_ns,
+  // Steady time
+  input  logic [31:0]           steady_ns,
 
   // Buffer write port
   output logic                  buf_wr_valid,
@@ -308,7 +308,7 @@ module vxp_reorder
       marker    <= pay_marker;
       kind      <= pay_type;
       padding   <= pay_padding;
-      arrival   <= local_ns;
+      arrival   <= steady_ns;
     end
 
     assign desc_len[s]       = len;
