@@ -609,8 +609,7 @@ module dunedin_vxp
     .rt_room         (rt_room),
     .steady_ns       (steady_ns),
     .rt_busy         (rt_busy),
-    .rt_clear_done   (rt_clear_done),
-    .ev_at_once      (ev_at_once)
+    .rt_clear_done   (rt_clear_done)
   );
 
   // --------------------------------------------------------------------------
@@ -642,6 +641,7 @@ module dunedin_vxp
     .conf_ok         (conf_ok),
     .conf_flow       (conf_flow),
     .conf_slot       (conf_slot),
+    .conf_gap        (conf_gap),
     .conf_len        (conf_len),
     .conf_sum        (conf_sum),
     .conf_seq        (conf_seq),
@@ -659,7 +659,8 @@ module dunedin_vxp
     .rq_marker       (rq_marker),
     .rq_type         (rq_type),
     .rq_padding      (rq_padding),
-    .rq_ready        (rq_ready)
+    .rq_ready        (rq_ready),
+    .ev_at_once      (ev_at_once)
   );
 
   // ==========================================================================

@@ -34,6 +34,7 @@ module vxp_release_sched
   input  logic         conf_ok,
   input  logic [7:0]   conf_flow,
   input  logic [4:0]   conf_slot,
+  input  logic [2:0]   conf_gap,
   input  logic [10:0]  conf_len,
   input  logic [15:0]  conf_sum,
   input  logic [15:0]  conf_seq,
@@ -52,7 +53,9 @@ module vxp_release_sched
   output logic         rq_marker,
   output logic [6:0]   rq_type,
   output logic         rq_padding,
-  input  logic         rq_ready
+  input  logic         rq_ready,
+
+  output logic         ev_at_once
 );
 
   // --------------------------------------------------------------------------
@@ -193,6 +196,7 @@ module vxp_release_sched
   logic [LANES-1:0]    due_lanes;
   logic [31:0]         pick_row_time [LANES];
   logic [4:0]          pick_row_slot [LANES];
+  logic                pick_row_now  [LANES];
 
   // Row read as an AND-OR mux on a one-hot copy of check_row
   always_comb begin
@@ -251,6 +255,7 @@ module vxp_release_sched
     for (int lane = 0; lane < LANES; lane++) begin
       pick_row_time[lane] <= row_time[lane];
       pick_row_slot[lane] <= row_slot[lane];
+      pick_row_now[lane]  <= row_now[lane];
     end
   end
 
@@ -382,6 +387,41 @@ module vxp_release_sched
       pick_flow <= pick_flow_next;
       pick_slot <= pick_row_slot[pick_lane];
       pick_time <= pick_row_time[pick_lane];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Count of heads released at once
+  // --------------------------------------------------------------------------
+
+  // Confirmations answer the picks in order, so the now flag of each pick
+  // waits here for its confirmation. An expected head (gap 0) whose entry
+  // had the flag set was released at once.
+  localparam int PICKED_BITS = $clog2(UNCONFIRMED_LIMIT);
+
+  logic [UNCONFIRMED_LIMIT-1:0] picked_now;
+  logic [PICKED_BITS-1:0]       picked_write;
+  logic [PICKED_BITS-1:0]       picked_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      picked_write <= '0;
+      picked_read  <= '0;
+      ev_at_once   <= 1'b0;
+    end else begin
+      if (pick_fire) begin
+        picked_write <= picked_write + PICKED_BITS'(1);
+      end
+      if (conf_valid) begin
+        picked_read <= picked_read + PICKED_BITS'(1);
+      end
+      ev_at_once <= conf_valid && conf_ok && (conf_gap == 3'd0) && picked_now[picked_read];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_fire) begin
+      picked_now[picked_write] <= pick_row_now[pick_lane];
     end
   end
 

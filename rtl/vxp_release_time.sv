@@ -52,8 +52,7 @@ module vxp_release_time
 
   output logic [31:0]  steady_ns,
   output logic         rt_busy,
-  output logic         rt_clear_done,
-  output logic         ev_at_once
+  output logic         rt_clear_done
 );
 
   // --------------------------------------------------------------------------
@@ -752,10 +751,8 @@ module vxp_release_time
   always_ff @(posedge clk) begin
     if (rst) begin
       due_write_valid <= 1'b0;
-      ev_at_once      <= 1'b0;
     end else begin
       due_write_valid <= stage8_valid;
-      ev_at_once      <= stage8_valid && stage8_present && !stage8_waits && at_once;
     end
   end
 
