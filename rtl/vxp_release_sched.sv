@@ -94,6 +94,7 @@ module vxp_release_sched
   logic [4:0]  due_slot  [FLOWS];
   logic        due_now   [FLOWS];
   logic        due_valid [FLOWS];
+  logic        due_wait  [FLOWS];
 
   logic                  pick_fire;
   logic [LANE_BITS-1:0]  pick_lane;
@@ -126,12 +127,12 @@ module vxp_release_sched
   end
 
   // --------------------------------------------------------------------------
-  // Wait of each head slot
+  // Wait of heads with a gap
   // --------------------------------------------------------------------------
 
-  // A valid entry always names the head slot of its flow, so the wait of a
-  // head with a gap is kept by slot. Each flag is written with the entry and
-  // clears itself in the cycle that steady time reaches the end of the wait.
+  // A valid entry always names the head slot of its flow, so the end of the
+  // wait is kept by slot. Each slot flag is written with the entry and clears
+  // itself in the cycle that steady time reaches the end of the wait.
   logic [UNTIL_BITS-1:0] slot_until [SLOTS];
   logic [UNTIL_BITS-1:0] slot_ahead [SLOTS];
   logic [SLOTS-1:0]      slot_waiting;
@@ -166,6 +167,23 @@ module vxp_release_sched
   // Numbers from SLOTS up name no slot and read as not waiting
   assign slot_waiting_padded = 32'(slot_waiting);
 
+  // The entry keeps its own copy of the flag, so that the due check reads one
+  // bit of the row and no slot. The sweep clears the copy a cycle after it
+  // checks the row, from the registered slots of that row, so a wait can end
+  // up to two sweeps late.
+  logic [LANES-1:0] checked_waiting;
+  logic [LANES-1:0] wait_over;
+
+  always_ff @(posedge clk) begin
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      if (due_write_valid && due_write_set && (due_write_flow == 8'(flow))) begin
+        due_wait[flow] <= due_write_wait;
+      end else if (wait_over[flow % LANES] && (pick_row == ROW_BITS'(flow / LANES))) begin
+        due_wait[flow] <= 1'b0;
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Due check, one row a cycle ahead of the pick
   // --------------------------------------------------------------------------
@@ -191,6 +209,7 @@ module vxp_release_sched
   logic [4:0]          row_slot  [LANES];
   logic                row_now   [LANES];
   logic                row_valid [LANES];
+  logic                row_wait  [LANES];
   logic [LANES-1:0]    check_raw;
   logic [LANES-1:0]    check_due;
   logic [LANES-1:0]    due_lanes;
@@ -205,11 +224,13 @@ module vxp_release_sched
       row_slot[lane]  = '0;
       row_now[lane]   = 1'b0;
       row_valid[lane] = 1'b0;
+      row_wait[lane]  = 1'b0;
       for (int row = 0; row < ROWS; row++) begin
         row_time[lane]  = row_time[lane]  | ({32{check_select[row]}} & due_time[row * LANES + lane]);
         row_slot[lane]  = row_slot[lane]  | ({5{check_select[row]}} & due_slot[row * LANES + lane]);
         row_now[lane]   = row_now[lane]   | (check_select[row] & due_now[row * LANES + lane]);
         row_valid[lane] = row_valid[lane] | (check_select[row] & due_valid[row * LANES + lane]);
+        row_wait[lane]  = row_wait[lane]  | (check_select[row] & due_wait[row * LANES + lane]);
       end
     end
   end
@@ -224,7 +245,7 @@ module vxp_release_sched
       in_high_page = window_split
                    && (row_time[lane][31:11] == window_high[31:11])
                    && (row_time[lane][10:0] <= window_high[10:0]);
-      check_raw[lane] = row_valid[lane] && !slot_waiting_padded[row_slot[lane]]
+      check_raw[lane] = row_valid[lane] && !row_wait[lane]
                       && (row_now[lane] || !(in_low_page || in_high_page));
     end
   end
@@ -256,6 +277,24 @@ module vxp_release_sched
       pick_row_time[lane] <= row_time[lane];
       pick_row_slot[lane] <= row_slot[lane];
       pick_row_now[lane]  <= row_now[lane];
+    end
+  end
+
+  // Waiting lanes of the checked row, less those written at this edge
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rst) begin
+        checked_waiting[lane] <= 1'b0;
+      end else begin
+        checked_waiting[lane] <= row_valid[lane] && row_wait[lane]
+                              && !(due_write_valid && (due_write_flow == {check_row, LANE_BITS'(lane)}));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_over[lane] = checked_waiting[lane] && !slot_waiting_padded[pick_row_slot[lane]];
     end
   end
 

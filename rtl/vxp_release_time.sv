@@ -83,26 +83,24 @@ module vxp_release_time
 
   // Counts ns of core_clk cycles from the core reset. No capture loads it, so
   // a wait timed on it keeps its length when local time is stepped.
-  localparam logic [31:0] CYCLE_WHOLE_NS  = 32'(CORE_CYCLE_FS / FS_PER_NS);
-  localparam logic [20:0] CYCLE_FRACTION  = 21'(CORE_CYCLE_FS % FS_PER_NS);
-  localparam logic [20:0] FRACTION_MODULO = 21'(FS_PER_NS);
+  localparam logic [31:0] CYCLE_WHOLE_NS = 32'(CORE_CYCLE_FS / FS_PER_NS);
+  localparam logic [19:0] FRACTION_STEP  = 20'(CORE_CYCLE_FS % FS_PER_NS);
+  localparam logic [19:0] FRACTION_BACK  = 20'(FS_PER_NS - CORE_CYCLE_FS % FS_PER_NS);
 
   logic [19:0] steady_fraction;
-  logic [20:0] fraction_sum;
   logic        fraction_carry;
 
-  assign fraction_sum   = {1'b0, steady_fraction} + CYCLE_FRACTION;
-  assign fraction_carry = (fraction_sum >= FRACTION_MODULO);
+  assign fraction_carry = (steady_fraction >= FRACTION_BACK);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       steady_fraction <= 20'd0;
       steady_ns       <= 32'd0;
     end else if (fraction_carry) begin
-      steady_fraction <= 20'(fraction_sum - FRACTION_MODULO);
+      steady_fraction <= steady_fraction - FRACTION_BACK;
       steady_ns       <= steady_ns + CYCLE_WHOLE_NS + 32'd1;
     end else begin
-      steady_fraction <= 20'(fraction_sum);
+      steady_fraction <= steady_fraction + FRACTION_STEP;
       steady_ns       <= steady_ns + CYCLE_WHOLE_NS;
     end
   end
