@@ -707,7 +707,7 @@ module vxp_release_time
   logic [4:0]  stage8_slot;
   logic        stage8_waits;
   logic        stage8_pending;
-  logic [31:0] stage8_until;
+  logic [31:0] stage8_until_ns;
   logic [31:0] stage8_earliest;
   logic [31:0] stage8_time;
   logic [31:0] stage8_ahead;
@@ -728,7 +728,7 @@ module vxp_release_time
       stage8_slot        <= stage7.slot;
       stage8_waits       <= stage7.waits;
       stage8_pending     <= stage7.pending;
-      stage8_until       <= stage7.until_ns;
+      stage8_until_ns    <= stage7.until_ns;
       stage8_earliest    <= stage7.earliest;
       stage8_time        <= stage7.base + stage7_offset;
       stage8_ahead       <= stage7.base + stage7_offset - local_ns_lead;
@@ -764,7 +764,7 @@ module vxp_release_time
       due_write_set   <= stage8_present;
       due_write_slot  <= stage8_slot;
       due_write_wait  <= stage8_pending;
-      due_write_until <= stage8_until;
+      due_write_until <= stage8_until_ns;
       if (!stage8_waits) begin
         due_write_time <= stage8_time;
         due_write_now  <= at_once;
