@@ -16,6 +16,7 @@ FINAL_RC_DIR = $(PNR_DIR)/rc_final
 include tools/synth.mk
 include tools/pnr.mk
 include tests/lanes/lanes.mk
+include tests/ptp_time/ptp_time.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -50,11 +51,12 @@ ci-flow: synth floorplan ir global
 
 # The test command: the function checks of sign-off on the block and on the
 # 1.25 GHz speed grade, the sustained-rate runs at 4 and 8 release lanes, the
-# flow through placement with its own checks, the equivalence of the placed
-# netlist with the RTL and the early sign-off of the placed DEF. Every step
-# runs whatever failed before it, and the last line counts them.
-CI_STEPS = ci-function ci-1g25-function lanes late-copies row-bursts ci-flow place equiv-layout \
-  ci-early check-floorplan check-floorplan-bad ci-own-bad
+# unit bench of local time, the flow through placement with its own checks,
+# the equivalence of the placed netlist with the RTL and the early sign-off of
+# the placed DEF. Every step runs whatever failed before it, and the last
+# line counts them.
+CI_STEPS = ci-function ci-1g25-function lanes late-copies row-bursts ptp-time ci-flow place \
+  equiv-layout ci-early check-floorplan check-floorplan-bad ci-own-bad
 CI_OUT  ?= build/ci
 
 .PHONY: ci ci-function ci-early ci-own-bad print-tools
@@ -192,6 +194,29 @@ own-checks: $(OWN_LAYOUT)/6_final.gds $(FINAL_SPEF)
 	tools/scan_shift.sh $(OWN_LAYOUT)/dunedin_vxp.v $(OWN_LAYOUT)/scan_chains.txt || status=1; \
 	tools/reset_check.sh $(OWN_LAYOUT)/dunedin_vxp.v || status=1; \
 	exit $$status
+
+# The hand-off SPEF of each corner against the parasitics that sign-off
+# extracted for the same layout, after make handoff and a sign-off run with
+# the slack group; it builds nothing. The router's own extraction of the
+# final layout must fail the comparison.
+SIGNOFF_PARASITICS ?= build/signoff/dunedin_vxp/parasitics
+
+.PHONY: handoff-parasitics handoff-parasitics-bad
+handoff-parasitics:
+	status=0; \
+	for corner in SS TT FF; do \
+	  echo "$$corner:"; \
+	  python3 scripts/spef_compare.py $(HANDOFF_DIR)/dunedin_vxp_$$corner.spef \
+	    $(SIGNOFF_PARASITICS)/$$corner.spef || status=1; \
+	done; \
+	exit $$status
+
+handoff-parasitics-bad:
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	! python3 scripts/spef_compare.py $(PNR_DIR)/6_final.spef $(SIGNOFF_PARASITICS)/SS.spef \
+	  > $(HANDOFF_CHECK_DIR)/parasitics_bad.log
+	cat $(HANDOFF_CHECK_DIR)/parasitics_bad.log
+	grep -q "^spef_compare FAIL: .*total capacitance" $(HANDOFF_CHECK_DIR)/parasitics_bad.log
 
 # Hold cells and worst hold slack by endpoint group, in both modes at three
 # corners. Without HOLD_GROUPS_SPEF the wires are estimated from placement.
