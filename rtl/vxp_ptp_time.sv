@@ -43,6 +43,18 @@ module vxp_ptp_time (
 
   localparam int ITERATIONS = 17;
 
+  // Trim of the increment. It carries 8 fraction bits below the 2^-24 ns of
+  // the counter, so one step is 2^-32 ns a cycle (0.26 ns over 1 s).
+  localparam int FINE_BITS = 8;
+
+  // A capture error below 2^25 units (2 ns) is within the noise of two loads
+  // (1 ns of tod_time truncation and up to a core_clk period of synchronizer
+  // phase), so it leaves the increment alone. An error of 2^44 units (1 ms)
+  // or more is a step of PTP time at any countable interval.
+  localparam int ERROR_FLOOR_BIT   = 25;
+  localparam int ERROR_CEILING_BIT = 44;
+  localparam int QUOTIENT_BITS     = 21;
+
   // --------------------------------------------------------------------------
   // ptp_clk side
   // --------------------------------------------------------------------------
@@ -273,18 +285,32 @@ module vxp_ptp_time (
   // Local time counter
   // --------------------------------------------------------------------------
 
-  logic [55:0] counter;
-  logic [55:0] counter_next;
-  logic [25:0] increment;
-  logic [31:0] load_error;
-  logic        trim;
-  logic [31:0] error_ns;
-  logic [6:0]  error_clamped;
-  logic [25:0] increment_trimmed;
-  logic [31:0] local_ns_mid;
-  logic [2:0]  load_delay;
+  logic [55:0]          counter;
+  logic [55:0]          counter_next;
+  logic [25:0]          increment;
+  logic [FINE_BITS-1:0] increment_fine;
+  logic [FINE_BITS-1:0] fine_phase;
+  logic [FINE_BITS:0]   fine_sum;
+  logic [25:0]          increment_added;
+  logic [31:0]          local_ns_mid;
+  logic [2:0]           load_delay;
 
-  assign counter_next = counter + 56'(increment);
+  // The fine bits accumulate on their own, and each carry raises the next
+  // cycle's addend by one unit. The addend is a register, so the counter and
+  // media phase adders are no deeper than with a plain increment, and all
+  // three add the same amount, which keeps media time on local time.
+  assign fine_sum     = {1'b0, fine_phase} + {1'b0, increment_fine};
+  assign counter_next = counter + 56'(increment_added);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fine_phase      <= '0;
+      increment_added <= INCREMENT_NOMINAL;
+    end else begin
+      fine_phase      <= fine_sum[FINE_BITS-1:0];
+      increment_added <= increment + 26'(fine_sum[FINE_BITS]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -296,43 +322,127 @@ module vxp_ptp_time (
     end
   end
 
-  // Error of the free-running count at the load, in whole ns
+  // --------------------------------------------------------------------------
+  // Increment trim
+  // --------------------------------------------------------------------------
+
+  logic [31:0]              interval_count;
+  logic [31:0]              interval_length;
+  logic [55:0]              counter_free;
+  logic [55:0]              load_error;
+  logic [55:0]              error_magnitude;
+  logic                     error_small;
+  logic                     error_large;
+  logic                     error_negative;
+  logic                     trim_subtract;
+  logic                     trim_check;
+  logic                     trim_divide;
+  logic                     trim_sum;
+  logic                     trim_write;
+  logic [4:0]               divide_count;
+  logic [52:0]              remainder;
+  logic [52:0]              remainder_next;
+  logic [33:0]              trial;
+  logic [QUOTIENT_BITS-1:0] quotient;
+  logic [25+FINE_BITS:0]    increment_trimmed;
+
+  // Core cycles between loads, held at all ones past 2^32 - 1 (3.8 s)
   always_ff @(posedge clk) begin
-    if (rst || ptp_reset_sync) begin
-      trim <= 1'b0;
-    end else begin
-      trim <= load && time_valid && (load_delay == 3'd0);
+    if (rst) begin
+      interval_count <= 32'd0;
+    end else if (load) begin
+      interval_count <= 32'd1;
+    end else if (interval_count != '1) begin
+      interval_count <= interval_count + 32'd1;
     end
   end
 
+  // Free-running count and interval at the load
   always_ff @(posedge clk) begin
     if (load) begin
-      load_error <= 32'(({load_linear, load_fraction} - counter_next + 56'h0000_0000_80_0000) >> 24);
+      counter_free    <= counter_next;
+      interval_length <= interval_count;
     end
   end
 
-  always_comb begin
-    error_ns = load_error;
-    if ($signed(error_ns) > 32'sd63) begin
-      error_clamped = 7'sd63;
-    end else if ($signed(error_ns) < -32'sd63) begin
-      error_clamped = -7'sd63;
+  // Trim sequence
+  always_ff @(posedge clk) begin
+    if (rst || ptp_reset_sync) begin
+      trim_subtract <= 1'b0;
+      trim_check    <= 1'b0;
+      trim_divide   <= 1'b0;
+      trim_sum      <= 1'b0;
+      trim_write    <= 1'b0;
+      divide_count  <= 5'd0;
     end else begin
-      error_clamped = error_ns[6:0];
+      trim_subtract <= load && time_valid && (load_delay == 3'd0);
+      trim_check    <= trim_subtract;
+      trim_sum      <= trim_divide && (divide_count == 5'd0);
+      trim_write    <= trim_sum && !quotient[QUOTIENT_BITS-1];
+      if (trim_check) begin
+        trim_divide  <= !error_small && !error_large && (interval_length != '1);
+        divide_count <= 5'(QUOTIENT_BITS - 1);
+      end else if (trim_divide) begin
+        trim_divide  <= (divide_count != 5'd0);
+        divide_count <= divide_count - 5'd1;
+      end
     end
-    increment_trimmed = increment + {{19{error_clamped[6]}}, error_clamped};
+  end
+
+  // Error of the free-running count, in 2^-24 ns
+  always_ff @(posedge clk) begin
+    if (trim_subtract) begin
+      load_error <= {load_linear, load_fraction} - counter_free;
+    end
+  end
+
+  // The ones' complement stands in for the magnitude of a negative error,
+  // one unit of 2^-24 ns short.
+  assign error_magnitude = load_error ^ {56{load_error[55]}};
+  assign error_small     = (error_magnitude[55:ERROR_FLOOR_BIT] == '0);
+  assign error_large     = (error_magnitude[55:ERROR_CEILING_BIT] != '0);
+
+  // Divide the error by the interval, giving the frequency error in
+  // 2^-32 ns a cycle. The divisor is interval_length x 2^20 and the first
+  // quotient bit has weight 2^20, so a set first bit marks an error of 4,096
+  // units of 2^-24 ns a cycle (275 ppm) or more. That is more than the trim
+  // range can explain, so it is taken as a step of PTP time and not trimmed.
+  assign trial          = {1'b0, remainder[52:20]} - {2'b0, interval_length};
+  assign remainder_next = trial[33] ? remainder : {trial[32:0], remainder[19:0]};
+
+  always_ff @(posedge clk) begin
+    if (trim_check) begin
+      error_negative <= load_error[55];
+      remainder      <= {1'b0, error_magnitude[ERROR_CEILING_BIT-1:0], 8'd0};
+      quotient       <= '0;
+    end else if (trim_divide) begin
+      remainder <= remainder_next << 1;
+      quotient <= {quotient[QUOTIENT_BITS-2:0], ~trial[33]};
+    end
+  end
+
+  // Add the frequency error, then hold the increment within its range
+  always_ff @(posedge clk) begin
+    if (trim_sum) begin
+      if (error_negative) begin
+        increment_trimmed <= {increment, increment_fine} - (26+FINE_BITS)'(quotient);
+      end else begin
+        increment_trimmed <= {increment, increment_fine} + (26+FINE_BITS)'(quotient);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      increment <= INCREMENT_NOMINAL;
-    end else if (trim) begin
-      if (increment_trimmed < INCREMENT_LOW) begin
-        increment <= INCREMENT_LOW;
-      end else if (increment_trimmed > INCREMENT_HIGH) begin
-        increment <= INCREMENT_HIGH;
+      increment      <= INCREMENT_NOMINAL;
+      increment_fine <= '0;
+    end else if (trim_write) begin
+      if (increment_trimmed < {INCREMENT_LOW, FINE_BITS'(0)}) begin
+        {increment, increment_fine} <= {INCREMENT_LOW, FINE_BITS'(0)};
+      end else if (increment_trimmed > {INCREMENT_HIGH, FINE_BITS'(0)}) begin
+        {increment, increment_fine} <= {INCREMENT_HIGH, FINE_BITS'(0)};
       end else begin
-        increment <= increment_trimmed;
+        {increment, increment_fine} <= increment_trimmed;
       end
     end
   end
@@ -378,10 +488,10 @@ module vxp_ptp_time (
   logic [40:0] phase_90k_wrap;
   logic [40:0] phase_48k_wrap;
 
-  assign phase_90k_sum  = phase_90k + 40'(increment);
-  assign phase_48k_sum  = phase_48k + 40'(increment);
-  assign phase_90k_wrap = {1'b0, phase_90k} + 41'(increment) - {1'b0, TICK_90K};
-  assign phase_48k_wrap = {1'b0, phase_48k} + 41'(increment) - {1'b0, TICK_48K};
+  assign phase_90k_sum  = phase_90k + 40'(increment_added);
+  assign phase_48k_sum  = phase_48k + 40'(increment_added);
+  assign phase_90k_wrap = {1'b0, phase_90k} + 41'(increment_added) - {1'b0, TICK_90K};
+  assign phase_48k_wrap = {1'b0, phase_48k} + 41'(increment_added) - {1'b0, TICK_48K};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -439,5 +549,10 @@ module vxp_ptp_time (
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    (increment >= INCREMENT_LOW) && (increment <= INCREMENT_HIGH));
+
+  // The trim sequence ends 25 cycles after its load, and tod_sync's spacing
+  // leaves at least 35 cycles to the next load.
+  assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (ptp_reset_sync !== 1'b0))
+                   !(load && (trim_subtract || trim_check || trim_divide || trim_sum || trim_write)));
 
 endmodule
