@@ -291,13 +291,14 @@ module vxp_ptp_time (
   logic [FINE_BITS-1:0] increment_fine;
   logic [FINE_BITS-1:0] fine_phase;
   logic [FINE_BITS:0]   fine_sum;
+  logic                 fine_carry;
   logic [25:0]          increment_added;
   logic [31:0]          local_ns_mid;
   logic [2:0]           load_delay;
 
-  // The fine bits accumulate on their own, and each carry raises the next
-  // cycle's addend by one unit. The addend is a register, so the counter and
-  // media phase adders are no deeper than with a plain increment, and all
+  // The fine bits accumulate on their own, and each carry raises the addend
+  // by one unit two cycles later. The addend is a register, so the counter
+  // and media phase adders are no deeper than with a plain increment, and all
   // three add the same amount, which keeps media time on local time.
   assign fine_sum     = {1'b0, fine_phase} + {1'b0, increment_fine};
   assign counter_next = counter + 56'(increment_added);
@@ -305,10 +306,12 @@ module vxp_ptp_time (
   always_ff @(posedge clk) begin
     if (rst) begin
       fine_phase      <= '0;
+      fine_carry      <= 1'b0;
       increment_added <= INCREMENT_NOMINAL;
     end else begin
       fine_phase      <= fine_sum[FINE_BITS-1:0];
-      increment_added <= increment + 26'(fine_sum[FINE_BITS]);
+      fine_carry      <= fine_sum[FINE_BITS];
+      increment_added <= increment + 26'(fine_carry);
     end
   end
 
@@ -326,15 +329,20 @@ module vxp_ptp_time (
   // Increment trim
   // --------------------------------------------------------------------------
 
-  logic [31:0]              interval_count;
+  logic [15:0]              interval_low;
+  logic [15:0]              interval_high;
+  logic                     interval_carry;
+  logic                     interval_over;
   logic [31:0]              interval_length;
   logic [55:0]              counter_free;
+  logic [28:0]              error_low;
   logic [55:0]              load_error;
   logic [55:0]              error_magnitude;
   logic                     error_small;
   logic                     error_large;
   logic                     error_negative;
   logic                     trim_subtract;
+  logic                     trim_borrow;
   logic                     trim_check;
   logic                     trim_divide;
   logic                     trim_sum;
@@ -346,14 +354,25 @@ module vxp_ptp_time (
   logic [QUOTIENT_BITS-1:0] quotient;
   logic [25+FINE_BITS:0]    increment_trimmed;
 
-  // Core cycles between loads, held at all ones past 2^32 - 1 (3.8 s)
+  // Core cycles between loads, in two halves. The carry into the upper half
+  // is decoded a cycle early to keep the count off the critical path, and
+  // interval_over marks an interval of 2^32 cycles (3.8 s) or more.
   always_ff @(posedge clk) begin
     if (rst) begin
-      interval_count <= 32'd0;
+      interval_low   <= 16'd0;
+      interval_high  <= 16'd0;
+      interval_carry <= 1'b0;
+      interval_over  <= 1'b0;
     end else if (load) begin
-      interval_count <= 32'd1;
-    end else if (interval_count != '1) begin
-      interval_count <= interval_count + 32'd1;
+      interval_low   <= 16'd1;
+      interval_high  <= 16'd0;
+      interval_carry <= 1'b0;
+      interval_over  <= 1'b0;
+    end else begin
+      interval_low   <= interval_low + 16'd1;
+      interval_high  <= interval_high + 16'(interval_carry);
+      interval_carry <= (interval_low == 16'hfffe);
+      interval_over  <= interval_over || (interval_carry && (interval_high == 16'hffff));
     end
   end
 
@@ -361,7 +380,7 @@ module vxp_ptp_time (
   always_ff @(posedge clk) begin
     if (load) begin
       counter_free    <= counter_next;
-      interval_length <= interval_count;
+      interval_length <= interval_over ? '1 : {interval_high, interval_low};
     end
   end
 
@@ -369,6 +388,7 @@ module vxp_ptp_time (
   always_ff @(posedge clk) begin
     if (rst || ptp_reset_sync) begin
       trim_subtract <= 1'b0;
+      trim_borrow   <= 1'b0;
       trim_check    <= 1'b0;
       trim_divide   <= 1'b0;
       trim_sum      <= 1'b0;
@@ -376,7 +396,8 @@ module vxp_ptp_time (
       divide_count  <= 5'd0;
     end else begin
       trim_subtract <= load && time_valid && (load_delay == 3'd0);
-      trim_check    <= trim_subtract;
+      trim_borrow   <= trim_subtract;
+      trim_check    <= trim_borrow;
       trim_sum      <= trim_divide && (divide_count == 5'd0);
       trim_write    <= trim_sum && !quotient[QUOTIENT_BITS-1];
       if (trim_check) begin
@@ -389,10 +410,13 @@ module vxp_ptp_time (
     end
   end
 
-  // Error of the free-running count, in 2^-24 ns
+  // Error of the free-running count, in 2^-24 ns, over two cycles
   always_ff @(posedge clk) begin
     if (trim_subtract) begin
-      load_error <= {load_linear, load_fraction} - counter_free;
+      error_low <= {1'b0, load_linear[3:0], load_fraction} - {1'b0, counter_free[27:0]};
+    end
+    if (trim_borrow) begin
+      load_error <= {load_linear[31:4] - counter_free[55:28] - 28'(error_low[28]), error_low[27:0]};
     end
   end
 
@@ -417,7 +441,7 @@ module vxp_ptp_time (
       quotient       <= '0;
     end else if (trim_divide) begin
       remainder <= remainder_next << 1;
-      quotient <= {quotient[QUOTIENT_BITS-2:0], ~trial[33]};
+      quotient  <= {quotient[QUOTIENT_BITS-2:0], ~trial[33]};
     end
   end
 
@@ -550,9 +574,10 @@ module vxp_ptp_time (
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    (increment >= INCREMENT_LOW) && (increment <= INCREMENT_HIGH));
 
-  // The trim sequence ends 25 cycles after its load, and tod_sync's spacing
+  // The trim sequence ends 26 cycles after its load, and tod_sync's spacing
   // leaves at least 35 cycles to the next load.
   assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (ptp_reset_sync !== 1'b0))
-                   !(load && (trim_subtract || trim_check || trim_divide || trim_sum || trim_write)));
+                   !(load && (trim_subtract || trim_borrow || trim_check || trim_divide || trim_sum ||
+                              trim_write)));
 
 endmodule
