@@ -114,8 +114,9 @@ parser          Ethernet, IPv4, UDP and RTP checks, UDP checksum, field extract,
 ingress_align   byte realignment of the payload to word lane 0 (offset 0 to 47)
 reorder         receive context RMW pipeline, free list, slot descriptors, flush hold
 buffer          three banks of three 256x128 macros, word-striped, write queue
-release_time    release time of each head, release context, 500 ns wait
-release_sched   due table, RELEASE_LANES flows examined per cycle, pick, release queue
+release_time    steady time, release time and wait end of each head, release context
+release_sched   due table, wait of each head slot, RELEASE_LANES flows per cycle, pick
+                and release queue, count of packets released at once
 ptp_time        tod_time capture, crossing into core_clk, local time and media clocks
 repack          template merge, sequence rewrite, IPv4 and UDP checksums
 egress_align    byte realignment of the payload behind the new header
@@ -181,7 +182,7 @@ timestamp  32     RTP timestamp
 marker     1      RTP M bit
 type       7      RTP payload type
 padding    1      RTP P bit
-arrival    32     local time at the last word
+arrival    32     steady time at the last word (section 7.1)
 =========  =====  ===============================================================
 
 6 Reorder window
@@ -244,6 +245,13 @@ reorder no earlier. The message model shows why the order matters: when a
 release access may pass a queued link, a head whose 500 ns wait has just
 ended leaves ahead of a packet that already arrived, and that packet is then
 dropped as late.
+
+Links wait in a link queue of 24 entries, one for each slot. Every queued
+link owns a slot, so the queue cannot fill and never holds the fabric back.
+The head of the queue is held in registers, which keeps the array out of the
+issue decision. Up to 29 requests can wait (24 links, 4 picks and one
+configuration access), and each carries a 6-bit arrival stamp that sets its
+order.
 
 The SRAM has one port, and an access uses it twice, as the table below shows
 for an access issued in cycle t.
@@ -417,6 +425,12 @@ a ptp_clk reset, after which the first capture is discarded. At power-up both
 resets are applied, so there too the first capture is discarded and the
 second sets time valid.
 
+Steady time is a 32-bit count of ns kept in release_time. It starts at 0 at
+the core_clk reset and adds the nominal core_clk period each cycle (888,889
+fs, with a 20-bit fraction in fs). No capture loads it and it is not trimmed,
+so it runs at the rate of core_clk. It times the 500 ns wait of section 7.2
+and nothing else.
+
 7.2 Release time of a head
 --------------------------
 
@@ -432,11 +446,13 @@ limit, T lies within 4 ns of the TR offset plus the local time at which the
 media clock reaches ts. Any other head is released at next_release + d x
 interval, where d is the head's gap.
 
-A head that is not the expected packet (d > 0) is released no earlier than
-500 ns after its arrival, so that a packet still crossing the fabric can fill
-the gap. When time is not valid, or the release time is more than 2000 ns
-ahead, an expected head (d = 0) is released at once and counted, and any
-other head is released at its arrival plus 500 ns.
+A head that is not the expected packet (d > 0) waits 500 ns of steady time
+from its arrival, so that a packet still crossing the fabric can fill the
+gap. No capture shortens or lengthens the wait. When time is not valid, or
+the release time is more than 2000 ns ahead, an expected head (d = 0) is
+released at once, and any other head is released when its wait ends.
+Otherwise a head with d > 0 is released at T in local time, but not before
+its wait ends in steady time.
 
 A flow holds at most 8 packets, so a paced flow's packets must arrive no
 more than 8 intervals before their release times. A packet beyond that is
@@ -445,30 +461,53 @@ dropped beyond the window (counter 0x01B).
 7.3 Due table, sweep and pick
 -----------------------------
 
-The due table has one entry in flops for each flow: 32 bits of time, the
-head slot, a now flag and a valid bit. An entry is due when it is valid and
-the now flag is set, or time - local_time <= 0, or time - local_time > 2000
-(signed). The table is read as 256/RELEASE_LANES rows of RELEASE_LANES flows.
-The due check compares one row with local time a cycle ahead of the pick.
-The pick chooses one due flow per cycle by rotating priority and is the only
-single-cycle loop in the block. The sweep holds on a row while the row has a
-due flow not yet picked and the release queue has room, where room counts
-picks still on their way to reorder. A pick invalidates the entry and sends
-the flow, slot and time to reorder. A confirmed release enters the release
-queue, which holds 16 entries (32 at RELEASE_LANES = 4) so that flows sharing
-one row keep egress busy. While mac_ready is low, confirmed packets beyond
-the queue's 16 (32) may wait in the egress pipeline, and their number is
-free.
+The due table has one entry in flops for each flow: 32 bits of time, the head
+slot, a now flag, a wait flag and a valid bit. An entry is due when it is
+valid, its wait flag is clear, and either the now flag is set or
+time - local_time <= 0 or time - local_time > 2000 (signed). The table is read as
+256/RELEASE_LANES rows of RELEASE_LANES flows. The due check compares one row
+with local time a cycle ahead of the pick. The pick chooses one due flow per
+cycle by rotating priority and is the only single-cycle loop in the block.
+The sweep holds on a row while the row has a due flow not yet picked and the
+release queue has room, where room counts picks still on their way to
+reorder. A pick invalidates the entry and sends the flow, slot and time to
+reorder. A confirmed release enters the release queue, which holds 16 entries
+(32 at RELEASE_LANES = 4) so that flows sharing one row keep egress busy.
+While mac_ready is low, confirmed packets beyond the queue's 16 (32) may wait
+in the egress pipeline, and their number is free.
+
+The head notification sets the now flag of an expected head released at
+once, and of a head with a gap where the wait decides its release (time not
+valid, T more than 2000 ns ahead, or T before the end of the wait). An entry
+of the second kind holds the end of the wait in local time, and every other
+entry holds T. The wait flag is set when a head with a gap is still within
+its wait at the notification.
+
+The end of the wait of each head slot is kept in a table of 24 entries, as
+10 bits of steady time compared modulo 1024 ns, with a flag that clears in
+the cycle that steady time reaches the end. The head notification writes the
+slot's entry and the due entry's wait flag together. The sweep clears the
+wait flag of a due entry in the cycle after it checks the row and finds the
+wait over. A head with a gap is therefore picked no earlier than 500 ns of
+steady time after its arrival, and at most two sweeps of the occupied rows
+after the end of its wait or its release time, whichever is later.
 
 While the release queue has room, a due head is picked within one sweep of
 the occupied rows, so a packet whose release time has passed leaves within
-400 ns of the later of its release time and its arrival, unless other
-released packets stand before it at the MAC.
+400 ns of the later of its release time and its arrival (for a head with a
+gap, the end of its wait), unless other released packets stand before it at
+the MAC.
+
+A confirmed release of an expected head whose entry had the now flag set is
+counted in 0x01E. Picks are confirmed in the order they are made, so the now
+flag of each unconfirmed pick (at most 4) is kept until its release access.
+A head that a flush frees before its release access is not counted.
 
 At a confirmed release, next_release in the release context becomes the base
-time plus the interval. The base time is the time in the head's due entry,
-which is the release time T, also when the head was released at once, or the
-arrival + 500 ns where the 500 ns floor set the release of a head with a gap.
+time plus the interval. The base time is the time in the head's due entry.
+That is the release time T, also for an expected head released at once. For
+a head with a gap whose release the wait decided, it is the end of the wait
+converted to local time at the head notification.
 The position becomes 0 after a marker, else position + 1 + d, modulo 2^14,
 so a frame of a paced flow holds at most 16,384 packets. Per-packet flows
 keep position 0.
