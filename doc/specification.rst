@@ -769,9 +769,8 @@ cycle of an access that wrote nothing, it stands 3 cycles behind the access
 before it. The write-back of that access then falls on the cycle of the next
 issue, every later access moves one cycle, and the port serves one access
 every 3 cycles until an access without a write-back or an empty queue
-breaks the pattern. fab_ready falls when the link queue holds 3 entries. The
-same lock also appears without late copies when 5-word packets of one
-due-table row are released in bursts.
+breaks the pattern. The same lock also appears without late copies when
+5-word packets of one due-table row are released in bursts.
 
 Release 1.1 refuses an issue exactly 3 cycles after any access (section
 6.4). Whether an access writes back is known only in its modify stage, too
@@ -798,24 +797,44 @@ Late copies    4 words,     4 words,     8 words,     27 words,    27 words,
 =============  ===========  ===========  ===========  ===========  ===========
 
 Bursts of one due-table row (flows 0 to 7, every packet of a group due at
-once) keep line rate at 4, 5 and 6 words in release 1.1. In release 1.0 the
-5-word bursts reach 952 to 990 words per 1000 cycles. The pick queue of
-reorder holds 4 picks, so no more than 4 releases meet the port in
-consecutive cycles, and 4-word bursts stay at line rate in both releases.
-make eco-late-copies and make eco-row-bursts run these cases on release
-1.1, and test one_row keeps 1000 words per 1000 cycles at 4 and 8 release
-lanes.
+once) keep line rate at 4, 5 and 6 words, at 4 and 8 release lanes, while
+each group falls due no later than one group time after its last word (28.4
+ns at 4 words, 35.6 ns at 5 words, 42.7 ns at 6 words). The releases of the
+row then hold the receive context port for up to 16 cycles, and the links
+that arrive meanwhile wait in the link queue, which never holds the fabric
+back (section 6.4). A group that falls due later keeps two groups and the
+group being sent in the buffer. That is more than the 20 slots above the
+reserve, so fab_ready falls for slots (section 15.3), and line rate is
+measured over the groups that arrive before 20 packets are held. In release
+1.0 the 5-word bursts reach 952 to 990 words per 1000 cycles.
+
+The make targets below run these cases outside sign-off's bench, and test
+one_row keeps 1000 words per 1000 cycles at 4 and 8 release lanes.
+
+=================  ================================================================
+Target             Runs
+=================  ================================================================
+make late-copies   test min_packets at 0, 10, 20, 30 and 50% late copies, each
+                   required at 1000 words per 1000 cycles
+make row-bursts    bursts of one due-table row at 4, 5 and 6 words with leads of
+                   6 to 8 packets at seeds 1 to 3, and test row_phases at each of
+                   its phases
+make lanes         one_row and workload at 4 and 8 release lanes, and gap_wait,
+                   flush_count and row_phases at 4 lanes as well
+=================  ================================================================
 
 15.3 Slots and the fab_ready reserve
 ------------------------------------
 
 fab_ready is low while 4 or fewer slots are free. The reserve of 4 slots
-covers the packets that are already past fab_ready when it falls. A packet
-that still finds no slot is dropped and counted. The 24 slots hold 683 ns of
-packets at line rate, which covers the 500 ns of fabric reordering. Flows
-whose release times lie further ahead hold their slots longer and
-back-pressure the fabric through fab_ready, up to the 8 packets that one
-flow can hold (section 7.2).
+covers the packets that are already past fab_ready when it falls. The link
+queue never lowers fab_ready, because it has an entry for every slot (section
+6.4), and test row_phases checks at the pins that fab_ready falls in its
+bursts only while 20 or more packets are held. A packet that still finds no
+slot is dropped and counted. The 24 slots hold 683 ns of packets at line
+rate, which covers the 500 ns of fabric reordering. Flows whose release times
+lie further ahead hold their slots longer and back-pressure the fabric
+through fab_ready, up to the 8 packets that one flow can hold (section 7.2).
 
 15.4 Outline area
 -----------------
@@ -850,9 +869,9 @@ from these figures, and is fixed at RTL freeze.
 16 RTL freeze
 =============
 
-The RTL is frozen at commit 9709c13, the RTL from which every layout since
-run H has been built. From then on an RTL change needs a reason from a
-report, a review or a failing test, and is recorded with it.
+The RTL was frozen at commit 9709c13 for release 1.0. From then on an RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded with it.
 
 The outline is fixed with the freeze. It follows from the 52% starting
 utilization of section 15.4 and is given below in um, with the origin at the
@@ -873,21 +892,52 @@ The floorplan holds these dimensions as constants, so a later netlist
 cannot move the outline, and the floorplan check fails on any other die.
 Sign-off's goal die_area_um2 bounds the bounding box at 104,352 um2.
 
-Release 1.1 changes the RTL by a functional ECO on release 1.0's routed
-database, for the late-copies miss of section 15.2. The frozen RTL and the
-layout scripts stay as they are, so that make still rebuilds release 1.0.
-The RTL change (``eco/rtl.patch``, one term of the issue rule of reorder)
-and the bench change (``eco/bench.patch``, cases added and bars raised
-only) are patches that make applies to copies under the build folder.
+Release 1.1 changed the RTL by a functional ECO on release 1.0's routed
+database, for the late-copies miss of section 15.2. Its RTL patch (one term
+of the issue rule of reorder, section 6.4) and its bench patch (cases added
+and bars raised only) are merged into rtl/ and tb/. The patches and scripts
+of that ECO stay in eco/ and run at tag v1.1.1, outside the build.
+
+Release 1.1.2 is the RTL in rtl/ with the bench in tb/, laid out anew in the
+outline above. Against release 1.1.1 it times the reorder wait on steady
+time and counts 0x01E at the confirmed release (section 7), queues a link
+for every slot (section 6.4), samples register 0x007 once for both its fields
+and counts each dropped packet in its first failing check (Dunedin-VXP
+interface, sections 3.2 and 9).
 
 17 Verification
 ===============
 
 The testbench drives the port at its pins only and checks every output
 packet, response and counter against a reference model of this
-specification. Sign-off runs its twelve tests in the simulator, on the RTL,
-on the netlists and on every drawn mutant. The bench names no signal inside
-the design, because those names do not exist in a netlist.
+specification. Sign-off runs its twelve bench runs in the simulator, on the
+RTL, on the netlists and on every drawn mutant. The bench names no signal
+inside the design, because those names do not exist in a netlist.
+
+Five of the runs carry a second test, named by the option +then. It starts
+from both resets once the first test has passed, and the run passes only if
+both do. The pairs are listed below.
+
+===========  ===========  ==========================================================
+First test   Second test  Checks
+===========  ===========  ==========================================================
+one_row      row_phases   bursts of one due-table row at 4 words due 15 ns before
+                          and 0, 15 and 30 ns after group 0's last word, and at 5
+                          words due 15 ns after it (sections 15.2 and 15.3)
+config       hdr_writes   header registers, templates and offsets written under a
+                          stream of 2 to 5-word packets released at once, every
+                          field of a packet from one write (interface section 9)
+errors       drop_order   142 frames, each check alone and adjacent pairs in both
+                          orders, each counted in its first failing check
+                          (interface section 3.2)
+no_time      flush_count  a flush 5 to 19 cycles after the last word of an
+                          expected head released at once, with 0x01E moving with
+                          0x012 (section 7.3)
+ptp_reset    gap_wait     heads with a gap across the first load of local time
+                          after power-up and across PTP steps of +5 us, -5 us and
+                          -300 us, each leaving after the packets that fill its
+                          gap with none dropped as late (section 7.2)
+===========  ===========  ==========================================================
 
 17.1 Race checks
 ----------------
@@ -897,22 +947,27 @@ change of timing elsewhere can move them apart without any check failing.
 Each such case therefore counts, at the pins, the runs that reached it, and
 fails when the count is 0. The cases are listed below.
 
-===========  ================================================================
-Case         Counted when
-===========  ================================================================
-flush        the flushed head was not sent, and the flush request was
-             accepted within 15 ns of the head's release time
-core reset   a linked head of flows 40 to 47 is still waiting when core_rst_n
-             falls, so its due entry is valid
-one row      every burst leaves from exactly the flows of due-table row 0,
-             one packet each, at 4 or 8 release lanes
-late copy    (release 1.1 bench, test config) a receive context read was
-             held behind the link of a late copy, and the reads went on at
-             least 5 cycles past the first one that was not held
-===========  ================================================================
+============  ================================================================
+Case          Counted when
+============  ================================================================
+flush         the flushed head was not sent, and the flush request was
+              accepted within 15 ns of the head's release time
+core reset    a linked head of flows 40 to 47 is still waiting when core_rst_n
+              falls, so its due entry is valid
+one row       every burst leaves from exactly the flows of due-table row 0,
+              one packet each, at 4 or 8 release lanes
+late copy     (test config) a receive context read was held behind the link
+              of a late copy, and the reads went on at least 5 cycles past the
+              first one that was not held
+flush count   a flush 5 to 19 cycles after the last word of a head released
+              at once freed that head before its release
+header write  a packet left between a write of a header register, template or
+              offset and its response, carrying the value from before the
+              write
+============  ================================================================
 
-The test options race_shift_ns and lanes move both races out of their
-windows or set the release lane count of the one-row case.
+The test option race_shift_ns moves the flush and core reset races out of
+their windows, and lanes sets the release lane count of the one-row case.
 
 17.2 Mutants that no input shows
 --------------------------------
@@ -1033,6 +1088,32 @@ input that this specification allows.
        window, so it is discarded. At most it holds a release-queue credit
        for a few cycles.
 
+17.4 Unit testbench of local time
+---------------------------------
+
+A top-level run cannot reach capture intervals of seconds, so ptp_time has a
+testbench of its own, run by make ptp-time outside sign-off. It checks local
+time and both media times against true PTP time. ptp_clk runs at exactly 4
+ns, tod_time holds the true time at every ptp_clk edge, and core_clk runs at
+exactly 8/9 ns or 100 ppm fast or slow. The cases are listed below.
+
+================  ==============================  ========
+Capture interval  core_clk                        Captures
+================  ==============================  ========
+8 ptp_clk cycles  exact, 100 ppm fast             1000
+9 ptp_clk cycles  exact, 100 ppm slow             1000
+10 ms             exact, 100 ppm fast and slow    10
+10 ms             exact, PTP step of -300 us      12
+0.1 s             exact, 100 ppm fast and slow    6
+1 s               exact, 100 ppm fast and slow    4
+================  ==============================  ========
+
+The first capture only arms ptp_time and the second loads local time. The
+error of local time and of each media time must stay within 4 ns in every
+interval from the one after capture 3. In the step case the step falls
+halfway into the interval before capture 7, and the intervals before
+captures 7 and 8 are not checked.
+
 18 Speed grade at 1.25 GHz
 ==========================
 
@@ -1097,8 +1178,10 @@ far outside the trim, so packets would leave before their release time. The
 speed grade's patch sets the nominal increment to 0.8 ns (13,421,773 units
 of 2^-24 ns) and the capture's load latency to one ptp_clk period, half a
 core_clk period and 26 core_clk periods, plus half a ns: 25.70 ns at 0.8 ns
-a cycle. Nothing else changes. Every other time in the design is kept in ns
-of local time (the 500 ns reorder wait, the 2000 ns early limit, the media
+a cycle. The patch must also set the core_clk period of steady time
+(section 7.1) to 800,000 fs, because the 500 ns reorder wait is timed in
+steady time and would otherwise end after 450 ns. Every other time in the
+design is kept in ns of local time (the 2000 ns early limit, the media
 periods), or in cycles (the egress latency, the pipeline depths).
 
 18.5 Figures at 1.25 GHz
