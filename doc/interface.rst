@@ -77,8 +77,9 @@ last has bytes = 48.
 -------------------
 
 A data packet (cfg = 0) is Ethernet II without VLAN, IPv4, UDP and RTP
-version 2, then the payload. The checks are listed below with the counter of
-the drop that each causes (section 7).
+version 2, then the payload. The checks are listed below in the order in
+which they decide the drop counter (section 3.2), each with the counter of
+its drop (section 7).
 
 =========================  =========================================================  =======
 Field                      Rule                                                       Counter
@@ -89,12 +90,13 @@ IPv4 flags and offset      MF = 0 and offset = 0, a fragment is dropped         
 IPv4 protocol              17                                                         0x013
 IPv4 header checksum       valid over 4 x IHL bytes                                   0x014
 UDP length                 IPv4 total length - 4 x IHL                                0x015
-UDP checksum               verified when non-zero (pseudo-header, UDP header, data)   0x016
 RTP version                2                                                          0x013
 RTP X                      0 (an extension is not supported)                          0x013
 RTP CC                     0 to 15, the CSRC words are skipped                        -
 payload length L           UDP length - 8 - 12 - 4 x CC, 1 to 1536 bytes              0x015
 frame length               at least 14 + IPv4 total length                            0x015
+UDP checksum               verified when non-zero (pseudo-header, UDP header, data)   0x016
+padding                    only in a frame of at most 60 bytes                        0x015
 =========================  =========================================================  =======
 
 The payload starts at byte P = 54 + 4 x (IHL - 5) + 4 x CC, which is 54 to
@@ -102,8 +104,9 @@ The payload starts at byte P = 54 + 4 x (IHL - 5) + 4 x CC, which is 54 to
 the SSRC and CSRCs are not checked and are not kept. P, M, PT, the sequence
 number and the timestamp are kept.
 
-Bytes beyond 14 + IPv4 total length are Ethernet padding, which is allowed
-only in a frame of at most 60 bytes.
+Bytes beyond 14 + IPv4 total length are Ethernet padding. A frame of 48
+bytes or less (one word) cannot hold a valid packet. It is dropped for length
+(0x015) unless err or an earlier check on the bytes it carries decides first.
 
 3.2 Framing
 -----------
@@ -113,14 +116,11 @@ packet. A word without sop outside a packet is discarded and counted as a
 length drop (0x015). The flow enable is read at the packet's first word.
 
 The drop counter of a packet is decided in order. err on any word decides
-first (0x017), and a packet cut by a new sop is a length drop (0x015). The
-checks of section 3.1 then decide in this order: ethertype, version and IHL,
-flags and offset, protocol (0x013); IPv4 header checksum (0x014); UDP length
-(0x015); RTP version, RTP X (0x013); payload length L (0x015); a frame that
-ends before 14 + IPv4 total length (0x015); UDP checksum (0x016); padding on
-a frame above 60 bytes (0x015). A check whose bytes did not arrive does not
-fail. A packet on a disabled flow that passes every check is counted in
-0x018.
+first (0x017), also for a packet cut by a new sop. A packet cut by a new sop
+without err is a length drop (0x015) whatever its headers. Otherwise the
+first check of section 3.1 that fails, in the order of its table, decides. A
+check whose bytes did not arrive does not fail. A packet on a disabled flow
+that passes every check is counted in 0x018.
 
 3.3 Payload sum
 ---------------
@@ -153,9 +153,11 @@ A flow is unsynchronized after a core_clk reset and after a flush. The head
 of a flow is its present packet with the smallest d. A head that is not the
 expected packet leaves no earlier than 500 ns after its last word arrived, so
 a packet that arrives within 500 ns of a later-numbered packet of its flow is
-put back in order. The gap before a head that leaves is counted as lost.
-Packets of a flow still in the fabric with numbers below the packet that
-synchronized the flow are dropped as late when they arrive.
+put back in order. The 500 ns are timed on core_clk, so a time capture or a
+step of PTP time does not shorten or lengthen them. The gap before a head
+that leaves is counted as lost. Packets of a flow still in the fabric with
+numbers below the packet that synchronized the flow are dropped as late when
+they arrive.
 
 The window holds 8 numbers, so it covers the 500 ns of fabric reordering and
 the 500 ns wait of a head with a gap only for flows whose packets are at
@@ -164,20 +166,19 @@ arrive 8 or more numbers ahead of its expected number. A copy that arrives 8
 or more numbers behind an empty window is taken as a sender restart and sent
 again, which under this limit needs a copy more than 500 ns late.
 
-fab_ready is low while 4 or fewer of the 24 slots are free, while the
-context clear after a core_clk reset runs, while the link queue or the
-configuration request queue is nearly full, and during reset. A packet that
-still finds no slot is dropped (no slot). The reserve covers the packets in
-flight only when they are 4 words or longer, so back-to-back packets of 2 or
-3 words can be dropped for no slot while most slots are held. Packets of
-fewer than 4 words may be back-pressured, because line rate is specified for
-packets of 4 words or more, and at 4 words for flows that take turns
-(Dunedin-VXP specification, section 15.2). One flow on its own is released
-at most about once every 20 cycles, so a single flow keeps line rate only
-with packets of about 20 words or more, and then only while its packets
-arrive in order and none is lost. Back-to-back shorter packets of one flow
-fill its window of 8, and the rest are dropped beyond the window (counter
-0x01B).
+fab_ready is low while 4 or fewer of the 24 slots are free, while the context
+clear after a core_clk reset runs, while the configuration request queue is
+nearly full, and during reset. A packet that still finds no slot is dropped
+(no slot). The reserve covers the packets in flight only when they are 4
+words or longer, so back-to-back packets of 2 or 3 words can be dropped for
+no slot while most slots are held. Packets of fewer than 4 words may be
+back-pressured, because line rate is specified for packets of 4 words or
+more, and at 4 words for flows that take turns (Dunedin-VXP specification,
+section 15.2). One flow on its own is released at most about once every 20
+cycles, so a single flow keeps line rate only with packets of about 20 words
+or more, and then only while its packets arrive in order and none is lost.
+Back-to-back shorter packets of one flow fill its window of 8, and the rest
+are dropped beyond the window (counter 0x01B).
 
 4 Output packets
 ================
@@ -422,14 +423,16 @@ Address  Counts
 0x01B    drops: beyond window
 0x01C    drops: no slot
 0x01D    lost sequence numbers (sum of gaps before released heads)
-0x01E    packets released at once
+0x01E    expected heads released at once
 0x01F    configuration requests
 =======  ========================================================
 
 Every data packet that is accepted ends in exactly one of linked or one of
 the drop counters 0x013 to 0x01C. Counters 0x013 to 0x018 are decided in the
 order of section 3.2. A linked packet is later sent, or freed by a flush, or
-lost to a core_clk reset.
+lost to a core_clk reset. Counter 0x01E counts an expected head that is
+released at once (Dunedin-VXP specification, section 7.2) when it is
+released, so a head that a flush frees first is not counted.
 
 8 Resets
 ========
@@ -515,9 +518,11 @@ address or resource, the outcome or that the order is free.
    * - template or offset write and a packet of the flow
      - A packet whose header is built after the response to the write was
        sent uses the new value. For a packet in the egress pipeline at that
-       time the order is free.
+       time the order is free, but every field that the packet takes from
+       one template or offset comes from one write.
    * - register write and a packet
-     - Same as a template write.
+     - Same as a template write. The 802.1Q enable and the TCI of register
+       0x007 therefore always come from the same write.
    * - flow enable and a packet
      - The enable is read at the packet's first word.
    * - configuration response and a released packet
