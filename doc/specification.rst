@@ -14,10 +14,10 @@ flows, holds each packet until its release time against PTP time, and sends
 it to the MAC with a new header.
 
 The block is one flat level, ``dunedin_vxp``, in ASAP7 at a core_clk of
-1.125 GHz. It contains 12 SRAM macros and about 136,000 standard-cell
-instances after synthesis, 41,500 of them flops (section 15.4). No unit is hardened separately, because a flat block of this size
-can be placed, routed and signed off as one level and needs no budgets
-between levels.
+1.125 GHz. It contains 12 SRAM macros and about 142,000 standard-cell
+instances after synthesis, 43,200 of them flops (section 15.4). No unit is
+hardened separately, because a flat block of this size can be placed, routed
+and signed off as one level and needs no budgets between levels.
 
 The sustained rate is one 384-bit word in and one word out per cycle, or
 432 Gb/s each way. Everything seen at the ports and registers is specified in
@@ -410,9 +410,32 @@ forms the linear time of seconds x 10^9 + nanoseconds, modulo 2^32, so that
 release times compare by signed 32-bit difference across a second boundary.
 The local time counter adds about 8/9 ns each cycle in fixed point with 24
 fraction bits (nominal increment 14,913,081 x 2^-24 ns). At each capture it
-is loaded with the captured time plus the crossing latency, and the increment
-is trimmed by the error at that capture, clamped to +-63 ns, in units of
-2^-24 ns.
+is loaded with the captured time plus the crossing latency. The increment
+carries 8 more fraction bits (units of 2^-32 ns) in an accumulator of its
+own, whose carry adds one unit of 2^-24 ns to the counter and to both media
+phase accumulators.
+
+At each capture after the one that sets time valid, the error of the
+free-running count at the load is divided by the number of core_clk cycles
+since the previous load, over the 21 cycles after the load, and the quotient
+is added to the increment. The loop gain is therefore 1 at every capture
+interval, and a frequency offset is removed at the first capture that
+measures it. The new increment applies 26 cycles after the load and is held
+within +-4,096 units of 2^-24 ns (+-275 ppm) of nominal. An error below 2 ns
+is within the noise of the load and leaves the increment unchanged, so
+intervals below about 7.3 us are not trimmed, and over such an interval 275
+ppm drifts by under 2 ns. An error of 275 ppm of the interval or more, or of
+1.05 ms or more, is taken as a step of PTP time and leaves the increment
+unchanged, as does an interval of 2^32 cycles (3.8 s) or more. A smaller step
+is taken once as a frequency error, so local time shows it again at the next
+capture and is correct from the capture after that.
+
+Once settled, local time differs from PTP time before each capture by less
+than 2 ns plus the load noise of up to 1.9 ns (1 ns of tod_time truncation
+and one core_clk period of synchronizer phase), at every interval from 8
+ptp_clk cycles to 3.8 s, with core_clk within +-275 ppm. The unit bench of
+section 17.4 measures at most 1.3 ns at intervals from 8 ptp_clk cycles to
+1 s, with core_clk exact and 100 ppm off.
 
 The 90 kHz and 48 kHz media clocks are each kept as a tick count,
 floor(T x f / 10^9) mod 2^32 of the full PTP time T, and a phase, the time in
@@ -864,7 +887,10 @@ queue and skid stages of the 384-bit data path on both sides about 11,000.
 About 35,000 of the instances are inverters, because the kit's flops have
 only an inverted output. RELEASE_LANES of 4 and 16 gave 140,022 and 137,523
 instances, so 8 comes nearest the planned size. The outline above follows
-from these figures, and is fixed at RTL freeze.
+from these figures, and is fixed at RTL freeze. The repaired RTL of release
+1.1.2 synthesizes to 142,358 instances and 43,242 flops in the same outline:
+the due table gains a wait flag (256 x 40 bits), and the link queue of 24
+entries, steady time and the table of wait ends are new.
 
 16 RTL freeze
 =============
@@ -1152,13 +1178,13 @@ ptp_clk (4 ns), scan_clk (10 ns) and both modes are release 1.x's. The
 speed grade's constraints stand in a folder of their own; they source the
 unchanged files of release 1.x and replace the four that carry the period.
 
-18.3 What is kept from release 1.1
-----------------------------------
+18.3 What is kept from the block
+--------------------------------
 
-- The RTL of release 1.1, with its issue rule (section 6.4), changed only as
-  section 18.4 says.
-- The bench of release 1.1, unchanged, with every run at a core_clk period
-  of 0.8 ns. No test is dropped or weakened.
+- The block's RTL in rtl/, with the repairs of release 1.1.2, changed only
+  as section 18.4 says.
+- The block's bench, unchanged, with every run at a core_clk period of 0.8
+  ns. No test is dropped or weakened.
 - The outline, pins, pin order, macros and their placement rules (section
   11), the power grid and its bumps (section 12), and the clock tree targets
   (section 13).
@@ -1178,9 +1204,9 @@ far outside the trim, so packets would leave before their release time. The
 speed grade's patch sets the nominal increment to 0.8 ns (13,421,773 units
 of 2^-24 ns) and the capture's load latency to one ptp_clk period, half a
 core_clk period and 26 core_clk periods, plus half a ns: 25.70 ns at 0.8 ns
-a cycle. The patch must also set the core_clk period of steady time
-(section 7.1) to 800,000 fs, because the 500 ns reorder wait is timed in
-steady time and would otherwise end after 450 ns. Every other time in the
+a cycle. The patch also sets the core_clk period of steady time (section
+7.1) to 800,000 fs, because the 500 ns reorder wait is timed in steady time
+and would otherwise end after 450 ns. Every other time in the
 design is kept in ns of local time (the 2000 ns early limit, the media
 periods), or in cycles (the egress latency, the pipeline depths).
 
