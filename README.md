@@ -17,17 +17,19 @@ the Dunedin-VXP integration page gives the pins, clocks, budgets and views for t
 
 ## Release 1.2 (in progress, not signed off)
 
-Release 1.2 is the speed grade `dunedin_vxp_1g25`: release 1.1's RTL and bench at core_clk 1.25 GHz
+Release 1.2 is the speed grade `dunedin_vxp_1g25`: the block's RTL and bench at core_clk 1.25 GHz
 (800 ps), for a chip whose fabric and MAC run at that clock (specification section 18). The outline,
 pins, macros, grid and modes are release 1.x's; the neighbor budgets keep their share of the period
 (fabric 400 ps, MAC 360 ps in and 320 ps out). The one RTL change is the speed grade's patch
-`1g25/rtl.patch`, which sets the local time's increment to 0.8 ns a cycle (specification section
-18.4); without it 8 of the 12 bench runs fail at 0.8 ns. No RTL change for timing was needed: a new
+`1g25/rtl.patch`, which sets the local time's increment and steady time's period to 0.8 ns a cycle
+(specification section 18.4); without it 8 of the 12 bench runs of release 1.1's RTL failed at 0.8 ns. No RTL change for timing was needed: a new
 synthesis at 800 ps and the whole flow met setup at every stage on the first attempt. It is built by
 `make 1g25-layout` into `build/1g25` and judged by `make signoff-1g25` with
-`signoff/dunedin_vxp_1g25.toml`. The stage inputs of releases 1.1.1 and 1.0.1 are unchanged, so `make
-signoff` and `make signoff-1.0` build them as before; they were not run again as whole sign-off runs
-with the speed grade in the tree. The layout of run X is in `doc/layout_1g25.png`.
+`signoff/dunedin_vxp_1g25.toml`. The layout of run X is in `doc/layout_1g25.png`.
+
+Runs T to X were built from release 1.1's RTL (commit a6f9d20). The speed grade now patches the
+repaired RTL of release 1.1.2, and its layout has not been built again since, so every figure below
+is of release 1.1's RTL. Its function checks on the repaired RTL run in CI.
 
 Release 1.2 is not signed off and has no tag. The first whole run, `make THREADS=8 signoff-1g25
 SIGNOFF_FLAGS=--record` on run U (run V, runs record r18), ended in SIGNOFF FAIL: 27 groups passed
@@ -101,9 +103,12 @@ that measured it.
 | recorded figures against run O's record | within sign-off's tolerance | all 30 equal | sign-off record |
 | utilization, floorplan, scan shift through 16 chains, four-state reset | pass | 55.7% over the L; all pass | own checks |
 
-Release 1.1's hand-off views come from the ECO's layout (`make eco-handoff`) and are named on the
-integration page. The limits listed under release 1.0 below hold for release 1.1.1 as well, with
-mutants 6, 7, 8 and 22 as its survivors.
+Release 1.1's hand-off views come from the ECO's layout and are named on the integration page. The
+limits listed under release 1.0 below hold for release 1.1.1 as well, with mutants 6, 7, 8 and 22 as
+its survivors. The ECO's patches and scripts (`eco/`, `tools/eco.mk`,
+`signoff/dunedin_vxp_eco.toml`) stay in the tree but leave the build and CI, since release 1.1.2
+merges the patches into `rtl/` and `tb/`. They run at tag `v1.1.1` (commit 6e4f2b2), where `make
+signoff` rebuilds and signs release 1.1.1 and `make signoff-1.0` release 1.0.
 
 ## Release 1.1 (not signed off)
 
@@ -141,10 +146,11 @@ at the release bars ended in SIGNOFF PASS with 29 groups passed and 5 with nothi
 the layout of RTL 9709c13, at which the RTL is frozen (specification section 16). Its synthesized
 netlist and routed DEF are byte for byte those of run K, and every figure of the release run equals
 that of run K's whole run. The commits up to release 1.0.1 change only documents, records, comments,
-the memory sampler and sign-off's patience. Release 1.0 is now rebuilt and judged by `make signoff-1.0`.
+the memory sampler and sign-off's patience. Release 1.0 is rebuilt and judged by `make signoff-1.0`
+at tag `v1.1.1`.
 
 The table below gives each target of the specification against the release run of run L, unless the
-last column names an own check, which `make signoff` (now `make signoff-1.0`) ran on the same build.
+last column names an own check, which `make signoff` ran on the same build.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -168,7 +174,7 @@ last column names an own check, which `make signoff` (now `make signoff-1.0`) ra
 Open, outside sign-off's checks:
 
 - 4-word packets over eight flows with 10 to 30% late copies reach only 959 to 981 words per 1000
-  cycles in. `make late-copies` runs the case and fails. A link that issues one cycle late locks the
+  cycles in. At tag `v1.1.1`, `make late-copies` runs the case on release 1.0 and fails. A link that issues one cycle late locks the
   receive-context port at one access every 3 cycles (specification section 15.2). An issue rule of one
   cycle parity removed the miss in a simulated copy of the RTL, which was not synthesized or timed,
   and the frozen RTL keeps the miss.
@@ -199,13 +205,13 @@ Closed with limits that the reader should know:
 | `model/` | Murphi models of the reorder window and its read-modify-write pipeline (`make -f model/Makefile model`) |
 | `constraints/` | SDC for modes func and shift, and the flow's own; `constraints/1g25` holds the speed grade's files that carry the period |
 | `1g25/` | the speed grade's RTL patch (the local time at 0.8 ns a cycle, specification section 18.4) |
-| `eco/` | the functional ECO of release 1.1: its RTL and bench patches and the layout scripts that take the patched netlist into release 1.0's routed database |
+| `eco/` | the functional ECO of release 1.1 (RTL and bench patches, layout scripts), run at tag `v1.1.1` and no longer part of the build |
 | `flow/` | layout scripts: floorplan, power grid, scan, placement, clock tree, routing, clock balance, ECO, final, hand-off views and pictures |
-| `scripts/` | own measurements: clock skew and insertion, Vt share, hold cells by group, utilization, floorplan, scan and hand-off checks, the IR map, the pin table and the memory sampler |
+| `scripts/` | own measurements: clock skew and insertion, Vt share, hold cells by group, utilization, floorplan, scan and hand-off checks with the parasitics comparison, the IR map, the pin table and the memory sampler |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | the specification, the interface, the integration page, the design review table and the pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | small bad inputs that the own checks must refuse, the scan and reset benches and the lane-count runs |
+| `tests/` | small bad inputs that the own checks must refuse, the scan and reset benches, the lane-count, late-copy and row-burst runs and the unit bench of local time |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions; see `tools/README.rst` |
 
 ## Building and testing
@@ -216,20 +222,18 @@ the block off. The other tools, and which of them runs each make target, are lis
 
 | Target | Builds or checks |
 |---|---|
-| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) on release 1.0 and on the patched RTL and bench of release 1.1, the lock, design, bench and coverage of the 1.25 GHz speed grade, `make lanes`, synthesis and the flow through placement with its own checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and each own check on its bad input |
-| `make lanes` | test=one_row and test=workload with the top built at 4 and at 8 release lanes |
-| `make late-copies` | test=min_packets at 10, 20, 30 and 50% late copies; fails at 10 to 30%, a listed miss |
-| `make final` | the routed block, its GDS and the routed picture (`doc/layout.png` shows run J, whose layout runs K and L repeat) |
-| `make handoff` | the hand-off views in `build/handoff` (GDS, abstract LEF, Liberty at SS, TT and FF in mode func, netlist, SPEF at each corner, SDC of each mode), each read back; `make handoff-check-bad` shows the read-back checks refusing bad views |
+| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) on the block, the lock, design, bench and coverage of the 1.25 GHz speed grade, `make lanes`, `make late-copies`, `make row-bursts`, `make ptp-time`, synthesis and the flow through placement with its own checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and each own check on its bad input |
+| `make lanes` | test=one_row and test=workload at 8 release lanes, and at 4 lanes those two with the cases gap_wait, flush_count and row_phases |
+| `make late-copies`, `make row-bursts` | test=min_packets at 0 to 50% late copies, and bursts of one due-table row at 4, 5 and 6 words and at each lead, each held to 1000 words per 1000 cycles |
+| `make ptp-time` | the unit bench of local time against PTP time at capture intervals from 8 ptp_clk cycles to 1 s, with core_clk exact and 100 ppm off |
+| `make final` | the routed block, its GDS and the routed picture |
+| `make handoff` | the hand-off views in `build/handoff` (GDS, abstract LEF, Liberty at SS, TT and FF in mode func, netlist, SPEF at each corner from OpenROAD's extraction, SDC of each mode), each read back; `make handoff-check-bad` shows the read-back checks refusing bad views |
+| `make handoff-parasitics` | after a sign-off run, each corner's hand-off SPEF against sign-off's parasitics of the same layout; `make handoff-parasitics-bad` shows the comparison refusing the router's own extraction |
 | `make own-checks` | skew and insertion at three corners, hold cells, SLVT share, utilization, the floorplan check, scan shift through all 16 chains and the four-state reset check |
 | `make hold-groups` | hold cells and worst hold slack by endpoint group in both modes at three corners |
 | `make floorplan-picture` | `doc/floorplan.png` from the final DEF |
-| `make eco-layout` | release 1.1: the patches of `eco/` applied to copies under `build/eco`, the patched RTL synthesized, and the ECO on release 1.0's routed database, to its GDS |
-| `make eco-handoff`, `make eco-own-checks`, `make eco-scan`, `make eco-equiv` | the views of release 1.1 with their read-back, the own checks on its layout, scan shift through its chains, and its netlist proved equal to the patched RTL |
-| `make eco-late-copies`, `make eco-row-bursts` | on release 1.1, test=min_packets at 0 to 50% late copies and bursts of one due-table row at 4, 5 and 6 words, each held to 1000 words per 1000 cycles |
-| `make signoff` | checks the machine's memory, rebuilds release 1.0 and the ECO of release 1.1, runs `signoff run signoff/dunedin_vxp_eco.toml` with `SIGNOFF_FLAGS` (`--record`, or `--release` for a release) and the own checks on the ECO's layout |
-| `make signoff-1.0` | the same for release 1.0 alone, with `signoff/dunedin_vxp.toml` and the own checks on its layout |
-| `make 1g25-layout` | release 1.2, the 1.25 GHz speed grade: release 1.1's RTL with `1g25/rtl.patch` under `build/1g25/rtl`, synthesized and laid out at 800 ps with the constraints of `constraints/1g25`, its ECO repairing on OpenROAD's extraction of the balanced layout, to its GDS and picture |
+| `make signoff` | checks the machine's memory, rebuilds the block, runs `signoff run signoff/dunedin_vxp.toml` with `SIGNOFF_FLAGS` (`--record`, or `--release` for a release) and the own checks |
+| `make 1g25-layout` | release 1.2, the 1.25 GHz speed grade: `rtl/` with `1g25/rtl.patch` under `build/1g25/rtl`, synthesized and laid out at 800 ps with the constraints of `constraints/1g25`, to its GDS and picture |
 | `make handoff-1g25`, `make 1g25-own-checks`, `make 1g25-hold-groups`, `make 1g25-equiv` | the speed grade's views with their read-back, its own checks, its hold cells by group, and its routed netlist proved equal to its RTL |
 | `make 1g25-paths` | the 50 worst func setup paths at SS by group, on the speed grade's placed and routed layouts; `make paths PATHS_DEF=...` times any layout against the speed grade's constraints |
 | `make signoff-1g25` | checks the machine's memory, rebuilds the speed grade, runs `signoff run signoff/dunedin_vxp_1g25.toml` with `SIGNOFF_FLAGS` and its own checks |
