@@ -2893,6 +2893,103 @@ module vxp_tb;
       check_gap_case(name, first, count_before);
     endtask
 
+    // Case C: E + 1 of every flow in turn, with E never sent. Each head with a
+    // gap goes between expected heads of two other flows, and the batch's last
+    // expected head still falls within the first head's wait, so only a head's
+    // own notification may hold it. The wait flag is kept per flow, so every
+    // flow takes a turn.
+    localparam int  LOST_HEADS       = 16;
+    localparam real LOST_SPACING_NS  = 24.0;
+    localparam real RELEASE_BOUND_NS = 400.0;
+
+    task gap_lost();
+      bit [15:0] seq [256];
+      vxp_packet heads [LOST_HEADS];
+      vxp_packet others [LOST_HEADS + 1];
+      longint count_before [16];
+      longint delta [16];
+      longint value;
+      real queue_ns;
+      real shortest;
+      real longest;
+      real slowest;
+      int sent;
+
+      wait_quiet();
+      for (int f = 0; f < 256; f++) begin
+        seq[f] = 16'(7000 + 13 * f);
+        void'(request(OP_TPL_WRITE, 16'(f), template_of(f)));
+        void'(request(OP_REL_WRITE, 16'(f), {64'h0, release_row(0, 0, 1)}));
+        void'(request(OP_RX_WRITE, 16'(f), {112'h0, seq[f]}));
+        if (f % 32 == 31) config_sync();
+      end
+      for (int i = 0; i < 16; i++) read_counter(i, count_before[i]);
+
+      // Every packet of a batch may stand before a head at the MAC
+      queue_ns = 2.0 * real'(2 * LOST_HEADS + 1) * period_ns;
+      shortest = 1.0e9;
+      longest = 0.0;
+      slowest = 0.0;
+      for (int batch = 0; batch < 256 / LOST_HEADS; batch++) begin
+        int first;
+        first = released.size();
+
+        // Heads in 16 rows, expected heads of the next batch's flows between
+        for (int j = 0; j <= LOST_HEADS; j++) begin
+          int flow;
+          flow = (batch + 1) % LOST_HEADS + LOST_HEADS * (j % LOST_HEADS);
+          others[j] = word_packet(flow, seq[flow], 2, past_ts());
+          seq[flow]++;
+          send(others[j], LOST_SPACING_NS * j);
+          if (j < LOST_HEADS) begin
+            flow = batch + LOST_HEADS * j;
+            heads[j] = word_packet(flow, seq[flow] + 16'd1, 2, past_ts());
+            seq[flow] += 2;
+            send(heads[j], LOST_SPACING_NS * (j + 0.5));
+          end
+        end
+        wait_quiet();
+
+        foreach (heads[j]) begin
+          real waited;
+          if (released_at(heads[j], first) < 0) fail($sformatf("lost gap: flow %0d E + 1 was not sent", heads[j].flow));
+          waited = heads[j].t_released - heads[j].t_eop_in;
+          if (waited < shortest) shortest = waited;
+          if (waited > longest) longest = waited;
+          if (waited < REORDER_WAIT_NS || waited > REORDER_WAIT_NS + RELEASE_BOUND_NS + queue_ns) begin
+            fail($sformatf("lost gap: flow %0d E + 1 left %0.1f ns after its last word, not within %0.1f to %0.1f ns",
+                           heads[j].flow, waited, REORDER_WAIT_NS, REORDER_WAIT_NS + RELEASE_BOUND_NS + queue_ns));
+          end
+        end
+        foreach (others[j]) begin
+          real waited;
+          if (released_at(others[j], first) < 0) fail($sformatf("lost gap: flow %0d E was not sent", others[j].flow));
+          waited = others[j].t_released - others[j].t_eop_in;
+          if (waited > slowest) slowest = waited;
+          if (waited > RELEASE_BOUND_NS + queue_ns) begin
+            fail($sformatf("lost gap: expected head of flow %0d left %0.1f ns after its last word, beyond %0.1f ns",
+                           others[j].flow, waited, RELEASE_BOUND_NS + queue_ns));
+          end
+        end
+      end
+
+      // Every head with a gap loses exactly E
+      for (int i = 0; i < 16; i++) begin
+        read_counter(i, value);
+        delta[i] = value - count_before[i];
+      end
+      sent = 256 / LOST_HEADS * (2 * LOST_HEADS + 1);
+      $display("%0.1f ns lost gaps: E + 1 of 256 flows left %0.1f to %0.1f ns after its last word", $realtime,
+               shortest, longest);
+      $display("  expected heads within %0.1f ns, %0d linked, %0d sent, %0d lost, %0d late", slowest,
+               delta[CNT_LINKED], delta[CNT_SENT], delta[CNT_LOST], delta[CNT_LATE]);
+      if (delta[CNT_LINKED] != sent || delta[CNT_SENT] != sent || delta[CNT_LOST] != 256 || delta[CNT_LATE] != 0) begin
+        fail($sformatf("lost gaps: %0d linked, %0d sent, %0d lost and %0d late, expected %0d, %0d, 256 and 0",
+                       delta[CNT_LINKED], delta[CNT_SENT], delta[CNT_LOST], delta[CNT_LATE], sent, sent));
+      end
+      checks++;
+    endtask
+
     // gap_step runs case B alone with the given step
     task test_gap_wait();
       if (gap_step_given) begin
@@ -2909,6 +3006,7 @@ module vxp_tb;
       gap_step(16'd4100, 5000.0);
       gap_step(16'd4200, -5000.0);
       gap_step(16'd4300, -300000.0);
+      gap_lost();
       finish_test();
     endtask
 
