@@ -3620,6 +3620,81 @@ module vxp_tb;
       finish_test();
     endtask
 
+    // --------------------------------------------------------------------------
+    // Increment trim over long capture intervals
+    // --------------------------------------------------------------------------
+
+    // Local time minus PTP time, read through register 0x009 on an idle port.
+    // The read's latency is the same at every call, so only differences
+    // between two results are meaningful.
+    task local_offset(output real offset);
+      bit [7:0] tag;
+      longint sec;
+      real ns;
+      bit [31:0] linear;
+      tag = request(OP_REG_READ, REG_LOCAL_NS, 0);
+      while (!response_done[tag]) @(posedge core_clk);
+      model.ptp_at($realtime, sec, ns);
+      linear = model.linear_at($realtime);
+      offset = real'(int'(response_data[tag][31:0] - linear)) - (ns - $floor(ns));
+    endtask
+
+    task wait_ptp_edge(longint target);
+      while (ptp_edges < target) @(posedge ptp_clk);
+      @(posedge core_clk);
+    endtask
+
+    // The bench's core_clk period is rounded to the ps, so the PTP rate is set
+    // from the measured period to put the untrimmed increment 200 ppm slow
+    // (10 ns over a 50 us interval). Once trimmed, the drift between a load
+    // and the end of its interval must stay within the settled error of
+    // 3.9 ns, plus 1 ns because both reads truncate local time.
+    task test_trim();
+      localparam int INTERVAL_EDGES = 12500;
+      localparam real SETTLED_NS = 4.9;
+      localparam real OFFSET_PPM = 200.0;
+      real after_load;
+      real before_load;
+      real drift;
+      longint capture_edge;
+      realtime edge_time;
+      real period;
+      real nominal_rate;
+
+      start_port();
+      watchdog_ns = $realtime + 200000.0;
+      @(posedge core_clk);
+      edge_time = $realtime;
+      @(posedge core_clk);
+      period = $realtime - edge_time;
+      nominal_rate = 14913081.0 / 16777216.0 / period;
+      model.set_rate($realtime, (nominal_rate * (1.0 + OFFSET_PPM * 1.0e-6) - 1.0) * 1.0e6);
+      tod_interval = INTERVAL_EDGES;
+      capture_edge = tod_next_edge;
+      wait_ptp_edge(capture_edge + 75);
+      local_offset(after_load);
+
+      for (int interval = 1; interval <= 3; interval++) begin
+        capture_edge += INTERVAL_EDGES;
+        wait_ptp_edge(capture_edge - 400);
+        local_offset(before_load);
+        drift = before_load - after_load;
+        $display("%0.1f ns trim: interval %0d of %0.1f us drifted %0.2f ns", $realtime, interval,
+                 real'(INTERVAL_EDGES) * 0.004, drift);
+        if (interval == 1 && drift > -SETTLED_NS && drift < SETTLED_NS) begin
+          fail($sformatf("untrimmed local time drifted only %0.2f ns over %0d ptp_clk cycles", drift,
+                         INTERVAL_EDGES));
+        end
+        if (interval > 1 && (drift <= -SETTLED_NS || drift >= SETTLED_NS)) begin
+          fail($sformatf("trimmed local time drifted %0.2f ns over %0d ptp_clk cycles", drift, INTERVAL_EDGES));
+        end
+        checks++;
+        wait_ptp_edge(capture_edge + 75);
+        local_offset(after_load);
+      end
+      finish_test();
+    endtask
+
     task run();
       check_early = 1;
       check_late = 0;
@@ -3645,6 +3720,7 @@ module vxp_tb;
         "row_phases":  test_row_phases();
         "hdr_writes":  test_hdr_writes();
         "drop_order":  test_drop_order();
+        "trim":        test_trim();
         default:       fail({"unknown test ", test_name});
       endcase
       fail("test returned without a verdict");
