@@ -68,7 +68,7 @@
       "+test=reorder +seed=3",
       "+test=one_row +then=row_phases",
       "+test=pacing",
-      "+test=timestep +ppm=50",
+      "+test=timestep +ppm=50 +then=trim",
       "+test=config +then=hdr_writes",
       "+test=mac_ready +seed=5",
       "+test=errors +then=drop_order",
