@@ -940,7 +940,7 @@ specification. Sign-off runs its twelve bench runs in the simulator, on the
 RTL, on the netlists and on every drawn mutant. The bench names no signal
 inside the design, because those names do not exist in a netlist.
 
-Five of the runs carry a second test, named by the option +then. It starts
+Six of the runs carry a second test, named by the option +then. It starts
 from both resets once the first test has passed, and the run passes only if
 both do. The pairs are listed below.
 
@@ -959,11 +959,25 @@ errors       drop_order   142 frames, each check alone and adjacent pairs in bot
 no_time      flush_count  a flush 5 to 19 cycles after the last word of an
                           expected head released at once, with 0x01E moving with
                           0x012 (section 7.3)
+timestep     trim         PTP time 200 ppm fast against the nominal increment and
+                          captures 50 us apart, register 0x009 read before and
+                          after each capture: the first interval drifts by at
+                          least 4.9 ns and each later one by less (section 7.1)
 ptp_reset    gap_wait     heads with a gap across the first load of local time
                           after power-up and across PTP steps of +5 us, -5 us and
                           -300 us, each leaving after the packets that fill its
-                          gap with none dropped as late (section 7.2)
+                          gap with none dropped as late (section 7.2); then a
+                          head with a gap of each of the 256 flows whose gap is
+                          never filled, each sent between expected heads of two
+                          other flows, leaving 500 to 959 ns after its last word
+                          with the gap counted lost, and the expected heads
+                          within 459 ns (section 7.3)
 ===========  ===========  ==========================================================
+
+The 959 ns bound of gap_wait is the 500 ns wait, the 400 ns bound of section
+7.3 and 59 ns for the 33 two-word packets of a batch that can wait ahead of
+a head at the MAC. The 4.9 ns of trim is the settled error of section 7.1
+plus 1 ns for the two reads, which truncate.
 
 17.1 Race checks
 ----------------
@@ -999,9 +1013,11 @@ their windows, and lanes sets the release lane count of the one-row case.
 --------------------------------
 
 Sign-off draws 30 mutants over all modules and requires 26 to be caught.
-Four of the default draw survive the testbench. Each changes no output
-under any input that this specification allows, for the reasons given
-below.
+In release 1.1.2 five of the default draw survive the testbench, so the draw
+reaches 25 of 30 and misses the bar by one. Each survivor changes no output
+under any input that this specification allows, or changes one only below
+the resolution that the specification gives, for the reasons below. The
+lines that mutants 6, 7 and 8 rest on are those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -1039,15 +1055,38 @@ below.
        it loads, before the first toggle. No reader ever takes the held
        value.
    * - 22
+     - release_sched, the reset value of flow 46's valid bit of the due
+       table inverted
+     - After a core_clk reset the entry of flow 46 is valid with the time,
+       slot and flags it held before the reset. The table of wait ends is
+       reset, so the sweep finds the entry's wait over and picks it within
+       one sweep. Its release access waits behind the context clear of
+       reorder and then finds the flow unsynchronized, with no head, so it is
+       discarded. No packet can be in the context before the clear ends,
+       because fab_ready is low until then.
+   * - 23
      - ptp_time, bit 6 of the loaded fraction of local time inverted
      - Local time is loaded at each capture with an error of 2^-18 ns
-       (about 4 fs), and the next capture replaces it, so the error never
-       accumulates. It moves an integer-ns step of local time by one cycle
-       in about one cycle in 260,000 (64 / 2^24). Release times and register 0x009
-       are specified to the ns and to the pick sweep, not to the cycle.
+       (about 4 fs), and the next capture replaces it. The trim sees the same
+       4 fs in the next capture's error, which changes the increment by at
+       most 64 x 2^8 / N units of 2^-32 ns a cycle over an interval of N
+       cycles, 2 units at the shortest trimmed interval. It moves an
+       integer-ns step of local time by one cycle in about one cycle in
+       260,000 (64 / 2^24). Release times and register 0x009 are specified to
+       the ns and to the pick sweep, not to the cycle. In test trim, local_ns
+       was the same with and without the mutant in all 194,215 cycles with
+       time valid.
 
-Mutant 27 (a write-back of the receive context on every access) was a
-survivor until the case of 4-word packets with half late copies was added
+Mutant 30 inverts the flow compare that writes the due table's wait flag
+of flow 110, so that flag is written by every other flow's head notification
+and never by its own. Test gap_wait catches it with heads whose gap is never
+filled, each sent between expected heads of two other flows: with the
+mutant, the head of flow 110 leaves about 45 ns after its last word instead
+of 500 ns. Every flow takes a turn in the case, so a mutant on any flow's
+compare is caught.
+
+Mutant 27 of the release 1.1 draw (a write-back of the receive context on
+every access) was a survivor until the case of 4-word packets with half late copies was added
 to test min_packets. In release 1.0 it costs that traffic the free port
 cycle of every access without a write-back, and ingress falls to 949-977
 words per 1000 cycles against at least 995 without it.
