@@ -40,6 +40,9 @@ U      d40f927   GDS, ECO         +16.5   0    +5.1     0         0    56.0% of 
 V      d40f927   GDS, sign-off    +20.8   0    -3.0     0         0    56.0% of the L          r18_1g25_layout
 W      d40f927   GDS, ECO         +16.5   0    +5.1     0         0    56.0% of the L          r18_1g25_layout
 X      d40f927   GDS, ECO         +20.8   0    +5.1     0         0    56.0% of the L          r18_1g25_layout
+Y1     934afbe   GDS, ECO         +55.8   0    +5.1     0         0    -                       r19_release_112
+Y2     007e560   GDS, ECO         +56.0   0    +5.1     0         0    -                       r19_release_112
+Y3     de39b1d   GDS, sign-off    +73.3   0    +5.0     0         0    57.3% of the L          r19_release_112
 =====  ========  ===============  ======  ===  =======  ========  ===  ======================  ==================
 
 Runs P1 to H used layout scripts from the working tree before they were
@@ -84,6 +87,12 @@ extraction with the kit's via resistances and made the same layout. Run X
 repeats it on OpenROAD's extraction of the balanced layout, and its setup
 and hold are sign-off's, from a partial run (slack, electrical, clocks).
 
+Runs Y1 to Y3 are release 1.1.2, laid out anew from rtl/ by the whole flow
+with the ECO on OpenROAD's extraction. Run Y1 is release 1.1.1's RTL, with
+sign-off's setup and hold from a partial run. Run Y2 holds the repairs
+without the trim loop, with the router's ECO figures. Run Y3 is the
+repaired RTL, judged by a whole sign-off run with --record.
+
 For S1 and S2, setup is the synthesis report with ideal clocks and no wire
 buffering, and area gives cells and instances. For E and F, hold is before
 and after the ECO stage (shift mode at FF).
@@ -124,3 +133,4 @@ fix that followed and the figures before and after.
    r16_release_111
    r17_1g25_paths
    r18_1g25_layout
+   r19_release_112

@@ -15,6 +15,49 @@ M8 (horizontal) and M9 (vertical), with signal routing left out. The MAC sits in
 northeast, and the fabric pins run along the west edge. The routed layout is in `doc/layout.png`, and
 the Dunedin-VXP integration page gives the pins, clocks, budgets and views for the chip.
 
+## Release 1.1.2 (in progress, not signed off)
+
+Release 1.1.2 repairs six faults of release 1.1.1 and takes its hand-off views from the extraction
+that sign-off uses. A head with a gap now waits its 500 ns on steady time, which no capture moves;
+the local-time trim divides each capture's error by the interval and is stable from 8 ptp_clk cycles
+to beyond 1 s; register 0x007 is sampled once for its tag bit and TCI; the link queue has one entry a
+slot and never holds the fabric back; the drop counter is that of the first failing check in the
+order of interface section 3.2; and 0x01E counts at the confirmed release. Release 1.1's patches
+are merged into `rtl/` and `tb/`, and the block was laid out anew by the whole flow (run Y3, runs
+record r19). Each repair has a case in the bench that fails on release 1.1.1's RTL, and `make
+ptp-time` tests the trim on its own. The layout is in `doc/layout.png`.
+
+Release 1.1.2 is not signed off and has no tag. Its whole run, `make THREADS=8 signoff
+SIGNOFF_FLAGS=--record` (run Y3), ended in SIGNOFF FAIL: 27 groups passed and mutants failed at 24 of
+30. Two later bench cases (the lost-gap part of gap_wait and trim) catch mutant 30 and control
+mutant 101, and a partial run of bench, coverage and mutants on them reached 25 of 30 against the
+specification's 26. The five survivors are argued in specification section 17.2, the miss stands
+open in `signoff/pending`, and a release run cannot pass while it does. No release run was made.
+
+The table below gives each target against run Y3 unless the last column says otherwise.
+
+| Target | Limit | Release 1.1.2 | Source |
+|---|---|---|---|
+| setup at SS, func and shift | slack >= 0 with 27 ps uncertainty, 5% OCV | +73.3 ps (func), +759.1 ps (shift) | sign-off slack |
+| hold at SS, TT and FF, both modes | slack >= 0 with 10 ps uncertainty | +5.0 ps worst (FF, both modes) | sign-off slack |
+| slew, capacitance, fanout, port buffers | no violation | 13 of 13 items pass | sign-off electrical |
+| core_clk skew over all 43,134 sinks | 80 ps (design target 60) | 73.8 ps at SS, 62.9 at TT, 58.5 at FF | own check |
+| core_clk insertion delay | 350 ps (design target 300) | 339.9 ps at SS, 262.1 at TT, 219.3 at FF | own check |
+| SLVT share of instances | 25% | 3.3% of 173,289 | own check |
+| hold and delay cells, share of cell area | under 10% | 5.74% in 20,269 cells | own check |
+| static IR drop | 3% | 2.21% worst rail, 173.2 mW on the workload (SRAM power assumed) | sign-off ir, power |
+| outline (bounding box) | at most 104,352 um2 | 104,351 um2 | sign-off goals |
+| line rate, 17 figures | 1000 words per 1000 cycles | 1000 in all | sign-off goals |
+| bench, gate-level bench | all pass | 12 of 12 runs, 24 of 24 items | sign-off bench, gatesim |
+| coverage of lines and branches | 90% | pass (3 of 3 items) | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 16 of 20; 25 of 30, 17 of 20 with the later cases (partial run) | sign-off mutants, open |
+| equivalence, RTL read, LVS by tracing, DRC, routing | pass | pass (DRC 0 violations beyond a stock block's) | sign-off |
+| grid, macros, crossings, structure, constraints, clocks | pass | all pass | sign-off |
+| local time against PTP time, 8 cycles to 1 s, 0 and 100 ppm | within 4 ns after settling | 1.3 ns worst, 14 of 14 cases | `make ptp-time` |
+| hand-off views read back | pass | LEF 956 ports; Liberty 1,774 arcs within 5 ps (4.82 ps worst, at mac_ready) | `make handoff` |
+| hand-off SPEF against sign-off's parasitics | within 0.5% | equal at SS, TT and FF (177,377 nets); the router's own +8.46% | `make handoff-parasitics` |
+| utilization, floorplan, scan shift through 16 chains, four-state reset | pass | 57.3% over the L; all pass | own checks |
+
 ## Release 1.2 (in progress, not signed off)
 
 Release 1.2 is the speed grade `dunedin_vxp_1g25`: the block's RTL and bench at core_clk 1.25 GHz
