@@ -3646,7 +3646,8 @@ module vxp_tb;
 
     // The bench's core_clk period is rounded to the ps, so the PTP rate is set
     // from the measured period to put the untrimmed increment 200 ppm slow
-    // (10 ns over a 50 us interval). Once trimmed, the drift between a load
+    // (10 ns over a 50 us interval). The nominal increment is 8/9 ns, or
+    // 0.8 ns in the 1.25 GHz speed grade. Once trimmed, the drift between a load
     // and the end of its interval must stay within the settled error of
     // 3.9 ns, plus 1 ns because both reads truncate local time.
     task test_trim();
@@ -3667,7 +3668,8 @@ module vxp_tb;
       edge_time = $realtime;
       @(posedge core_clk);
       period = $realtime - edge_time;
-      nominal_rate = 14913081.0 / 16777216.0 / period;
+      if (period_ns < 0.85) nominal_rate = 13421773.0 / 16777216.0 / period;
+      else nominal_rate = 14913081.0 / 16777216.0 / period;
       model.set_rate($realtime, (nominal_rate * (1.0 + OFFSET_PPM * 1.0e-6) - 1.0) * 1.0e6);
       tod_interval = INTERVAL_EDGES;
       capture_edge = tod_next_edge;
