@@ -490,7 +490,11 @@ valid, its wait flag is clear, and either the now flag is set or
 time - local_time <= 0 or time - local_time > 2000 (signed). The table is read as
 256/RELEASE_LANES rows of RELEASE_LANES flows. The due check compares one row
 with local time a cycle ahead of the pick. The pick chooses one due flow per
-cycle by rotating priority and is the only single-cycle loop in the block.
+cycle by rotating priority: the first due lane at or above a pointer, else
+the lowest due lane. The pointer then moves to the lane above the one
+picked, wrapping to lane 0, and a core_clk reset puts it at lane 0, so the
+flows of one row that fall due together as the first picks after a reset
+leave in lane order. The pick is the only single-cycle loop in the block.
 The sweep holds on a row while the row has a due flow not yet picked and the
 release queue has room, where room counts picks still on their way to
 reorder. A pick invalidates the entry and sends the flow, slot and time to
@@ -974,6 +978,13 @@ ptp_reset    gap_wait     heads with a gap across the first load of local time
                           within 459 ns (section 7.3)
 ===========  ===========  ==========================================================
 
+Test one_row starts with the pick's rotating priority (section 7.3). Each
+flow of row 0 is given one release time by its release context and sends an
+expected head that arrives before it, as the first picks after the reset;
+then flow 2 alone, which moves the pointer to lane 3; then the row again.
+Each group must leave in the order that the pointer gives, at 4 and 8
+release lanes.
+
 The 959 ns bound of gap_wait is the 500 ns wait, the 400 ns bound of section
 7.3 and 59 ns for the 33 two-word packets of a batch that can wait ahead of
 a head at the MAC. The 4.9 ns of trim is the settled error of section 7.1
@@ -1013,8 +1024,8 @@ their windows, and lanes sets the release lane count of the one-row case.
 --------------------------------
 
 Sign-off draws 30 mutants over all modules and requires 26 to be caught.
-In release 1.1.2 five of the default draw survive the testbench, so the draw
-reaches 25 of 30 and misses the bar by one. Each survivor changes no output
+In release 1.1.2 four of the default draw survive the testbench, and the
+draw reaches 26 of 30 (run Y4, runs record r19). Each survivor changes no output
 under any input that this specification allows, or changes one only below
 the resolution that the specification gives, for the reasons below. The
 lines that mutants 6, 7 and 8 rest on are those of release 1.1.
@@ -1054,16 +1065,6 @@ lines that mutants 6, 7 and 8 rest on are those of release 1.1.
        without a stall and samples the output register in the cycle after
        it loads, before the first toggle. No reader ever takes the held
        value.
-   * - 22
-     - release_sched, the reset value of flow 46's valid bit of the due
-       table inverted
-     - After a core_clk reset the entry of flow 46 is valid with the time,
-       slot and flags it held before the reset. The table of wait ends is
-       reset, so the sweep finds the entry's wait over and picks it within
-       one sweep. Its release access waits behind the context clear of
-       reorder and then finds the flow unsynchronized, with no head, so it is
-       discarded. No packet can be in the context before the clear ends,
-       because fab_ready is low until then.
    * - 23
      - ptp_time, bit 6 of the loaded fraction of local time inverted
      - Local time is loaded at each capture with an error of 2^-18 ns
@@ -1076,6 +1077,16 @@ lines that mutants 6, 7 and 8 rest on are those of release 1.1.
        the ns and to the pick sweep, not to the cycle. In test trim, local_ns
        was the same with and without the mutant in all 194,215 cycles with
        time valid.
+
+Mutant 22 inverts the reset value of flow 46's valid bit of the due table.
+After a core_clk reset the entry is valid with the time, slot and flags that
+it held before, and since the table of wait ends is reset, the sweep picks
+it within one sweep. Its release access waits behind the context clear of
+reorder, finds the flow unsynchronized with no head and is discarded, so no
+packet changes. The pick still moves the pick's pointer to the lane above
+flow 46, lane 7 at 8 release lanes and lane 3 at 4. Test one_row makes every
+flow of row 0 due at one time as the first picks after the reset, and with
+the mutant flow 7 leaves first instead of flow 0 (section 17).
 
 Mutant 30 inverts the flow compare that writes the due table's wait flag
 of flow 110, so that flag is written by every other flow's head notification

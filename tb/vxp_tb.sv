@@ -1062,6 +1062,7 @@ module vxp_tb;
       bit [31:0] ts;
       int rate;
       int lowest_rate;
+      int pointer;
 
       if (row_flows != 4 && row_flows != 8) fail($sformatf("no one-row case for %0d lanes", row_flows));
       start_port();
@@ -1073,6 +1074,10 @@ module vxp_tb;
         seq[f] = 16'(1000 * f);
       end
       config_sync();
+
+      // start_port has just reset the core, so the pick's pointer is at lane 0
+      pointer = 0;
+      pick_rotation(seq, pointer);
 
       // Flows 0 to row_flows - 1 share due-table row 0
       for (int burst = 0; burst < 4; burst++) begin
@@ -1122,6 +1127,81 @@ module vxp_tb;
       sweep_rows();
       finish_test();
     endtask
+
+    // The first picks after a core reset, a lone pick, and a row due together
+    // behind it. Each group is given one release time by the release context
+    // (interval 100 ns, position 1), and its packets are expected heads that
+    // all arrive before that time. The per-packet release rows of test one_row
+    // are written back at the end.
+    task pick_rotation(ref bit [15:0] seq [8], inout int pointer);
+      bit [15:0] due_lanes;
+      realtime due;
+      int first;
+
+      for (int group = 0; group < 3; group++) begin
+        due_lanes = (group == 1) ? 16'(1 << 2) : 16'((1 << row_flows) - 1);
+        wait_quiet();
+        due = $realtime + 600.0;
+        for (int f = 0; f < row_flows; f++) begin
+          if (!due_lanes[f]) continue;
+          void'(request(OP_REL_WRITE, 16'(f), {64'h0, model.linear_at(due), 16'd100, 2'b00, 14'd1}));
+          if (group == 0) void'(request(OP_RX_WRITE, 16'(f), {112'h0, seq[f]}));
+        end
+        config_sync();
+        if ($realtime > due - 200.0) fail("pick rotation: configuration took longer than its lead");
+        first = released.size();
+        for (int f = 0; f < row_flows; f++) begin
+          if (!due_lanes[f]) continue;
+          send(word_packet(f, seq[f], 2, past_ts()), 0.0);
+          seq[f]++;
+        end
+        wait_quiet();
+        foreach (released[i]) begin
+          if (i >= first && released[i].t_released < due - 1.0) begin
+            fail($sformatf("pick rotation: %s left %0.1f ns before its release time", released[i].describe(),
+                           due - released[i].t_released));
+          end
+        end
+        check_pick_order(first, due_lanes, pointer, $sformatf("pick rotation, group %0d", group));
+      end
+      for (int f = 0; f < row_flows; f++) void'(request(OP_REL_WRITE, 16'(f), {64'h0, release_row(0, 0, 1)}));
+      config_sync();
+      $display("%0.1f ns pick rotation: row 0 left in the rotating order, last lane picked %0d", $realtime,
+               (pointer + row_flows - 1) % row_flows);
+    endtask
+
+    // Flows of row 0 that fall due together leave in the order of the pick's
+    // rotating priority (specification section 7.3): from the lane at the
+    // pointer upwards, then from lane 0. The pointer moves to the lane after
+    // each pick, and a core_clk reset puts it at lane 0.
+    function void check_pick_order(int first, bit [15:0] due, inout int pointer, input string name);
+      int k;
+      int lane;
+      k = first;
+      for (int step = 0; step < row_flows; step++) begin
+        lane = (pointer + step) % row_flows;
+        if (!due[lane]) continue;
+        if (k >= released.size()) begin
+          $error("%s: %0d packets of row 0 left, the pick order from lane %0d names more", name, k - first, pointer);
+          fail("a packet of a due row did not leave");
+          return;
+        end
+        if (released[k].flow != lane) begin
+          $error("%s: packet %0d of row 0 is of flow %0d, and the rotating priority from lane %0d picks lane %0d",
+                 name, k - first, released[k].flow, pointer, lane);
+          fail("flows due together left out of the pick's rotating order");
+          return;
+        end
+        k++;
+      end
+      if (k != released.size()) begin
+        $error("%s: %0d packets left, %0d were due", name, released.size() - first, k - first);
+        fail("more packets left than were due");
+        return;
+      end
+      pointer = (released[k - 1].flow + 1) % row_flows;
+      checks++;
+    endfunction
 
     // --------------------------------------------------------------------------
     // Due flows in every row while other rows hold waiting entries
