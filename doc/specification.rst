@@ -356,21 +356,27 @@ flight are 3 cycles apart and that the port is open 2 cycles after every
 issue. A request that is ready 2 cycles after an issue therefore never waits
 for a write-back, which keeps one access every 2 cycles under load. The same
 model with the frozen rule must fail the first of these checks, and
-``make model`` keeps the trace. In it a flush issues, a link arrives, waits
-one cycle for its words and issues 3 cycles after the flush. With the
+``make model`` keeps the trace. In it a flush issues, a link arrives two
+cycles later and issues 3 cycles after the flush. With the
 spacing check removed, the port check fails when a link issues 3 cycles
 after an expected-number write, whose write-back then closes the port 2
 cycles after the link.
 
-The table below gives the runs of ``make model`` with two threads.
+The table below gives the run of ``make model`` in runs record r19 (section
+9), made beside a sign-off run. The first three verifiers run with two
+threads and the spacing trace with one. With two threads the number of
+states explored before the first failing one follows the threads'
+interleaving (168 to 424 in six runs of that verifier), and the trace can
+differ. With one thread the states are explored in breadth-first order, and
+every run gives the same shortest trace.
 
 =====================  =============  ==========  =========  ======================
 Verifier               Issue rule     States      Time       Result
 =====================  =============  ==========  =========  ======================
-reorder_messages       (none)         4,367,581   158 s      no error
-rmw_pipeline           release 1.0    1,844,951   127 s      no error
-rmw_pipeline_1_1       release 1.1    1,519,998   103 s      no error
-rmw_pipeline_spacing   release 1.0    122         below 1 s  spacing check fails
+reorder_messages       (none)         4,367,581   139 s      no error
+rmw_pipeline           release 1.0    1,844,951   111 s      no error
+rmw_pipeline_1_1       release 1.1    1,519,998   91 s       no error
+rmw_pipeline_spacing   release 1.0    1,025       below 1 s  spacing check fails
 =====================  =============  ==========  =========  ======================
 
 The slots are a scalarset, so states that differ only in the numbering of

@@ -42,6 +42,13 @@ $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m | model-tools
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tools
 	rumur --threads $(THREADS) --output $@ $<
 
+# The spacing trace is explored by one thread, in breadth-first order, so that
+# each run gives the same shortest trace. With two threads the number of
+# states explored before the first failing one follows the threads'
+# interleaving.
+$(MODEL_BUILD)/rmw_pipeline_spacing.c: $(MODEL_BUILD)/rmw_pipeline_spacing.m | model-tools
+	rumur --threads 1 --output $@ $<
+
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	cc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
 
