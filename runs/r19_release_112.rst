@@ -201,10 +201,120 @@ parasitics of run Y3 (177,377 nets, +0.000%), and ``make
 handoff-parasitics-bad`` refused the router's own extraction (+8.462% in
 all, +19.394% median a net).
 
-7 Not run or open
-=================
+7 Run Y4: the pick's rotating priority and mutant 22
+====================================================
 
-- No release run was made, and none can pass while mutants stand open.
+Mutant 22 leaves flow 46's due entry valid over a core_clk reset. Traces of
+the block's outputs, taken with and without it in the sign-off bench's
+netlist of the mutants (all flops starting at 1, as sign-off starts them),
+were equal in test core_reset. Probes in a copy of the RTL showed where it
+acts: the stale entry is picked 5 cycles after the reset and its release
+access issues in cycle 256, as the context clear ends, 4 cycles before
+fab_ready rises, and is discarded. The pick moves the pick's pointer to
+lane 7, so the first row whose flows fall due together after the reset
+leaves from lane 7 instead of lane 0. No earlier case made a row due
+together as the first picks after a reset: in test one_row the bursts are
+due as they link, and are picked in their order of arrival.
+
+Test one_row (0fa629a) now begins with three groups given one release time
+each by their release contexts: every flow of row 0, then flow 2 alone, then
+the row again. Each must leave in the order of the rotating priority that
+specification section 7.3 states.
+
+=============================  ==============================================
+Run                            Result
+=============================  ==============================================
+RTL, 8 lanes                   BENCH PASS
+RTL, 4 lanes (make lanes)      BENCH PASS
+mutant 22, RTL copy            "pick rotation, group 0: packet 0 of row 0 is
+                               of flow 7, and the rotating priority from lane
+                               0 picks lane 0"
+mutant 22, sign-off's netlist  the same line
+speed grade's RTL at 0.8 ns    bench 17 of 17 items passed
+=============================  ==============================================
+
+Run Y4 is ``signoff run signoff/dunedin_vxp.toml --only
+lock,design,bench,coverage,mutants -j 6`` on 0fa629a: lock, design, bench
+(17 of 17 items), coverage and mutants passed, with 26 of 30 caught over all
+modules (86.7%, bar 85%) and 17 of 20 in control logic (85%, bar 70%) in
+813 s. Mutant 22 was caught by test one_row, and the survivors are 6, 7, 8
+and 23 (94, 95 and 102 in control logic). The row of ``signoff/pending`` was
+removed, and the list is empty.
+
+8 Run Y5: release run from a clean clone
+========================================
+
+Run Y5 is a clean clone of main, built from an empty build folder outside
+the working tree, with an empty HOME. ``make THREADS=8 final handoff`` on
+d0ab163 rebuilt synthesis through the GDS and the hand-off views with their
+read-back in 19 min 45 s. Its synthesized netlist (3b295d616a47f4c2) and
+routed DEF (70c3bf63fece301c) are byte for byte those of run Y3, so every
+layout figure of run Y3 holds for run Y5. The clone was then brought to
+0fa629a (bench, specification and the emptied pending list only, nothing
+that the layout stages read), and ``make THREADS=8 signoff
+SIGNOFF_FLAGS=--release`` rebuilt nothing, ran ``signoff run
+signoff/dunedin_vxp.toml -j 4 --release`` and the own checks. Sign-off took
+8,762 s, and the whole make 157 min 57 s. In its first minutes the speed
+grade's bench ran beside it on 2 cores, and later ``make model`` on 2 cores
+for about 6 minutes, both within its first hour.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 931 s
+   PASS  gatesim      24 of 24 items passed, 2313 s
+   PASS  lvs          7 of 7 items passed, 3388 s
+   PASS  slack        36 of 36 items passed, 4241 s
+   PASS  mutants      2 of 2 items passed, 5114 s
+   PASS  drc          3 of 3 items passed, 5147 s
+   PASS  ir           2 of 2 items passed, 7951 s
+   PASS  routing      5 of 5 items passed, 8762 s
+   PASS  goals        18 of 18 items passed, 0 s
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS dunedin_vxp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every recorded figure equals run Y3's in ``runs/signoff.csv``: setup +73.3
+ps (func SS), hold +5.0 ps (FF), 173.2 mW, IR drop 2.21% (15.5 mV), cell
+area 28,310.5 um2, 1,583,937 um of wire. Mutants reached 26 of 30 (86.7%)
+and 17 of 20 in control logic (85%), coverage 98.8% of lines and 97.0% of
+branches. The own checks passed with run Y3's figures: skew 73.8 ps and
+insertion 339.9 ps at SS, hold cells 5.74% of cell area in 20,269 cells,
+SLVT 3.3% of 173,289 cells, 57.3% over the L (highest tile 59.0%), the
+floorplan check, scan shift through 16 chains of 2,702 and 2,703 flops, and
+the four-state reset check. The hand-off views read back with 1,774 Liberty
+arcs within 5 ps of the flat block at each corner, and ``make
+handoff-parasitics`` on the clone found each hand-off SPEF equal to
+sign-off's parasitics of run Y5 (177,377 nets, +0.000%).
+
+Run Y3's whole run with --record and run Y5's release run judge the same
+layout: --record and --release cannot be given to one run, and a release
+run compares its figures with the record. Release 1.1.2 is commit 0fa629a
+and tag v1.1.2.
+
+9 make model
+============
+
+The state count of the spacing trace (specification section 6.7) followed
+the two verifier threads' interleaving: six runs of that verifier at two
+threads found the failing state after 168, 242, 300, 300, 310 and 414
+states, against 122 in the specification and 219 in an earlier run. With
+one thread the verifier explores in breadth-first order, and three runs
+gave the same 1,025 states and the same trace, the shortest: a flush issues,
+a link arrives two cycles later and issues 3 cycles after the flush. 90668cf
+builds the spacing verifier with one thread. The run of ``make model`` on
+that rule, beside run Y5's sign-off, gave:
+
+=====================  ==========  ======  ======================
+Verifier               States      Time    Result
+=====================  ==========  ======  ======================
+reorder_messages       4,367,581   139 s   no error
+rmw_pipeline           1,844,951   111 s   no error
+rmw_pipeline_1_1       1,519,998   91 s    no error
+rmw_pipeline_spacing   1,025       0 s     spacing check fails
+=====================  ==========  ======  ======================
+
+10 Not run or open
+==================
+
 - The speed grade was not laid out on the repaired RTL; its lock, design,
   bench and coverage passed on it at 0.8 ns.
 - mac_ready's Liberty arcs differ from the flat block by up to 4.82 ps,
@@ -216,6 +326,3 @@ all, +19.394% median a net).
   version checked on bytes past the IPv4 total length, so it can count
   0x013 where a length drop might be expected. The stated order allows
   this, and no case sends such a frame.
-- The receive-context model (make model) reported 219 states in its
-  spacing trace where specification section 6.7 gives 122. This was not
-  followed up.

@@ -43,6 +43,8 @@ X      d40f927   GDS, ECO         +20.8   0    +5.1     0         0    56.0% of 
 Y1     934afbe   GDS, ECO         +55.8   0    +5.1     0         0    -                       r19_release_112
 Y2     007e560   GDS, ECO         +56.0   0    +5.1     0         0    -                       r19_release_112
 Y3     de39b1d   GDS, sign-off    +73.3   0    +5.0     0         0    57.3% of the L          r19_release_112
+Y4     de39b1d   function run     -       -    -        -         -    -                       r19_release_112
+Y5     de39b1d   GDS, release     +73.3   0    +5.0     0         0    57.3% of the L          r19_release_112
 =====  ========  ===============  ======  ===  =======  ========  ===  ======================  ==================
 
 Runs P1 to H used layout scripts from the working tree before they were
@@ -91,7 +93,10 @@ Runs Y1 to Y3 are release 1.1.2, laid out anew from rtl/ by the whole flow
 with the ECO on OpenROAD's extraction. Run Y1 is release 1.1.1's RTL, with
 sign-off's setup and hold from a partial run. Run Y2 holds the repairs
 without the trim loop, with the router's ECO figures. Run Y3 is the
-repaired RTL, judged by a whole sign-off run with --record.
+repaired RTL, judged by a whole sign-off run with --record. Run Y4 is a
+function run (lock, design, bench, coverage, mutants) on the bench that
+catches mutant 22, and run Y5 the release run of run Y3's layout, rebuilt
+byte for byte from a clean clone.
 
 For S1 and S2, setup is the synthesis report with ideal clocks and no wire
 buffering, and area gives cells and instances. For E and F, hold is before

@@ -15,7 +15,10 @@ M8 (horizontal) and M9 (vertical), with signal routing left out. The MAC sits in
 northeast, and the fabric pins run along the west edge. The routed layout is in `doc/layout.png`, and
 the Dunedin-VXP integration page gives the pins, clocks, budgets and views for the chip.
 
-## Release 1.1.2 (in progress, not signed off)
+Each release below names the commit it was signed off at. The tags mark them: `v1.0` (53a651b),
+`v1.0.1` (3832da6), `v1.1` (18029b6, not signed off), `v1.1.1` (6e4f2b2) and `v1.1.2` (0fa629a).
+
+## Release 1.1.2
 
 Release 1.1.2 repairs six faults of release 1.1.1 and takes its hand-off views from the extraction
 that sign-off uses. A head with a gap now waits its 500 ns on steady time, which no capture moves;
@@ -27,14 +30,17 @@ are merged into `rtl/` and `tb/`, and the block was laid out anew by the whole f
 record r19). Each repair has a case in the bench that fails on release 1.1.1's RTL, and `make
 ptp-time` tests the trim on its own. The layout is in `doc/layout.png`.
 
-Release 1.1.2 is not signed off and has no tag. Its whole run, `make THREADS=8 signoff
-SIGNOFF_FLAGS=--record` (run Y3), ended in SIGNOFF FAIL: 27 groups passed and mutants failed at 24 of
-30. Two later bench cases (the lost-gap part of gap_wait and trim) catch mutant 30 and control
-mutant 101, and a partial run of bench, coverage and mutants on them reached 25 of 30 against the
-specification's 26. The five survivors are argued in specification section 17.2, the miss stands
-open in `signoff/pending`, and a release run cannot pass while it does. No release run was made.
+Release 1.1.2 (tag `v1.1.2`, commit 0fa629a) is signed off. A clean clone, rebuilt from an empty
+build folder with an empty HOME, remade run Y3's netlist and routed DEF byte for byte, and `make
+THREADS=8 signoff SIGNOFF_FLAGS=--release` (run Y5, runs record r19) ended in SIGNOFF PASS with 29
+groups passed and 5 with nothing to judge; its figures equal the record of run Y3's whole run with
+`--record`, and the own checks passed. Run Y3's own whole run had failed only on mutants (24 of 30);
+the later bench cases catch mutants 30, 101 and 22, the last by the pick's rotating priority after a
+reset (test one_row), and the draw reaches 26 of 30 and 17 of 20. The four survivors are argued in
+specification section 17.2.
 
-The table below gives each target against run Y3 unless the last column says otherwise.
+The table below gives each target against the release run Y5 (run Y3's layout) unless the last column
+says otherwise.
 
 | Target | Limit | Release 1.1.2 | Source |
 |---|---|---|---|
@@ -49,8 +55,9 @@ The table below gives each target against run Y3 unless the last column says oth
 | outline (bounding box) | at most 104,352 um2 | 104,351 um2 | sign-off goals |
 | line rate, 17 figures | 1000 words per 1000 cycles | 1000 in all | sign-off goals |
 | bench, gate-level bench | all pass | 12 of 12 runs, 24 of 24 items | sign-off bench, gatesim |
-| coverage of lines and branches | 90% | pass (3 of 3 items) | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 16 of 20; 25 of 30, 17 of 20 with the later cases (partial run) | sign-off mutants, open |
+| coverage of lines and branches | 90% | 98.8% lines, 97.0% branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants |
+| recorded figures against run Y3's record | within sign-off's tolerance | 32 of 32 items pass | sign-off record |
 | equivalence, RTL read, LVS by tracing, DRC, routing | pass | pass (DRC 0 violations beyond a stock block's) | sign-off |
 | grid, macros, crossings, structure, constraints, clocks | pass | all pass | sign-off |
 | local time against PTP time, 8 cycles to 1 s, 0 and 100 ppm | within 4 ns after settling | 1.3 ns worst, 14 of 14 cases | `make ptp-time` |
