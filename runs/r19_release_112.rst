@@ -290,6 +290,14 @@ layout: --record and --release cannot be given to one run, and a release
 run compares its figures with the record. Release 1.1.2 is commit 0fa629a
 and tag v1.1.2.
 
+Run Y3's whole run failed only in mutants, on the bench of its day. On the
+final bench, ``signoff run signoff/dunedin_vxp.toml --only
+bench,coverage,mutants --record -j 4`` (at 7910acc, after run Y5) passed
+bench, coverage and mutants (26 of 30, 17 of 20) in 1,200 s and wrote its
+17 bench figures to ``runs/signoff.csv``, where they are unchanged (1000
+each). No whole run with --record was made on the final bench; it would
+take about 2.5 hours more.
+
 9 make model
 ============
 
