@@ -39,6 +39,13 @@ the later bench cases catch mutants 30, 101 and 22, the last by the pick's rotat
 reset (test one_row), and the draw reaches 26 of 30 and 17 of 20. The four survivors are argued in
 specification section 17.2.
 
+Still open in release 1.1.2 (runs record r19, section 10): mac_ready's Liberty arcs differ from the
+flat block by up to 4.82 ps against the 5 ps tolerance, and the cause is not traced; a frame whose
+datagram is too short for an RTP header has its RTP version checked on bytes past the IPv4 total
+length, so it can count 0x013 where a length drop might be expected, and no case sends one; the
+flow's own timing reports before the ECO still read the router's extraction; and no whole sign-off
+run with `--record` was made on the final bench (its function part was, and passed).
+
 The table below gives each target against the release run Y5 (run Y3's layout) unless the last column
 says otherwise.
 
