@@ -346,12 +346,19 @@ module vxp_ptp_time (
   logic                     trim_check;
   logic                     trim_divide;
   logic                     trim_sum;
+  logic                     trim_add;
   logic                     trim_write;
   logic [4:0]               divide_count;
   logic [52:0]              remainder;
   logic [52:0]              remainder_next;
   logic [33:0]              trial;
   logic [QUOTIENT_BITS-1:0] quotient;
+  logic [QUOTIENT_BITS-2:0] rate_left;
+  logic                     rate_left_negative;
+  logic [QUOTIENT_BITS-1:0] rate_excess;
+  logic                     rate_agrees;
+  logic [QUOTIENT_BITS-2:0] trim_rate;
+  logic                     trim_negative;
   logic [25+FINE_BITS:0]    increment_trimmed;
 
   // Core cycles between loads, in two halves. The carry into the upper half
@@ -392,6 +399,7 @@ module vxp_ptp_time (
       trim_check    <= 1'b0;
       trim_divide   <= 1'b0;
       trim_sum      <= 1'b0;
+      trim_add      <= 1'b0;
       trim_write    <= 1'b0;
       divide_count  <= 5'd0;
     end else begin
@@ -399,7 +407,8 @@ module vxp_ptp_time (
       trim_borrow   <= trim_subtract;
       trim_check    <= trim_borrow;
       trim_sum      <= trim_divide && (divide_count == 5'd0);
-      trim_write    <= trim_sum && !quotient[QUOTIENT_BITS-1];
+      trim_add      <= trim_sum && !quotient[QUOTIENT_BITS-1];
+      trim_write    <= trim_add;
       if (trim_check) begin
         trim_divide  <= !error_small && !error_large && (interval_length != '1);
         divide_count <= 5'(QUOTIENT_BITS - 1);
@@ -445,13 +454,59 @@ module vxp_ptp_time (
     end
   end
 
-  // Add the frequency error, then hold the increment within its range
+  // One load error cannot tell a step of PTP time from a frequency error, so
+  // the trim takes only the rate that two consecutive captures agree on: the
+  // smaller of this capture's rate and the rate left over from the previous
+  // capture, when both have the same sign. The rate left over is the previous
+  // rate less the trim made from it. A step is then measured once and never
+  // trimmed, and a frequency offset is removed at the second capture that
+  // measures it. A capture with no rate (an error below the floor, a step of
+  // 275 ppm of the interval or 1 ms or more, an interval too long to count)
+  // leaves no rate over.
+  assign rate_excess = {1'b0, quotient[QUOTIENT_BITS-2:0]} - {1'b0, rate_left};
+  assign rate_agrees = (error_negative == rate_left_negative);
+
+  always_ff @(posedge clk) begin
+    if (rst || ptp_reset_sync) begin
+      rate_left          <= '0;
+      rate_left_negative <= 1'b0;
+    end else if (trim_check && (error_small || error_large || (interval_length == '1))) begin
+      rate_left          <= '0;
+      rate_left_negative <= 1'b0;
+    end else if (trim_sum) begin
+      rate_left_negative <= error_negative;
+      if (quotient[QUOTIENT_BITS-1]) begin
+        rate_left <= '0;
+      end else if (!rate_agrees) begin
+        rate_left <= quotient[QUOTIENT_BITS-2:0];
+      end else if (rate_excess[QUOTIENT_BITS-1]) begin
+        rate_left <= '0;
+      end else begin
+        rate_left <= rate_excess[QUOTIENT_BITS-2:0];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (trim_sum) begin
-      if (error_negative) begin
-        increment_trimmed <= {increment, increment_fine} - (26+FINE_BITS)'(quotient);
+      trim_negative <= error_negative;
+      if (!rate_agrees) begin
+        trim_rate <= '0;
+      end else if (rate_excess[QUOTIENT_BITS-1]) begin
+        trim_rate <= quotient[QUOTIENT_BITS-2:0];
       end else begin
-        increment_trimmed <= {increment, increment_fine} + (26+FINE_BITS)'(quotient);
+        trim_rate <= rate_left;
+      end
+    end
+  end
+
+  // Add the agreed rate, then hold the increment within its range
+  always_ff @(posedge clk) begin
+    if (trim_add) begin
+      if (trim_negative) begin
+        increment_trimmed <= {increment, increment_fine} - (26+FINE_BITS)'(trim_rate);
+      end else begin
+        increment_trimmed <= {increment, increment_fine} + (26+FINE_BITS)'(trim_rate);
       end
     end
   end
