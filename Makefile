@@ -17,6 +17,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tests/lanes/lanes.mk
 include tests/ptp_time/ptp_time.mk
+include tests/time_step/time_step.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -51,11 +52,12 @@ ci-flow: synth floorplan ir global
 
 # The test command: the function checks of sign-off on the block and on the
 # 1.25 GHz speed grade, the sustained-rate runs at 4 and 8 release lanes, the
-# unit bench of local time, the flow through placement with its own checks,
+# unit bench of local time, the PTP steps at 200 us capture intervals at 4
+# and 8 release lanes, the flow through placement with its own checks,
 # the equivalence of the placed netlist with the RTL and the early sign-off of
 # the placed DEF. Every step runs whatever failed before it, and the last
 # line counts them.
-CI_STEPS = ci-function ci-1g25-function lanes late-copies row-bursts ptp-time ci-flow place \
+CI_STEPS = ci-function ci-1g25-function lanes late-copies row-bursts ptp-time time-step ci-flow place \
   equiv-layout ci-early check-floorplan check-floorplan-bad ci-own-bad
 CI_OUT  ?= build/ci
 

@@ -72,6 +72,7 @@ module vxp_tb;
   bit           row_burst_due_given;
   real          gap_step_ns;
   bit           gap_step_given;
+  real          time_step_ns;
   string        then_name;
   bit [63:0]    rng;
   vxp_ref_model model;
@@ -88,6 +89,7 @@ module vxp_tb;
     if (!$value$plusargs("row_burst_lead=%d", row_burst_lead)) row_burst_lead = 7;
     row_burst_due_given = $value$plusargs("row_burst_due=%f", row_burst_due);
     gap_step_given = $value$plusargs("gap_step=%f", gap_step_ns);
+    if (!$value$plusargs("step_ns=%f", time_step_ns)) time_step_ns = 40.0;
     if (!$value$plusargs("then=%s", then_name)) then_name = "";
     verbose = $test$plusargs("verbose");
     rng = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 20) ^ 64'(test_name.len());
@@ -3727,23 +3729,35 @@ module vxp_tb;
     // The bench's core_clk period is rounded to the ps, so the PTP rate is set
     // from the measured period to put the untrimmed increment 200 ppm slow
     // (10 ns over a 50 us interval). The nominal increment is 8/9 ns, or
-    // 0.8 ns in the 1.25 GHz speed grade. Once trimmed, the drift between a load
-    // and the end of its interval must stay within the settled error of
-    // 3.9 ns, plus 1 ns because both reads truncate local time.
+    // 0.8 ns in the 1.25 GHz speed grade. The offset is removed at the second
+    // capture that measures it, so the first two intervals drift. Once
+    // trimmed, the drift between a load and the end of its interval must stay
+    // within the settled error of 3.9 ns, plus 1 ns because both reads
+    // truncate local time.
+    //
+    // The captures that end intervals 4 and 6 carry PTP steps of +10 and
+    // -10 ns, under the 13.75 ns that is taken as a step at this interval. A
+    // step is loaded and never trimmed, so the interval after it must not
+    // drift either, and every load must leave local time within the settled
+    // error of the first load.
     task test_trim();
       localparam int INTERVAL_EDGES = 12500;
+      localparam int INTERVALS = 7;
       localparam real SETTLED_NS = 4.9;
       localparam real OFFSET_PPM = 200.0;
+      localparam real STEP_NS = 10.0;
+      real first_load;
       real after_load;
       real before_load;
       real drift;
+      real step;
       longint capture_edge;
       realtime edge_time;
       real period;
       real nominal_rate;
 
       start_port();
-      watchdog_ns = $realtime + 200000.0;
+      watchdog_ns = $realtime + 400000.0;
       @(posedge core_clk);
       edge_time = $realtime;
       @(posedge core_clk);
@@ -3754,25 +3768,119 @@ module vxp_tb;
       tod_interval = INTERVAL_EDGES;
       capture_edge = tod_next_edge;
       wait_ptp_edge(capture_edge + 75);
-      local_offset(after_load);
+      local_offset(first_load);
+      after_load = first_load;
+      step = 0.0;
 
-      for (int interval = 1; interval <= 3; interval++) begin
+      for (int interval = 1; interval <= INTERVALS; interval++) begin
         capture_edge += INTERVAL_EDGES;
         wait_ptp_edge(capture_edge - 400);
         local_offset(before_load);
         drift = before_load - after_load;
         $display("%0.1f ns trim: interval %0d of %0.1f us drifted %0.2f ns", $realtime, interval,
                  real'(INTERVAL_EDGES) * 0.004, drift);
-        if (interval == 1 && drift > -SETTLED_NS && drift < SETTLED_NS) begin
+        if (interval <= 2 && drift > -SETTLED_NS && drift < SETTLED_NS) begin
           fail($sformatf("untrimmed local time drifted only %0.2f ns over %0d ptp_clk cycles", drift,
                          INTERVAL_EDGES));
         end
-        if (interval > 1 && (drift <= -SETTLED_NS || drift >= SETTLED_NS)) begin
+        if (interval > 2 && (drift <= -SETTLED_NS || drift >= SETTLED_NS)) begin
+          if (step != 0.0) begin
+            fail($sformatf("local time drifted %0.2f ns over %0d ptp_clk cycles after a PTP step of %0.1f ns",
+                           drift, INTERVAL_EDGES, step));
+          end
           fail($sformatf("trimmed local time drifted %0.2f ns over %0d ptp_clk cycles", drift, INTERVAL_EDGES));
         end
         checks++;
+
+        // PTP step ahead of the capture
+        step = 0.0;
+        if (interval == 4) step = STEP_NS;
+        if (interval == 6) step = -STEP_NS;
+        if (step != 0.0) begin
+          model.step_time($realtime, step);
+          $display("%0.1f ns trim: PTP time steps by %0.1f ns before capture %0d", $realtime, step, interval);
+        end
+
         wait_ptp_edge(capture_edge + 75);
         local_offset(after_load);
+        if (after_load - first_load <= -SETTLED_NS || after_load - first_load >= SETTLED_NS) begin
+          fail($sformatf("capture %0d loaded local time %0.2f ns off the first load", interval,
+                         after_load - first_load));
+        end
+        checks++;
+      end
+      finish_test();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // PTP step at 200 us capture intervals
+    // --------------------------------------------------------------------------
+
+    // Captures come 8 to 100 ptp_clk cycles apart until time is valid and then
+    // 200 us apart. The bench's core_clk period is rounded to the ps, which
+    // makes core_clk 125 ppm slow, and the first two long intervals remove
+    // that. The next capture comes 180 us after the one before and carries a
+    // PTP step of +step_ns, and the capture after it 200 us later. Register 0x009 is read 300 ns after every 10 us mark from
+    // the capture before the step to 10 us past the capture after it, and
+    // each read must stay within the settled error of the first one. Every
+    // read carries the same latency, so only their differences count.
+    task test_time_step();
+      localparam int INTERVAL_EDGES = 50000;
+      localparam int STEP_EDGES = 45000;
+      localparam int READ_EDGES = 2500;
+      localparam real SETTLED_NS = 4.9;
+      longint settled_edge;
+      longint step_edge;
+      longint read_edge;
+      int valid_captures;
+      real settled_offset;
+      real offset;
+      real worst;
+
+      start_port(500000.0, 0, 0);
+      watchdog_ns = $realtime + 1000000.0;
+
+      // Short captures
+      valid_captures = 0;
+      while (valid_captures < 3) begin
+        tod_next_edge = ptp_edges + 8 + urand(93);
+        wait_ptp_edge(tod_next_edge + 1);
+        if (model.time_valid) valid_captures++;
+      end
+
+      // Two long intervals to settle
+      settled_edge = ptp_edges + 100 + 2 * INTERVAL_EDGES;
+      tod_next_edge = ptp_edges + 100;
+      tod_interval = INTERVAL_EDGES;
+      wait_ptp_edge(settled_edge + 75);
+      local_offset(settled_offset);
+      step_edge = settled_edge + STEP_EDGES;
+      tod_next_edge = step_edge;
+      $display("%0.1f ns time_step: settled, PTP time steps by %0.1f ns at the capture %0.1f us later", $realtime,
+               time_step_ns, real'(STEP_EDGES) * 0.004);
+
+      // Reads across the step
+      worst = 0.0;
+      for (int mark = 1; mark <= (STEP_EDGES + INTERVAL_EDGES) / READ_EDGES + 1; mark++) begin
+        read_edge = settled_edge + 75 + longint'(mark) * READ_EDGES;
+        if (read_edge == step_edge + 75) begin
+          wait_ptp_edge(step_edge - 3);
+          model.step_time($realtime, time_step_ns);
+        end
+        wait_ptp_edge(read_edge);
+        local_offset(offset);
+        offset -= settled_offset;
+        $display("%0.1f ns time_step: %6.1f us from the step's capture, local time %6.2f ns off PTP time",
+                 $realtime, real'(read_edge - step_edge) * 0.004, offset);
+        if (offset > worst) worst = offset;
+        if (-offset > worst) worst = -offset;
+        checks++;
+      end
+
+      $display("%0.1f ns time_step: step %0.1f ns, worst %0.2f ns off (bound %0.1f ns)",
+               $realtime, time_step_ns, worst, SETTLED_NS);
+      if (worst >= SETTLED_NS) begin
+        fail($sformatf("local time was %0.2f ns off PTP time after a PTP step of %0.1f ns", worst, time_step_ns));
       end
       finish_test();
     endtask
@@ -3803,6 +3911,7 @@ module vxp_tb;
         "hdr_writes":  test_hdr_writes();
         "drop_order":  test_drop_order();
         "trim":        test_trim();
+        "time_step":   test_time_step();
         default:       fail({"unknown test ", test_name});
       endcase
       fail("test returned without a verdict");
