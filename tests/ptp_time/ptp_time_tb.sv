@@ -70,38 +70,63 @@ module ptp_time_tb;
   // captures in all, and a PTP step halfway into the interval that ends at
   // step_capture. The 1 s cases end at the first checked capture because
   // each interval costs 1.1e9 core_clk cycles. At 100 ppm the error before
-  // capture 3 is 100 us, and an error within the bound at capture 4 shows a
-  // loop gain within 4e-5 of 1.
+  // captures 3 and 4 is 100 us, and an error within the bound at capture 5
+  // shows a loop gain within 4e-5 of 1.
+  //
+  // Steps of 200 ppm of the interval and less are below the size that is
+  // taken as a step at once, so only the agreement of two captures keeps
+  // them out of the increment. The 10ms_slow_ahead and 10ms_slow_back steps
+  // fall before the offset is removed, with the sign of the offset's error
+  // and against it.
   case_t cases[$] = '{
-    '{"8cyc",       8,         0,    1000, 0, 0},
-    '{"9cyc",       9,         0,    1000, 0, 0},
-    '{"8cyc_fast",  8,         100,  1000, 0, 0},
-    '{"9cyc_slow",  9,         -100, 1000, 0, 0},
-    '{"10ms",       2500000,   0,    10,   0, 0},
-    '{"10ms_fast",  2500000,   100,  10,   0, 0},
-    '{"10ms_slow",  2500000,   -100, 10,   0, 0},
-    '{"10ms_step",  2500000,   0,    12,   7, -300000},
-    '{"100ms",      25000000,  0,    6,    0, 0},
-    '{"100ms_fast", 25000000,  100,  6,    0, 0},
-    '{"100ms_slow", 25000000,  -100, 6,    0, 0},
-    '{"1s",         250000000, 0,    4,    0, 0},
-    '{"1s_fast",    250000000, 100,  4,    0, 0},
-    '{"1s_slow",    250000000, -100, 4,    0, 0}
+    '{"8cyc",            8,         0,    1000, 0, 0},
+    '{"9cyc",            9,         0,    1000, 0, 0},
+    '{"8cyc_fast",       8,         100,  1000, 0, 0},
+    '{"9cyc_slow",       9,         -100, 1000, 0, 0},
+    '{"1ms_step",        250000,    0,    8,    6, 200},
+    '{"10ms",            2500000,   0,    10,   0, 0},
+    '{"10ms_fast",       2500000,   100,  10,   0, 0},
+    '{"10ms_slow",       2500000,   -100, 10,   0, 0},
+    '{"10ms_step",       2500000,   0,    12,   7, -300000},
+    '{"10ms_small_step", 2500000,   0,    8,    6, 2000},
+    '{"10ms_slow_ahead", 2500000,   -100, 6,    4, 1500},
+    '{"10ms_slow_back",  2500000,   -100, 8,    4, -1500},
+    '{"10ms_slow_late",  2500000,   -100, 8,    6, -1500},
+    '{"100ms",           25000000,  0,    6,    0, 0},
+    '{"100ms_fast",      25000000,  100,  6,    0, 0},
+    '{"100ms_slow",      25000000,  -100, 6,    0, 0},
+    '{"100ms_step",      25000000,  0,    8,    6, 20000},
+    '{"1s",              250000000, 0,    5,    0, 0},
+    '{"1s_fast",         250000000, 100,  5,    0, 0},
+    '{"1s_slow",         250000000, -100, 5,    0, 0}
   };
 
   case_t active;
 
-  // Capture 1 only arms the design and capture 2 loads local time. The error
-  // before capture 3 is the untrimmed rate over one interval, which a trim
-  // scaled to the interval removes at once, so checks start at capture 4.
-  // A step gets the same allowance, and the errors before its own capture
-  // and the next one are not checked.
-  localparam int FIRST_CHECKED = 4;
+  // Capture 1 only arms the design and capture 2 loads local time. The
+  // errors before captures 3 and 4 are the untrimmed rate over one interval,
+  // which the trim removes once two captures agree on it, so checks start
+  // at capture 5. A step is loaded at its own capture and never trimmed, so
+  // only the error before that capture is not checked.
+  localparam int FIRST_CHECKED = 5;
+
+  // A slow core_clk puts local time behind PTP time and a PTP step back puts
+  // it ahead, and the other way round for a fast core_clk. Such a step before
+  // the offset is removed leaves a rate over of the other sign, which the
+  // next capture does not agree with either, so the offset is removed two
+  // captures after the step. Checks then start at the capture after that.
+  function automatic int first_checked();
+    bit against;
+    against = (active.ppm > 0) == (active.step_ns > 0);
+    if (active.ppm != 0 && active.step_capture != 0 && active.step_capture < FIRST_CHECKED && against) begin
+      return active.step_capture + 3;
+    end
+    return FIRST_CHECKED;
+  endfunction
 
   function automatic bit checked(int capture);
-    if (capture < FIRST_CHECKED || capture > active.captures) return 0;
-    if (active.step_capture == 0) return 1;
-    return (capture < active.step_capture) || (capture > active.step_capture + 1);
+    if (capture < first_checked() || capture > active.captures) return 0;
+    return capture != active.step_capture;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -365,8 +390,8 @@ module ptp_time_tb;
     end
     if (invalid_seen) remark = ", time not valid";
     $display("ptp_time %s %9d ptp_clk %s ppm  before captures %0d-%0d:%s ns  worst from %0d: %0.1f ns, media %0.1f ns%s  %s",
-             padded(setting.name, 10), setting.interval, signed_ppm(setting.ppm),
-             first_shown + 3, errors.size() + 2, listed, FIRST_CHECKED, peak_local, peak_media,
+             padded(setting.name, 15), setting.interval, signed_ppm(setting.ppm),
+             first_shown + 3, errors.size() + 2, listed, first_checked(), peak_local, peak_media,
              remark, passed ? "pass" : "FAIL");
   endtask
 
