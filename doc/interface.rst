@@ -160,11 +160,13 @@ numbers below the packet that synchronized the flow are dropped as late when
 they arrive.
 
 The window holds 8 numbers, so it covers the 500 ns of fabric reordering and
-the 500 ns wait of a head with a gap only for flows whose packets are at
-least 72 ns apart (about 14 Mpps). A faster flow loses the packets that
-arrive 8 or more numbers ahead of its expected number. A copy that arrives 8
-or more numbers behind an empty window is taken as a sender restart and sent
-again, which under this limit needs a copy more than 500 ns late.
+the 500 ns wait of a head with a gap, with the head's release up to two
+sweeps after its wait ends (specification section 7.3), only for flows whose
+packets are at least 90 ns apart (about 11 Mpps). A faster flow loses the
+packets that arrive 8 or more numbers ahead of its expected number. A copy
+that arrives 8 or more numbers behind an empty window is taken as a sender
+restart and sent again, which under this limit needs a copy more than 630 ns
+late.
 
 fab_ready is low while 4 or fewer of the 24 slots are free, while the context
 clear after a core_clk reset runs, while the configuration request queue is

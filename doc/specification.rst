@@ -831,13 +831,13 @@ Late copies    4 words,     4 words,     8 words,     27 words,    27 words,
 
 Bursts of one due-table row (flows 0 to 7, every packet of a group due at
 once) keep line rate at 4, 5 and 6 words, at 4 and 8 release lanes, while
-each group falls due no later than one group time after its last word (28.4
-ns at 4 words, 35.6 ns at 5 words, 42.7 ns at 6 words). The releases of the
-row then hold the receive context port for up to 16 cycles, and the links
-that arrive meanwhile wait in the link queue, which never holds the fabric
-back (section 6.4). A group that falls due later keeps two groups and the
-group being sent in the buffer. That is more than the 20 slots above the
-reserve, so fab_ready falls for slots (section 15.3), and line rate is
+each group falls due no later than 25 ns after its last word at 4 words, and
+no later than one group time at 5 and 6 words (35.6 ns and 42.7 ns). The
+releases of the row then hold the receive context port for up to 16 cycles,
+and the links that arrive meanwhile wait in the link queue, which never holds
+the fabric back (section 6.4). A group that falls due later keeps two groups
+and the group being sent in the buffer. That is more than the 20 slots above
+the reserve, so fab_ready falls for slots (section 15.3), and line rate is
 measured over the groups that arrive before 20 packets are held. In release
 1.0 the 5-word bursts reach 952 to 990 words per 1000 cycles.
 
