@@ -423,18 +423,27 @@ phase accumulators.
 
 At each capture after the one that sets time valid, the error of the
 free-running count at the load is divided by the number of core_clk cycles
-since the previous load, over the 21 cycles after the load, and the quotient
-is added to the increment. The loop gain is therefore 1 at every capture
-interval, and a frequency offset is removed at the first capture that
-measures it. The new increment applies 26 cycles after the load and is held
-within +-4,096 units of 2^-24 ns (+-275 ppm) of nominal. An error below 2 ns
-is within the noise of the load and leaves the increment unchanged, so
-intervals below about 7.3 us are not trimmed, and over such an interval 275
-ppm drifts by under 2 ns. An error of 275 ppm of the interval or more, or of
-1.05 ms or more, is taken as a step of PTP time and leaves the increment
-unchanged, as does an interval of 2^32 cycles (3.8 s) or more. A smaller step
-is taken once as a frequency error, so local time shows it again at the next
-capture and is correct from the capture after that.
+since the previous load, over the 21 cycles after the load, which gives the
+rate of that interval. One load error cannot tell a step of PTP time from a
+frequency offset, so the increment is trimmed only by the rate that two
+consecutive captures agree on. That is the smaller of this capture's rate and
+the rate left over from the previous capture when both have the same sign,
+and nothing otherwise. The rate left over is a capture's rate less the trim
+made from it. The loop gain is therefore 1 at every capture interval, and a
+frequency offset is removed at the second capture that measures it. A step of
+PTP time is measured at the capture that carries it and never trimmed, so
+local time is settled again from that capture on. A step against the error of
+an offset not yet removed leaves a rate over of the other sign, and the
+offset is then removed at the second capture after the step. The new
+increment applies 27 cycles after the load and is held within +-4,096 units
+of 2^-24 ns (+-275 ppm) of nominal.
+
+An error below 2 ns is within the noise of the load and leaves the increment
+unchanged, so intervals below about 7.3 us are not trimmed, and over such an
+interval 275 ppm drifts by under 2 ns. An error of 275 ppm of the interval
+or more, or of 1.05 ms or more, is taken as a step of PTP time and leaves the
+increment unchanged, as does an interval of 2^32 cycles (3.8 s) or more. A
+capture of either kind leaves no rate over.
 
 Once settled, local time differs from PTP time before each capture by less
 than 2 ns plus the load noise of up to 1.9 ns (1 ns of tod_time truncation
@@ -971,8 +980,11 @@ no_time      flush_count  a flush 5 to 19 cycles after the last word of an
                           0x012 (section 7.3)
 timestep     trim         PTP time 200 ppm fast against the nominal increment and
                           captures 50 us apart, register 0x009 read before and
-                          after each capture: the first interval drifts by at
-                          least 4.9 ns and each later one by less (section 7.1)
+                          after each capture: the first two intervals drift by
+                          at least 4.9 ns and the next five by less, with PTP
+                          steps of +10 and -10 ns carried by captures 4 and 6,
+                          and every load within 4.9 ns of the first (section
+                          7.1)
 ptp_reset    gap_wait     heads with a gap across the first load of local time
                           after power-up and across PTP steps of +5 us, -5 us and
                           -300 us, each leaving after the packets that fill its
@@ -1177,24 +1189,42 @@ A top-level run cannot reach capture intervals of seconds, so ptp_time has a
 testbench of its own, run by make ptp-time outside sign-off. It checks local
 time and both media times against true PTP time. ptp_clk runs at exactly 4
 ns, tod_time holds the true time at every ptp_clk edge, and core_clk runs at
-exactly 8/9 ns or 100 ppm fast or slow. The cases are listed below.
+exactly 8/9 ns or 100 ppm fast or slow. The cases are listed below. A step
+of PTP time falls halfway into the interval before the capture given.
 
-================  ==============================  ========
-Capture interval  core_clk                        Captures
-================  ==============================  ========
-8 ptp_clk cycles  exact, 100 ppm fast             1000
-9 ptp_clk cycles  exact, 100 ppm slow             1000
-10 ms             exact, 100 ppm fast and slow    10
-10 ms             exact, PTP step of -300 us      12
-0.1 s             exact, 100 ppm fast and slow    6
-1 s               exact, 100 ppm fast and slow    4
-================  ==============================  ========
+================  ===========================================  ========
+Capture interval  core_clk and PTP step                        Captures
+================  ===========================================  ========
+8 ptp_clk cycles  exact, 100 ppm fast                          1000
+9 ptp_clk cycles  exact, 100 ppm slow                          1000
+1 ms              exact, step of +200 ns before capture 6      8
+10 ms             exact, 100 ppm fast and slow                 10
+10 ms             exact, step of -300 us before capture 7      12
+10 ms             exact, step of +2,000 ns before capture 6    8
+10 ms             100 ppm slow, step of +1,500 ns before 4     6
+10 ms             100 ppm slow, step of -1,500 ns before 4     8
+10 ms             100 ppm slow, step of -1,500 ns before 6     8
+0.1 s             exact, 100 ppm fast and slow                 6
+0.1 s             exact, step of +20,000 ns before capture 6   8
+1 s               exact, 100 ppm fast and slow                 5
+================  ===========================================  ========
 
 The first capture only arms ptp_time and the second loads local time. The
-error of local time and of each media time must stay within 4 ns in every
-interval from the one after capture 3. In the step case the step falls
-halfway into the interval before capture 7, and the intervals before
-captures 7 and 8 are not checked.
+rate is measured at captures 3 and 4 and trimmed at capture 4, so the error
+of local time and of each media time must stay within 4 ns in every
+interval from the one after capture 4. Only the interval before a step's
+own capture is not checked. The step of -1,500 ns before capture 4 is
+against the slow core_clk's error, so the offset is removed at capture 6 and
+that case is checked from the interval after capture 6.
+
+A top-level case, test time_step, is run by make time-step outside
+sign-off, at 8 and 4 release lanes. Both resets are applied, time is made
+valid by captures 8 to 100 ptp_clk cycles apart, and captures then follow
+200 us apart. After two intervals to settle, a capture 180 us after the
+previous one carries a step of PTP time of +40, -40, +1,000 or -1,000 ns, and
+the next capture follows 200 us later. Register 0x009 is read every 10 us,
+and local time must stay within 4.9 ns of PTP time from the settled capture
+until 10 us after the capture that follows the step.
 
 18 Speed grade at 1.25 GHz
 ==========================
