@@ -174,10 +174,13 @@ signoff-memory:
 	fi; \
 	echo "signoff: $$total GB of memory and swap"
 
-signoff: signoff-memory final handoff
+# Sign-off reads no hand-off view, so the views and their read-back follow the
+# run, and a miss in the read-back fails make without holding sign-off back.
+signoff: signoff-memory final
 	status=0; \
 	$(SIGNOFF) run signoff/dunedin_vxp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 own-checks: $(OWN_LAYOUT)/6_final.gds $(FINAL_SPEF)
