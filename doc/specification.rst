@@ -909,7 +909,9 @@ instances, so 8 comes nearest the planned size. The outline above follows
 from these figures, and is fixed at RTL freeze. The repaired RTL of release
 1.1.2 synthesizes to 142,358 instances and 43,242 flops in the same outline:
 the due table gains a wait flag (256 x 40 bits), and the link queue of 24
-entries, steady time and the table of wait ends are new.
+entries, steady time and the table of wait ends are new. Release 1.1.3 adds
+43 flops to the local-time trim and synthesizes to 144,514 instances and
+43,285 flops.
 
 16 RTL freeze
 =============
@@ -948,7 +950,8 @@ outline above. Against release 1.1.1 it times the reorder wait on steady
 time and counts 0x01E at the confirmed release (section 7), queues a link
 for every slot (section 6.4), samples register 0x007 once for both its fields
 and counts each dropped packet in its first failing check (Dunedin-VXP
-interface, sections 3.2 and 9).
+interface, sections 3.2 and 9). Release 1.1.3 changes only the trim of local time
+(section 7.1), and is laid out anew in the same outline.
 
 17 Verification
 ===============
@@ -1042,8 +1045,8 @@ their windows, and lanes sets the release lane count of the one-row case.
 --------------------------------
 
 Sign-off draws 30 mutants over all modules and requires 26 to be caught.
-In release 1.1.2 four of the default draw survive the testbench, and the
-draw reaches 26 of 30 (run Y4, runs record r19). Each survivor changes no output
+In release 1.1.3 four of the default draw survive the testbench, and the
+draw reaches 26 of 30 (run Z3, runs record r20). Each survivor changes no output
 under any input that this specification allows, or changes one only below
 the resolution that the specification gives, for the reasons below. The
 lines that mutants 6, 7 and 8 rest on are those of release 1.1.
@@ -1267,8 +1270,8 @@ unchanged files of release 1.x and replace the four that carry the period.
 18.3 What is kept from the block
 --------------------------------
 
-- The block's RTL in rtl/, with the repairs of release 1.1.2, changed only
-  as section 18.4 says.
+- The block's RTL in rtl/, with the repairs of releases 1.1.2 and 1.1.3,
+  changed only as section 18.4 says.
 - The block's bench, unchanged, with every run at a core_clk period of 0.8
   ns. No test is dropped or weakened.
 - The outline, pins, pin order, macros and their placement rules (section

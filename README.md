@@ -18,6 +18,62 @@ the Dunedin-VXP integration page gives the pins, clocks, budgets and views for t
 Each release below names the commit it was signed off at. The tags mark them: `v1.0` (53a651b),
 `v1.0.1` (3832da6), `v1.1` (18029b6, not signed off), `v1.1.1` (6e4f2b2) and `v1.1.2` (0fa629a).
 
+## Release 1.1.3
+
+Release 1.1.3 keeps a step of PTP time out of the local-time trim. Release 1.1.2 took every step
+between 2 ns and 275 ppm of the capture interval as a frequency error, so local time drifted by the
+step again before the next capture (in test time_step a 40 ns step at 200 us captures read up to 28 ns
+off). The trim now takes only the rate that two consecutive captures agree on (specification section
+7.1): a step is measured once and never trimmed, and a frequency offset is removed at the second
+capture that measures it. The counter and both media phase accumulators add the same increment, so all
+three are mended. The block was laid out anew by the whole flow (run Z1, runs record r20), with no ECO
+or metal change beyond the flow's own; the ECO scripts and patches of release 1.1 (`eco/`) stay
+outside the build and CI and run at tag `v1.1.1` (commit 6e4f2b2). Test trim, the unit bench's step
+cases (`make ptp-time`) and test time_step at 200 us captures (`make time-step`) fail on release
+1.1.2's RTL and pass on release 1.1.3's. The layout is in `doc/layout.png`.
+
+Release 1.1.3 is laid out and passed sign-off with `--record`: on a clean clone of b50513e with an
+empty build folder and HOME, `make THREADS=8 final handoff` built run Z1, and `signoff run
+signoff/dunedin_vxp.toml -j 4 --record` (run Z3, runs record r20) ended in SIGNOFF PASS with 28 groups
+passed and wrote the record at 251392a. The release run with `--release` on the same clone at
+251392a (run Z4) had not ended when this was written, so release 1.1.3 is not yet signed off and has
+no tag. The own checks on run Z1's layout passed.
+
+Still open in release 1.1.3 (runs record r20, section 8): the read-back of the Liberty views fails
+at mac_ready's setup arc, which the router's timer, writing the views, reads 6.93 ps slower at SS than
+the open timer that reads them back (the view is pessimistic; integration page, section 9.2); a step of
+PTP time against the error of a frequency offset not yet removed delays its removal to the second
+capture after the step; a frame whose datagram is too short for an RTP header has its RTP version
+checked on bytes past the IPv4 total length, so it can count 0x013 where a length drop might be
+expected, and no case sends one; and the flow's own timing reports before the ECO still read the
+router's extraction.
+
+The table below gives each target against run Z3 (sign-off) and the own checks on run Z1's layout.
+
+| Target | Limit | Release 1.1.3 | Source |
+|---|---|---|---|
+| setup at SS, func and shift | slack >= 0 with 27 ps uncertainty, 5% OCV | +94.1 ps (func), +740.1 ps (shift) | sign-off slack |
+| hold at SS, TT and FF, both modes | slack >= 0 with 10 ps uncertainty | +5.1 ps worst (FF, both modes) | sign-off slack |
+| slew, capacitance, fanout, port buffers | no violation | 13 of 13 items pass | sign-off electrical |
+| core_clk skew over all 43,177 sinks | 80 ps (design target 60) | 64.9 ps at SS, 54.9 at TT, 54.5 at FF | own check |
+| core_clk insertion delay | 350 ps (design target 300) | 313.0 ps at SS, 241.3 at TT, 205.0 at FF | own check |
+| SLVT share of instances | 25% | 3.9% of 172,927 | own check |
+| hold and delay cells, share of cell area | under 10% | 4.89% in 17,262 cells | own check |
+| static IR drop | 3% | 2.24% worst rail (VSS), 173.1 mW on the workload (SRAM power assumed) | sign-off ir, power |
+| outline (bounding box) | at most 104,352 um2 | 104,351 um2 | sign-off goals |
+| line rate, 17 figures | 1000 words per 1000 cycles | 1000 in all | sign-off goals |
+| bench, gate-level bench | all pass | 12 of 12 runs, 24 of 24 items | sign-off bench, gatesim |
+| coverage of lines and branches | 90% | 98.7% lines, 96.8% branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants |
+| recorded figures against run Z3's record | within sign-off's tolerance | written by run Z3; compared by run Z4 | sign-off record |
+| equivalence, RTL read, LVS by tracing, DRC, routing | pass | pass (DRC 0 violations beyond a stock block's) | sign-off |
+| grid, macros, crossings, structure, constraints, clocks | pass | all pass | sign-off |
+| local time against PTP time, 8 cycles to 1 s, 0 and 100 ppm, with steps | within 4 ns after settling | 1.3 ns worst, 20 of 20 cases | `make ptp-time` |
+| local time across PTP steps of 40 and 1000 ns at 200 us captures, 8 and 4 lanes | within 4.9 ns | 1.02 ns worst, 8 of 8 runs | `make time-step` |
+| hand-off views read back | every arc within 5 ps | LEF 956 ports; every Liberty arc within 0.5 ps but mac_ready's setup, which is 6.93 ps (SS) and 5.22 ps (TT) pessimistic: fails | `make handoff` |
+| hand-off SPEF against sign-off's parasitics | within 0.5% | not yet run on release 1.1.3 | `make handoff-parasitics` |
+| utilization, floorplan, scan shift through 16 chains, four-state reset | pass | 57.1% over the L; all pass | own checks |
+
 ## Release 1.1.2
 
 Release 1.1.2 repairs six faults of release 1.1.1 and takes its hand-off views from the extraction
@@ -28,7 +84,7 @@ slot and never holds the fabric back; the drop counter is that of the first fail
 order of interface section 3.2; and 0x01E counts at the confirmed release. Release 1.1's patches
 are merged into `rtl/` and `tb/`, and the block was laid out anew by the whole flow (run Y3, runs
 record r19). Each repair has a case in the bench that fails on release 1.1.1's RTL, and `make
-ptp-time` tests the trim on its own. The layout is in `doc/layout.png`.
+ptp-time` tests the trim on its own.
 
 Release 1.1.2 (tag `v1.1.2`, commit 0fa629a) is signed off. A clean clone, rebuilt from an empty
 build folder with an empty HOME, remade run Y3's netlist and routed DEF byte for byte, and `make
@@ -39,38 +95,7 @@ the later bench cases catch mutants 30, 101 and 22, the last by the pick's rotat
 reset (test one_row), and the draw reaches 26 of 30 and 17 of 20. The four survivors are argued in
 specification section 17.2.
 
-Still open in release 1.1.2 (runs record r19, section 10): mac_ready's Liberty arcs differ from the
-flat block by up to 4.82 ps against the 5 ps tolerance, and the cause is not traced; a frame whose
-datagram is too short for an RTP header has its RTP version checked on bytes past the IPv4 total
-length, so it can count 0x013 where a length drop might be expected, and no case sends one; the
-flow's own timing reports before the ECO still read the router's extraction; and no whole sign-off
-run with `--record` was made on the final bench (its function part was, and passed).
-
-The table below gives each target against the release run Y5 (run Y3's layout) unless the last column
-says otherwise.
-
-| Target | Limit | Release 1.1.2 | Source |
-|---|---|---|---|
-| setup at SS, func and shift | slack >= 0 with 27 ps uncertainty, 5% OCV | +73.3 ps (func), +759.1 ps (shift) | sign-off slack |
-| hold at SS, TT and FF, both modes | slack >= 0 with 10 ps uncertainty | +5.0 ps worst (FF, both modes) | sign-off slack |
-| slew, capacitance, fanout, port buffers | no violation | 13 of 13 items pass | sign-off electrical |
-| core_clk skew over all 43,134 sinks | 80 ps (design target 60) | 73.8 ps at SS, 62.9 at TT, 58.5 at FF | own check |
-| core_clk insertion delay | 350 ps (design target 300) | 339.9 ps at SS, 262.1 at TT, 219.3 at FF | own check |
-| SLVT share of instances | 25% | 3.3% of 173,289 | own check |
-| hold and delay cells, share of cell area | under 10% | 5.74% in 20,269 cells | own check |
-| static IR drop | 3% | 2.21% worst rail, 173.2 mW on the workload (SRAM power assumed) | sign-off ir, power |
-| outline (bounding box) | at most 104,352 um2 | 104,351 um2 | sign-off goals |
-| line rate, 17 figures | 1000 words per 1000 cycles | 1000 in all | sign-off goals |
-| bench, gate-level bench | all pass | 12 of 12 runs, 24 of 24 items | sign-off bench, gatesim |
-| coverage of lines and branches | 90% | 98.8% lines, 97.0% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants |
-| recorded figures against run Y3's record | within sign-off's tolerance | 32 of 32 items pass | sign-off record |
-| equivalence, RTL read, LVS by tracing, DRC, routing | pass | pass (DRC 0 violations beyond a stock block's) | sign-off |
-| grid, macros, crossings, structure, constraints, clocks | pass | all pass | sign-off |
-| local time against PTP time, 8 cycles to 1 s, 0 and 100 ppm | within 4 ns after settling | 1.3 ns worst, 14 of 14 cases | `make ptp-time` |
-| hand-off views read back | pass | LEF 956 ports; Liberty 1,774 arcs within 5 ps (4.82 ps worst, at mac_ready) | `make handoff` |
-| hand-off SPEF against sign-off's parasitics | within 0.5% | equal at SS, TT and FF (177,377 nets); the router's own +8.46% | `make handoff-parasitics` |
-| utilization, floorplan, scan shift through 16 chains, four-state reset | pass | 57.3% over the L; all pass | own checks |
+The figures of release 1.1.2, its open points and its layout (run Y3) are in runs record r19.
 
 ## Release 1.2 (in progress, not signed off)
 
@@ -85,7 +110,7 @@ synthesis at 800 ps and the whole flow met setup at every stage on the first att
 `signoff/dunedin_vxp_1g25.toml`. The layout of run X is in `doc/layout_1g25.png`.
 
 Runs T to X were built from release 1.1's RTL (commit a6f9d20). The speed grade now patches the
-repaired RTL of release 1.1.2, and its layout has not been built again since, so every figure below
+repaired RTL of release 1.1.3, and its layout has not been built again since, so every figure below
 is of release 1.1's RTL. Its function checks on the repaired RTL run in CI.
 
 Release 1.2 is not signed off and has no tag. The first whole run, `make THREADS=8 signoff-1g25
@@ -268,7 +293,7 @@ Closed with limits that the reader should know:
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | the specification, the interface, the integration page, the design review table and the pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | small bad inputs that the own checks must refuse, the scan and reset benches, the lane-count, late-copy and row-burst runs and the unit bench of local time |
+| `tests/` | small bad inputs that the own checks must refuse, the scan and reset benches, the lane-count, late-copy, row-burst and PTP-step runs and the unit bench of local time |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions; see `tools/README.rst` |
 
 ## Building and testing
@@ -279,10 +304,11 @@ the block off. The other tools, and which of them runs each make target, are lis
 
 | Target | Builds or checks |
 |---|---|
-| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) on the block, the lock, design, bench and coverage of the 1.25 GHz speed grade, `make lanes`, `make late-copies`, `make row-bursts`, `make ptp-time`, synthesis and the flow through placement with its own checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and each own check on its bad input |
+| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) on the block, the lock, design, bench and coverage of the 1.25 GHz speed grade, `make lanes`, `make late-copies`, `make row-bursts`, `make ptp-time`, `make time-step`, synthesis and the flow through placement with its own checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and each own check on its bad input |
 | `make lanes` | test=one_row and test=workload at 8 release lanes, and at 4 lanes those two with the cases gap_wait, flush_count and row_phases |
 | `make late-copies`, `make row-bursts` | test=min_packets at 0 to 50% late copies, and bursts of one due-table row at 4, 5 and 6 words and at each lead, each held to 1000 words per 1000 cycles |
-| `make ptp-time` | the unit bench of local time against PTP time at capture intervals from 8 ptp_clk cycles to 1 s, with core_clk exact and 100 ppm off |
+| `make ptp-time` | the unit bench of local time against PTP time at capture intervals from 8 ptp_clk cycles to 1 s, with core_clk exact and 100 ppm off and with PTP steps under 275 ppm of the interval |
+| `make time-step` | test=time_step at 8 and 4 release lanes: PTP steps of +40, -40, +1000 and -1000 ns at 200 us capture intervals, register 0x009 within 4.9 ns of PTP time |
 | `make final` | the routed block, its GDS and the routed picture |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, abstract LEF, Liberty at SS, TT and FF in mode func, netlist, SPEF at each corner from OpenROAD's extraction, SDC of each mode), each read back; `make handoff-check-bad` shows the read-back checks refusing bad views |
 | `make handoff-parasitics` | after a sign-off run, each corner's hand-off SPEF against sign-off's parasitics of the same layout; `make handoff-parasitics-bad` shows the comparison refusing the router's own extraction |
