@@ -173,9 +173,30 @@ and 94, 95 and 102 in control logic. None lies in the new trim logic.
 6 Run Z4: release run from the clean clone
 ==========================================
 
-The release run, ``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` on the
-clean clone brought to 251392a (the record of run Z3, nothing that the
-layout stages read), had not ended when this record was written.
+The clean clone of run Z1 was brought to 251392a, which adds the record of
+run Z3 and nothing that the layout stages read, and ``make THREADS=8 signoff
+SIGNOFF_FLAGS=--release`` rebuilt nothing and ran ``signoff run
+signoff/dunedin_vxp.toml -j 4 --release``. Sign-off took 9,756 s with
+nothing heavy beside it.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 1137 s
+   PASS  lvs          7 of 7 items passed, 1582 s
+   PASS  gatesim      24 of 24 items passed, 2970 s
+   PASS  slack        36 of 36 items passed, 4477 s
+   PASS  drc          3 of 3 items passed, 5205 s
+   PASS  mutants      2 of 2 items passed, 5493 s
+   PASS  ir           2 of 2 items passed, 9148 s
+   PASS  routing      5 of 5 items passed, 9756 s
+   PASS  goals        18 of 18 items passed, 0 s
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS dunedin_vxp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every recorded figure lies within the record of run Z3 (32 of 32 items).
+``make handoff-parasitics`` on the clone found each hand-off SPEF equal to
+run Z4's parasitics (176,950 nets, +0.000% at SS, TT and FF). Release 1.1.3
+is commit 251392a and tag ``v1.1.3``.
 
 7 Own checks and hand-off views
 ===============================

@@ -48,6 +48,7 @@ Y5     de39b1d   GDS, release     +73.3   0    +5.0     0         0    57.3% of 
 Z1     26d191c   GDS, ECO         +93.9   0    +5.1     0         0    57.1% of the L          r20_release_113
 Z2     26d191c   function run     -       -    -        -         -    -                       r20_release_113
 Z3     26d191c   GDS, sign-off    +94.1   0    +5.1     0         0    57.1% of the L          r20_release_113
+Z4     26d191c   GDS, release     +94.1   0    +5.1     0         0    57.1% of the L          r20_release_113
 =====  ========  ===============  ======  ===  =======  ========  ===  ======================  ==================
 
 Runs P1 to H used layout scripts from the working tree before they were
@@ -104,9 +105,8 @@ byte for byte from a clean clone.
 Runs Z1 to Z4 are release 1.1.3, whose trim of local time keeps a step of
 PTP time out of the increment, laid out anew by the whole flow in a clean
 clone. Run Z1 gives the router's ECO figures on OpenROAD's extraction, run
-Z2 is a function run on the new bench and run Z3 the whole sign-off run
-with --record. The release run of the same layout, run Z4, is described in
-record r20.
+Z2 is a function run on the new bench, run Z3 the whole sign-off run with
+--record and run Z4 the release run of the same layout.
 
 For S1 and S2, setup is the synthesis report with ideal clocks and no wire
 buffering, and area gives cells and instances. For E and F, hold is before

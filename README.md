@@ -16,7 +16,8 @@ northeast, and the fabric pins run along the west edge. The routed layout is in 
 the Dunedin-VXP integration page gives the pins, clocks, budgets and views for the chip.
 
 Each release below names the commit it was signed off at. The tags mark them: `v1.0` (53a651b),
-`v1.0.1` (3832da6), `v1.1` (18029b6, not signed off), `v1.1.1` (6e4f2b2) and `v1.1.2` (0fa629a).
+`v1.0.1` (3832da6), `v1.1` (18029b6, not signed off), `v1.1.1` (6e4f2b2), `v1.1.2` (0fa629a) and
+`v1.1.3` (251392a).
 
 ## Release 1.1.3
 
@@ -32,12 +33,13 @@ outside the build and CI and run at tag `v1.1.1` (commit 6e4f2b2). Test trim, th
 cases (`make ptp-time`) and test time_step at 200 us captures (`make time-step`) fail on release
 1.1.2's RTL and pass on release 1.1.3's. The layout is in `doc/layout.png`.
 
-Release 1.1.3 is laid out and passed sign-off with `--record`: on a clean clone of b50513e with an
-empty build folder and HOME, `make THREADS=8 final handoff` built run Z1, and `signoff run
-signoff/dunedin_vxp.toml -j 4 --record` (run Z3, runs record r20) ended in SIGNOFF PASS with 28 groups
-passed and wrote the record at 251392a. The release run with `--release` on the same clone at
-251392a (run Z4) had not ended when this was written, so release 1.1.3 is not yet signed off and has
-no tag. The own checks on run Z1's layout passed.
+Release 1.1.3 (tag `v1.1.3`, commit 251392a) is signed off. On a clean clone with an empty build
+folder and HOME, `make THREADS=8 final handoff` built run Z1, `signoff run signoff/dunedin_vxp.toml -j
+4 --record` (run Z3) ended in SIGNOFF PASS with 28 groups passed and wrote the record, and `make
+THREADS=8 signoff SIGNOFF_FLAGS=--release` on the same clone at 251392a (run Z4, runs record r20) ended
+in SIGNOFF PASS with 29 groups passed and 5 with nothing to judge; its figures lie within run Z3's
+record. The own checks passed, and the hand-off SPEF equals sign-off's parasitics. The hand-off
+Liberty read-back misses at one arc (below).
 
 Still open in release 1.1.3 (runs record r20, section 8): the read-back of the Liberty views fails
 at mac_ready's setup arc, which the router's timer, writing the views, reads 6.93 ps slower at SS than
@@ -48,7 +50,8 @@ checked on bytes past the IPv4 total length, so it can count 0x013 where a lengt
 expected, and no case sends one; and the flow's own timing reports before the ECO still read the
 router's extraction.
 
-The table below gives each target against run Z3 (sign-off) and the own checks on run Z1's layout.
+The table below gives each target against the release run Z4 (run Z1's layout) unless the last
+column says otherwise.
 
 | Target | Limit | Release 1.1.3 | Source |
 |---|---|---|---|
@@ -65,13 +68,13 @@ The table below gives each target against run Z3 (sign-off) and the own checks o
 | bench, gate-level bench | all pass | 12 of 12 runs, 24 of 24 items | sign-off bench, gatesim |
 | coverage of lines and branches | 90% | 98.7% lines, 96.8% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants |
-| recorded figures against run Z3's record | within sign-off's tolerance | written by run Z3; compared by run Z4 | sign-off record |
+| recorded figures against run Z3's record | within sign-off's tolerance | 32 of 32 items pass | sign-off record |
 | equivalence, RTL read, LVS by tracing, DRC, routing | pass | pass (DRC 0 violations beyond a stock block's) | sign-off |
 | grid, macros, crossings, structure, constraints, clocks | pass | all pass | sign-off |
 | local time against PTP time, 8 cycles to 1 s, 0 and 100 ppm, with steps | within 4 ns after settling | 1.3 ns worst, 20 of 20 cases | `make ptp-time` |
 | local time across PTP steps of 40 and 1000 ns at 200 us captures, 8 and 4 lanes | within 4.9 ns | 1.02 ns worst, 8 of 8 runs | `make time-step` |
 | hand-off views read back | every arc within 5 ps | LEF 956 ports; every Liberty arc within 0.5 ps but mac_ready's setup, which is 6.93 ps (SS) and 5.22 ps (TT) pessimistic: fails | `make handoff` |
-| hand-off SPEF against sign-off's parasitics | within 0.5% | not yet run on release 1.1.3 | `make handoff-parasitics` |
+| hand-off SPEF against sign-off's parasitics | within 0.5% | equal at SS, TT and FF (176,950 nets) | `make handoff-parasitics` |
 | utilization, floorplan, scan shift through 16 chains, four-state reset | pass | 57.1% over the L; all pass | own checks |
 
 ## Release 1.1.2
