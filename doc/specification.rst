@@ -430,13 +430,15 @@ consecutive captures agree on. That is the smaller of this capture's rate and
 the rate left over from the previous capture when both have the same sign,
 and nothing otherwise. The rate left over is a capture's rate less the trim
 made from it. The loop gain is therefore 1 at every capture interval, and a
-frequency offset is removed at the second capture that measures it. A step of
-PTP time is measured at the capture that carries it and never trimmed, so
-local time is settled again from that capture on. A step against the error of
-an offset not yet removed leaves a rate over of the other sign, and the
-offset is then removed at the second capture after the step. The new
-increment applies 27 cycles after the load and is held within +-4,096 units
-of 2^-24 ns (+-275 ppm) of nominal.
+frequency offset is removed at the second capture that measures it. A single
+step of PTP time is measured at the capture that carries it and never
+trimmed, so local time is settled again from that capture on. Steps of one
+sign at two consecutive captures are trimmed as a rate by the smaller of the
+two, so local time is off by up to the smaller step until the second capture
+after them. A step against the error of an offset not yet removed leaves a
+rate over of the other sign, and the offset is then removed at the second
+capture after the step. The new increment applies 27 cycles after the load
+and is held within +-4,096 units of 2^-24 ns (+-275 ppm) of nominal.
 
 An error below 2 ns is within the noise of the load and leaves the increment
 unchanged, so intervals below about 7.3 us are not trimmed, and over such an

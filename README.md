@@ -25,7 +25,7 @@ Release 1.1.3 keeps a step of PTP time out of the local-time trim. Release 1.1.2
 between 2 ns and 275 ppm of the capture interval as a frequency error, so local time drifted by the
 step again before the next capture (in test time_step a 40 ns step at 200 us captures read up to 28 ns
 off). The trim now takes only the rate that two consecutive captures agree on (specification section
-7.1): a step is measured once and never trimmed, and a frequency offset is removed at the second
+7.1): a single step is measured once and never trimmed, and a frequency offset is removed at the second
 capture that measures it. The counter and both media phase accumulators add the same increment, so all
 three are mended. The block was laid out anew by the whole flow (run Z1, runs record r20), with no ECO
 or metal change beyond the flow's own; the ECO scripts and patches of release 1.1 (`eco/`) stay
@@ -41,14 +41,15 @@ in SIGNOFF PASS with 29 groups passed and 5 with nothing to judge; its figures l
 record. The own checks passed, and the hand-off SPEF equals sign-off's parasitics. The hand-off
 Liberty read-back misses at one arc (below).
 
-Still open in release 1.1.3 (runs record r20, section 8): the read-back of the Liberty views fails
-at mac_ready's setup arc, which the router's timer, writing the views, reads 6.93 ps slower at SS than
-the open timer that reads them back (the view is pessimistic; integration page, section 9.2); a step of
-PTP time against the error of a frequency offset not yet removed delays its removal to the second
-capture after the step; a frame whose datagram is too short for an RTP header has its RTP version
-checked on bytes past the IPv4 total length, so it can count 0x013 where a length drop might be
-expected, and no case sends one; and the flow's own timing reports before the ECO still read the
-router's extraction.
+Still open in release 1.1.3 (runs record r20, section 8): the read-back of the Liberty views fails at
+mac_ready's setup arc, which the router's timer, writing the views, reads 6.93 ps slower at SS than
+the open timer that reads them back (the view is pessimistic; integration page, section 9.2); a step
+of PTP time against the error of a frequency offset not yet removed delays its removal to the second
+capture after the step; steps of one sign at two consecutive captures leave local time off by up to
+the smaller step until the second capture after them (specification section 7.1); a frame whose
+datagram is too short for an RTP header has its RTP version checked on bytes past the IPv4 total
+length, so it can count 0x013 where a length drop might be expected, and no case sends one; and the
+flow's own timing reports before the ECO still read the router's extraction.
 
 The table below gives each target against the release run Z4 (run Z1's layout) unless the last
 column says otherwise.
