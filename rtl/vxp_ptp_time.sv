@@ -629,7 +629,7 @@ module vxp_ptp_time (
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    (increment >= INCREMENT_LOW) && (increment <= INCREMENT_HIGH));
 
-  // The trim sequence ends 26 cycles after its load, and tod_sync's spacing
+  // The trim sequence ends 27 cycles after its load, and tod_sync's spacing
   // leaves at least 35 cycles to the next load.
   assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (ptp_reset_sync !== 1'b0))
                    !(load && (trim_subtract || trim_borrow || trim_check || trim_divide || trim_sum ||
