@@ -3,7 +3,7 @@
 # memory_sample.py
 # Resident and swapped memory of a run, by group
 # ============================================================================
-"""Samples a process tree once a minute, or summarizes the samples.
+"""Samples a process tree every 10 seconds, or summarizes the samples.
 
     memory_sample.py watch PID RUN_DIR LOG.tsv   until PID ends
     memory_sample.py peaks LOG.tsv               peak per group, in GB
@@ -13,7 +13,7 @@ import os
 import sys
 import time
 
-INTERVAL_S = 60
+INTERVAL_S = 10
 
 
 def status(pid):
@@ -103,6 +103,7 @@ def watch(root, run_dir, log_path):
 
 def peaks(log_path):
     samples = {}
+    least = None
     with open(log_path) as log:
         next(log)
         for line in log:
@@ -111,6 +112,8 @@ def peaks(log_path):
                 sys.exit(f"memory_sample: unreadable line in {log_path}: {line.strip()[:80]}")
             now, pid, group, rss, swap, command = fields
             if group == "machine":
+                if least is None or int(rss) < least[0]:
+                    least = (int(rss), now)
                 continue
             # The run's own process is shown apart from the tools of its groups.
             if "signoff.cli" in command:
@@ -134,6 +137,9 @@ def peaks(log_path):
         print(f"{group:<18} {gigabytes(resident):12.1f} {gigabytes(swapped):11.1f}  {now}")
     now = max(whole, key=lambda key: sum(whole[key]))
     print(f"{'whole run':<18} {gigabytes(whole[now][0]):12.1f} {gigabytes(whole[now][1]):11.1f}  {now}")
+    if least is None:
+        sys.exit("memory_sample: no machine lines in " + log_path)
+    print(f"{'least available':<18} {gigabytes(least[0]):12.1f} {'':>11}  {least[1]}")
 
 
 if __name__ == "__main__":
