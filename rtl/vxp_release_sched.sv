@@ -89,12 +89,12 @@ module vxp_release_sched
   // --------------------------------------------------------------------------
   // Due table
   // --------------------------------------------------------------------------
-
-  logic [31:0] due_time  [FLOWS];
-  logic [4:0]  due_slot  [FLOWS];
-  logic        due_now   [FLOWS];
-  logic        due_valid [FLOWS];
-  logic        due_wait  [FLOWS];
+  // Packed, so that no reader takes it for a memory with a port for each entry
+  logic [FLOWS-1:0][31:0] due_time;
+  logic [FLOWS-1:0][4:0]  due_slot;
+  logic [FLOWS-1:0]       due_now;
+  logic [FLOWS-1:0]       due_valid;
+  logic [FLOWS-1:0]       due_wait;
 
   logic                  pick_fire;
   logic [LANE_BITS-1:0]  pick_lane;
