@@ -153,16 +153,29 @@ OWN_LAYOUT     ?= $(PNR_DIR)
 FINAL_DEF       = $(OWN_LAYOUT)/6_final.def
 FINAL_SPEF      = $(OWN_LAYOUT)/rc_final/SS.spef
 
-# A whole sign-off run of this block at four jobs held 47 GB at its peak
-# (record r09), and on a 47 GB machine without swap it was killed in its DRC
-# step. It is started only where memory and swap together leave a third in
-# hand.
+# A whole sign-off run at four jobs held 48.5 to 49.9 GB with swap while the
+# release scheduler's due table was an unpacked array (runs records r09 to
+# r16): sign-off's RTL read took it for a memory with a port for each entry,
+# and its own process held the 10.7 million gates of that read. With the table
+# packed the read is small. A run is started only where memory and swap
+# together reach SIGNOFF_MEMORY_GB.
 SIGNOFF_JOBS      ?= 4
-SIGNOFF_MEMORY_GB ?= 64
+SIGNOFF_MEMORY_GB ?= 40
 
 # A release run (SIGNOFF_FLAGS=--release) compares its figures with
 # runs/signoff.csv, which only a run without --release may write (--record)
 SIGNOFF_FLAGS     ?=
+
+# A whole run with its memory sampled every 10 seconds, by process group, and
+# the peaks printed after it: $(call sampled_signoff,CONFIG,NAME,TSV)
+define sampled_signoff
+mkdir -p $(dir $(3)); \
+$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) & run=$$!; \
+python3 scripts/memory_sample.py watch $$run build/signoff/$(2) $(3) & sampler=$$!; \
+wait $$run || status=1; \
+wait $$sampler || status=1; \
+python3 scripts/memory_sample.py peaks $(3) || status=1
+endef
 
 .PHONY: signoff own-checks signoff-memory
 signoff-memory:
@@ -178,7 +191,7 @@ signoff-memory:
 # run, and a miss in the read-back fails make without holding sign-off back.
 signoff: signoff-memory final
 	status=0; \
-	$(SIGNOFF) run signoff/dunedin_vxp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(call sampled_signoff,signoff/dunedin_vxp.toml,dunedin_vxp,$(OWN_CHECKS_DIR)/signoff_memory.tsv); \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
@@ -384,6 +397,6 @@ $(G25_BUILD)/design.json: design.json $(G25_RTL_DIR)/rtl.patch scripts/grade_des
 
 signoff-1g25: signoff-memory 1g25-design 1g25-layout 1g25-handoff
 	status=0; \
-	$(SIGNOFF) run signoff/dunedin_vxp_1g25.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(call sampled_signoff,signoff/dunedin_vxp_1g25.toml,dunedin_vxp_1g25,$(G25_BUILD)/checks/signoff_memory.tsv); \
 	$(MAKE) --no-print-directory 1g25-own-checks || status=1; \
 	exit $$status
