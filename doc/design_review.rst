@@ -213,7 +213,8 @@ as listed below.
 =========================
 
 The findings below were made on the frozen RTL while the block was closed.
-None changed the RTL. Each row gives the weakness, the fix or the reason
+None changed the RTL but the fix of C5, which packs the due table's arrays
+after release 1.1.3. Each row gives the weakness, the fix or the reason
 for none, and the run that covers it.
 
 .. list-table::
@@ -264,12 +265,17 @@ for none, and the run that covers it.
        fails unless exactly those flows leave in each burst.
      - make lanes (bench of e32d77a)
    * - C5
-     - A whole sign-off run of this block needs about 50 GB, and was
-       killed in its DRC step on a 47 GB machine.
+     - A whole sign-off run of this block needed about 50 GB, and was
+       killed in its DRC step on a 47 GB machine; sign-off's RTL read took
+       the due table for memories with a port for each entry and held 10.7
+       million gates.
      - moderate
-     - A 40 GB swap file on the build disk, and make signoff refuses to
-       start with less than 64 GB of memory and swap together.
-     - whole sign-off run of run K (runs record r09)
+     - The due table's arrays are packed, so the read stays small. make
+       signoff samples the run's memory and refuses to start with less
+       than 40 GB of memory and swap together.
+     - whole sign-off run AA2 on a 47 GB machine without swap, 30.9 GB at
+       most in its first 3 h 23 min, not ended when this was written (runs
+       record r21)
    * - C6
      - The abstract LEF obstructed the whole bounding box, notch included,
        so a chip router could not reach the pins on the notch edges.

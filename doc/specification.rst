@@ -913,14 +913,19 @@ from these figures, and is fixed at RTL freeze. The repaired RTL of release
 the due table gains a wait flag (256 x 40 bits), and the link queue of 24
 entries, steady time and the table of wait ends are new. Release 1.1.3 adds
 43 flops to the local-time trim and synthesizes to 144,514 instances and
-43,285 flops.
+43,285 flops. Packing the due table after release 1.1.3 (section 16) leaves
+both figures and the cell area as they were.
 
 16 RTL freeze
 =============
 
 The RTL was frozen at commit 9709c13 for release 1.0. From then on an RTL
 change needs a reason from a report, a review or a failing test, and is
-recorded with it.
+recorded with it. After release 1.1.3 the five arrays of the due table were
+declared packed, with no statement that reads or writes them changed:
+sign-off's RTL read took each unpacked array for a memory with a port for
+each entry, and a whole sign-off run then needed more memory than a 47 GB
+machine without swap has (runs record r21).
 
 The outline is fixed with the freeze. It follows from the 52% starting
 utilization of section 15.4 and is given below in um, with the origin at the
@@ -1048,7 +1053,9 @@ their windows, and lanes sets the release lane count of the one-row case.
 
 Sign-off draws 30 mutants over all modules and requires 26 to be caught.
 In release 1.1.3 four of the default draw survive the testbench, and the
-draw reaches 26 of 30 (run Z3, runs record r20). Each survivor changes no output
+draw reaches 26 of 30 (run Z3, runs record r20); the RTL after it, whose due
+table is packed, gives the same four survivors in sign-off's function checks
+(runs record r21, section 2). Each survivor changes no output
 under any input that this specification allows, or changes one only below
 the resolution that the specification gives, for the reasons below. The
 lines that mutants 6, 7 and 8 rest on are those of release 1.1.
@@ -1101,23 +1108,24 @@ lines that mutants 6, 7 and 8 rest on are those of release 1.1.
        was the same with and without the mutant in all 194,215 cycles with
        time valid.
 
-Mutant 22 inverts the reset value of flow 46's valid bit of the due table.
-After a core_clk reset the entry is valid with the time, slot and flags that
-it held before, and since the table of wait ends is reset, the sweep picks
-it within one sweep. Its release access waits behind the context clear of
-reorder, finds the flow unsynchronized with no head and is discarded, so no
-packet changes. The pick still moves the pick's pointer to the lane above
-flow 46, lane 7 at 8 release lanes and lane 3 at 4. Test one_row makes every
-flow of row 0 due at one time as the first picks after the reset, and with
-the mutant flow 7 leaves first instead of flow 0 (section 17).
+Mutant 22 of the draws up to release 1.1.3 inverts the reset value of flow
+46's valid bit of the due table. After a core_clk reset the entry is valid
+with the time, slot and flags that it held before, and since the table of
+wait ends is reset, the sweep picks it within one sweep. Its release access
+waits behind the context clear of reorder, finds the flow unsynchronized
+with no head and is discarded, so no packet changes. The pick still moves
+the pick's pointer to the lane above flow 46, lane 7 at 8 release lanes and
+lane 3 at 4. Test one_row makes every flow of row 0 due at one time as the
+first picks after the reset, and with the mutant flow 7 leaves first instead
+of flow 0 (section 17).
 
-Mutant 30 inverts the flow compare that writes the due table's wait flag
-of flow 110, so that flag is written by every other flow's head notification
-and never by its own. Test gap_wait catches it with heads whose gap is never
-filled, each sent between expected heads of two other flows: with the
-mutant, the head of flow 110 leaves about 45 ns after its last word instead
-of 500 ns. Every flow takes a turn in the case, so a mutant on any flow's
-compare is caught.
+Mutant 30 of the draws up to release 1.1.3 inverts the flow compare that
+writes the due table's wait flag of flow 110, so that flag is written by
+every other flow's head notification and never by its own. Test gap_wait
+catches it with heads whose gap is never filled, each sent between expected
+heads of two other flows: with the mutant, the head of flow 110 leaves about
+45 ns after its last word instead of 500 ns. Every flow takes a turn in the
+case, so a mutant on any flow's compare is caught.
 
 Mutant 27 of the release 1.1 draw (a write-back of the receive context on
 every access) was a survivor until the case of 4-word packets with half late copies was added

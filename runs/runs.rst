@@ -49,6 +49,9 @@ Z1     26d191c   GDS, ECO         +93.9   0    +5.1     0         0    57.1% of 
 Z2     26d191c   function run     -       -    -        -         -    -                       r20_release_113
 Z3     26d191c   GDS, sign-off    +94.1   0    +5.1     0         0    57.1% of the L          r20_release_113
 Z4     26d191c   GDS, release     +94.1   0    +5.1     0         0    57.1% of the L          r20_release_113
+AA0    fc21505   GDS, ECO         +45.7   0    +5.1     0         0    -                       r21_due_table
+AA1    fc21505   GDS, ECO         +83.2   0    +5.1     0         0    57.4% of the L          r21_due_table
+AA2    fc21505   sign-off, part   -       -    -        -         -    -                       r21_due_table
 =====  ========  ===============  ======  ===  =======  ========  ===  ======================  ==================
 
 Runs P1 to H used layout scripts from the working tree before they were
@@ -112,6 +115,13 @@ For S1 and S2, setup is the synthesis report with ideal clocks and no wire
 buffering, and area gives cells and instances. For E and F, hold is before
 and after the ECO stage (shift mode at FF).
 
+Run AA0 is a working-tree layout of fc21505 with the repacker's offset table
+packed as well, which was not taken. Run AA1 is a clean clone of
+fc21505, whose due table is packed, laid out by ``make final handoff``. Run
+AA2 is ``make signoff SIGNOFF_FLAGS=--record`` on that clone at d3f2795, on
+a 47 GB machine without swap; it had passed 13 groups and not ended when its
+record was committed.
+
 ``runs/signoff.csv`` is written by ``signoff run --record``. It holds the
 figures that sign-off recorded in the whole run of run K (record r09,
 section 4), and those of release 1.1 under the name dunedin_vxp_eco from
@@ -150,3 +160,4 @@ fix that followed and the figures before and after.
    r18_1g25_layout
    r19_release_112
    r20_release_113
+   r21_due_table

@@ -6,14 +6,14 @@
 include = ["signoff/dunedin_vxp.limits.toml", "signoff/dunedin_vxp.power.toml"]
 design = "design.json"
 
-# The rtl check reads the RTL with every register array mapped to gates, about
-# 10.7 million of them in a 5.8 GB netlist, most from the release scheduler's
-# due table and the repacker's offset table. The read took 11.7 minutes alone,
-# up to 12.6 minutes inside a whole run at -j 4 and up to 17.8 minutes in a
-# whole run on a busy machine, and had not ended after 15 minutes on another
-# machine of the same kind, where the time-out stopped it. Patience 3 triples
-# every time-out, giving the read 45 minutes, 2.5 times the slowest read that
-# finished.
+# The rtl check reads the RTL with every register array mapped to gates.
+# While the release scheduler's due table was an unpacked array, the read gave
+# 10.7 million gates in a 5.8 GB netlist and took 11.7 to 17.8 minutes, and on
+# one machine it had not ended when its 15-minute time-out stopped it; patience
+# 3, which triples every time-out, was set for it. With the table packed the
+# read took about 7.4 minutes and 4.7 GB inside a whole run on a busy machine
+# (run AA2, runs record r21). Every whole run since release 1.0.1 was made at
+# patience 3, which is kept.
 patience = 3
 
 [vars]

@@ -5,11 +5,11 @@
 
 include = ["signoff/dunedin_vxp_1g25.limits.toml", "signoff/dunedin_vxp.power.toml"]
 
-# The rtl check reads release 1.1's RTL, whose read takes as long as release
-# 1.0's (12 to 18 minutes), so the speed grade keeps release 1.0's patience.
+# The rtl check reads the block's RTL with the speed grade's patch, so the
+# speed grade keeps the block's patience.
 patience = 3
 
-# Release 1.1's design description with core_clk at 800 ps and every bench run
+# The block's design description with core_clk at 800 ps and every bench run
 # at that period, written by make 1g25-design
 design = "build/1g25/design.json"
 

@@ -12,12 +12,36 @@ port's MAC.
 
 The floorplan of run K shows the twelve SRAMs (pale), the placed cells (grey) and the supply straps on
 M8 (horizontal) and M9 (vertical), with signal routing left out. The MAC sits in the notch at the
-northeast, and the fabric pins run along the west edge. The routed layout is in `doc/layout.png`, and
+northeast, and the fabric pins run along the west edge. The routed layout of run AA1 is in `doc/layout.png`, and
 the Dunedin-VXP integration page gives the pins, clocks, budgets and views for the chip.
 
 Each release below names the commit it was signed off at. The tags mark them: `v1.0` (53a651b),
 `v1.0.1` (3832da6), `v1.1` (18029b6, not signed off), `v1.1.1` (6e4f2b2), `v1.1.2` (0fa629a) and
 `v1.1.3` (251392a).
+
+## After release 1.1.3: sign-off within 47 GB
+
+The main branch after release 1.1.3 changes no logic. The five arrays of the release scheduler's due
+table are declared packed (specification section 16), because sign-off's RTL read took each unpacked
+array for a memory with a port for each entry and turned the table into most of 10.7 million gates. A
+whole sign-off run then needed 48.5 to 49.9 GB with swap, and `make signoff` refused to start on a
+machine of 47 GB without swap. Synthesis gives the same 144,514 cells as release 1.1.3, with the due
+table's flip-flops named by flat bit, and the block was laid out anew by the unchanged flow (run AA1,
+runs record r21). The layout is in `doc/layout.png`.
+
+On a machine of 47 GB with no swap, `make THREADS=8 signoff SIGNOFF_FLAGS=--record` on the clean clone
+of run AA1 at d3f2795 (run AA2) passed the memory guard and started sign-off. When this was committed,
+11,411 s into the run, 13 groups had passed (lock, design, size, structure, bench, coverage, equiv,
+lvs, rtl, placement, crossings, gatesim, power) and none had failed, while slack, mutants, drc, ir,
+routing and the groups after them had not reported. Its process tree held 30.9 GB at most up to then,
+sign-off's own process 25.6 GB, against 48.5 to 49.9 GB with swap in the whole runs of release 1.1.3's
+RTL. The main branch is therefore not signed off by a whole run, `runs/signoff.csv` stays run Z3's, and
+no release run was made. `make ci` passed 14 of 14 steps on a clean clone of d3f2795. The own checks
+pass on run AA1's layout: core_clk skew 64.0, 55.5 and 53.5 ps and insertion 318.4, 246.2 and 207.7 ps
+at SS, TT and FF, hold and delay cells 5.18% of cell area, SLVT 3.0%, utilization 57.4% over the L,
+floorplan, scan shift through 16 chains and the four-state reset check. The router's ECO ended at
++83.20 ps setup and +5.07 ps hold. The hand-off Liberty read-back still misses at mac_ready's setup arc
+(6.86 ps at SS), and the other open points of release 1.1.3 below stand.
 
 ## Release 1.1.3
 
@@ -31,7 +55,7 @@ three are mended. The block was laid out anew by the whole flow (run Z1, runs re
 or metal change beyond the flow's own; the ECO scripts and patches of release 1.1 (`eco/`) stay
 outside the build and CI and run at tag `v1.1.1` (commit 6e4f2b2). Test trim, the unit bench's step
 cases (`make ptp-time`) and test time_step at 200 us captures (`make time-step`) fail on release
-1.1.2's RTL and pass on release 1.1.3's. The layout is in `doc/layout.png`.
+1.1.2's RTL and pass on release 1.1.3's. The layout of run Z1 is in `doc/layout.png` at tag `v1.1.3`.
 
 Release 1.1.3 (tag `v1.1.3`, commit 251392a) is signed off. On a clean clone with an empty build
 folder and HOME, `make THREADS=8 final handoff` built run Z1, `signoff run signoff/dunedin_vxp.toml -j
@@ -319,22 +343,28 @@ the block off. The other tools, and which of them runs each make target, are lis
 | `make own-checks` | skew and insertion at three corners, hold cells, SLVT share, utilization, the floorplan check, scan shift through all 16 chains and the four-state reset check |
 | `make hold-groups` | hold cells and worst hold slack by endpoint group in both modes at three corners |
 | `make floorplan-picture` | `doc/floorplan.png` from the final DEF |
-| `make signoff` | checks the machine's memory, rebuilds the block, runs `signoff run signoff/dunedin_vxp.toml` with `SIGNOFF_FLAGS` (`--record`, or `--release` for a release) and the own checks |
+| `make signoff` | checks the machine's memory, rebuilds the block, runs `signoff run signoff/dunedin_vxp.toml` with `SIGNOFF_FLAGS` (`--record`, or `--release` for a release) with its memory sampled, then the own checks and the hand-off views |
 | `make 1g25-layout` | release 1.2, the 1.25 GHz speed grade: `rtl/` with `1g25/rtl.patch` under `build/1g25/rtl`, synthesized and laid out at 800 ps with the constraints of `constraints/1g25`, to its GDS and picture |
 | `make handoff-1g25`, `make 1g25-own-checks`, `make 1g25-hold-groups`, `make 1g25-equiv` | the speed grade's views with their read-back, its own checks, its hold cells by group, and its routed netlist proved equal to its RTL |
 | `make 1g25-paths` | the 50 worst func setup paths at SS by group, on the speed grade's placed and routed layouts; `make paths PATHS_DEF=...` times any layout against the speed grade's constraints |
-| `make signoff-1g25` | checks the machine's memory, rebuilds the speed grade, runs `signoff run signoff/dunedin_vxp_1g25.toml` with `SIGNOFF_FLAGS` and its own checks |
+| `make signoff-1g25` | checks the machine's memory, rebuilds the speed grade, runs `signoff run signoff/dunedin_vxp_1g25.toml` with `SIGNOFF_FLAGS` with its memory sampled, and its own checks |
 
 A stage is redone when the content of its inputs changes, so `build/` may be kept between checkouts.
 
 ### Memory for a whole sign-off run
 
-A whole run (`signoff run signoff/dunedin_vxp.toml -j 4`) of this block took 2 h 46 min and held 48.5 GB at
-its peak, 44.1 GB resident and 4.4 GB in swap (runs record r09). The release run of run L took 3 h 02 min
-and held 48.8 GB, 44.8 GB resident and 4.0 GB in swap (runs record r12). On a machine of 47 GB without swap it was
-killed in its DRC step. `make signoff` runs at four jobs (`SIGNOFF_JOBS`) and refuses to start where
-memory and swap together come to less than 64 GB (`SIGNOFF_MEMORY_GB`). On a machine with less memory,
-root can add a swap file on a local disk outside the checkout, for example 40 GB:
+`make signoff` runs sign-off at four jobs (`SIGNOFF_JOBS`), samples the memory of its process tree every
+10 seconds by group (`build/checks/signoff_memory.tsv`) and prints each group's peak and the least
+memory available after the run. It refuses to start where memory and swap together come to less than
+40 GB (`SIGNOFF_MEMORY_GB`). In run AA2 (runs record r21) on a 47 GB machine with no swap, the run's processes
+held 30.9 GB at most in its first 3 h 23 min, with sign-off's own process at 25.6 GB, and at least
+13.4 GB stayed available while the CI command ran beside it; that run had not ended when this was
+written, so 40 GB rests on a partial run.
+
+Up to release 1.1.3 the due table was an unpacked array, and whole runs held 48.5 to 49.9 GB with swap
+(runs records r09 to r16); on a machine of 47 GB without swap such a run was killed in its DRC step. The
+releases up to 1.1.3 are rebuilt at their tags, whose `make signoff` asks for 64 GB of memory and swap.
+On a smaller machine root can add a swap file on a local disk outside the checkout, for example 40 GB:
 
     fallocate -l 40G /var/cache/swapfile && chmod 600 /var/cache/swapfile
     mkswap /var/cache/swapfile && swapon /var/cache/swapfile
