@@ -115,7 +115,7 @@ memory and swap"), nothing was rebuilt, and sign-off started at 02:30.
 ``make ci`` ran beside it on another clean clone of d3f2795 for its first 58
 minutes and passed 14 of 14 steps.
 
-When this record was committed, 11,411 s into the run, 13 groups had passed
+When this record was committed, 17,039 s into the run, 21 groups had passed
 and none had failed:
 
 .. code-block:: text
@@ -133,9 +133,17 @@ and none had failed:
    PASS  crossings    5 of 5 items passed, 7909 s
    PASS  gatesim      24 of 24 items passed, 9979 s
    PASS  power        4 of 4 items passed, 11411 s
+   PASS  grid         7 of 7 items passed, 12604 s
+   PASS  electrical   13 of 13 items passed, 13507 s
+   PASS  parasitics   3 of 3 items passed, 13512 s
+   PASS  corners      11 of 11 items passed, 13533 s
+   PASS  slack        36 of 36 items passed, 13533 s
+   PASS  mutants      2 of 2 items passed, 14143 s
+   PASS  drc          3 of 3 items passed, 14239 s
+   PASS  macros       11 of 11 items passed, 17039 s
 
-The run had not ended then: slack, mutants, drc, ir, routing and the groups
-that follow them were still to report. It therefore has no verdict in this
+The run had not ended then: ir, routing, clocks and the groups that follow
+them were still to report. It therefore has no verdict in this
 record and has written no figures; ``runs/signoff.csv`` stays run Z3's, and
 the main branch is not signed off by a whole run. The run is slower than run
 Z3 (gatesim passed at 9,979 s against 2,880 s), partly because the CI run
@@ -160,7 +168,7 @@ whose routed DEF equals run AA1's byte for byte:
 ========
 
 ``make signoff`` sampled the run's process tree every 10 seconds. The peaks
-of each group up to 05:53, 3 h 23 min into the run, are below, in GB; no swap
+of each group up to 07:15, 4 h 45 min into the run, are below, in GB; no swap
 was in use, since the machine has none.
 
 .. code-block:: text
@@ -180,22 +188,23 @@ was in use, since the machine has none.
    activity                    6.1         0.0  02:57:26
    gatesim                     5.1         0.0  03:03:17
    grid                        2.9         0.0  03:23:31
-   timing                      6.2         0.0  05:07:22
    power                       4.2         0.0  05:39:58
-   routing                     9.3         0.0  05:42:29
    drc                         1.7         0.0  05:43:49
+   timing                      6.2         0.0  05:57:42
+   routing                    10.2         0.0  07:11:47
+   macros                      0.1         0.0  07:11:57
    whole run                  30.9         0.0  02:54:45
    least available            13.4              03:18:19
 
 The run's peak, 30.9 GB, came at 02:54:45 in the rtl check, when sign-off's
 own process held 25.6 GB, and the CI run on the same machine left 13.4 GB
 available at its lowest (03:18:19). After the CI run had ended (03:32) the
-run held 25.7 GB at most and at least 20.6 GB stayed available. Whole runs
-of the unpacked table held 48.5 to 49.9 GB with swap, their sign-off process
-37.7 to 46.4 GB (runs records r09 to r16). Of the groups still to report,
-mutants held 5.1 GB as a whole in the function run of section 2 (17.5 to
-18.2 GB in those runs, whose proofs read the unpacked table), and none of
-the others held more than 9.8 GB (routing) in those runs.
+run held 28.2 GB at most, at 07:11:47 when the routing group's tile checks
+held 10.2 GB beside sign-off's process, and at least 18.3 GB stayed
+available. Whole runs of the unpacked table held 48.5 to 49.9 GB with swap,
+their sign-off process 37.7 to 46.4 GB (runs records r09 to r16). The
+mutants group, whose proofs held 17.5 to 18.2 GB in those runs, held 5.3 GB
+at most here.
 
 The guard of ``make signoff`` asks for 40 GB of memory and swap together
 (d3f2795), 1.3 times the peak so far. It was set from the partial runs of
@@ -205,10 +214,11 @@ section 2 and stands until a whole run of the packed table has ended.
 ========================
 
 - The whole run AA2 had not ended when this record was committed, so the
-  packed table's RTL and layout (run AA1) have no whole sign-off verdict yet,
-  and the figures of slack, mutants, drc, ir and routing at this layout are
-  not known from sign-off. The router's ECO figures are +83.20 ps setup and
-  +5.07 ps hold.
+  packed table's RTL and layout (run AA1) have no whole sign-off verdict
+  yet. Its slack group passed 36 of 36 items, but the run writes its
+  figures only at its end, so sign-off's setup, hold, IR and power figures
+  of this layout are not known here; the router's ECO figures are +83.20 ps
+  setup and +5.07 ps hold.
 - No release run (``--release``) was made, and no tag marks the change.
 - The repacker's offset table is still an unpacked array with 257 write
   ports (1,056,768 bit-ports in the reader); packing it changes the

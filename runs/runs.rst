@@ -119,7 +119,7 @@ Run AA0 is a working-tree layout of fc21505 with the repacker's offset table
 packed as well, which was not taken. Run AA1 is a clean clone of
 fc21505, whose due table is packed, laid out by ``make final handoff``. Run
 AA2 is ``make signoff SIGNOFF_FLAGS=--record`` on that clone at d3f2795, on
-a 47 GB machine without swap; it had passed 13 groups and not ended when its
+a 47 GB machine without swap; it had passed 21 groups and not ended when its
 record was committed.
 
 ``runs/signoff.csv`` is written by ``signoff run --record``. It holds the

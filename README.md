@@ -31,9 +31,9 @@ runs record r21). The layout is in `doc/layout.png`.
 
 On a machine of 47 GB with no swap, `make THREADS=8 signoff SIGNOFF_FLAGS=--record` on the clean clone
 of run AA1 at d3f2795 (run AA2) passed the memory guard and started sign-off. When this was committed,
-11,411 s into the run, 13 groups had passed (lock, design, size, structure, bench, coverage, equiv,
-lvs, rtl, placement, crossings, gatesim, power) and none had failed, while slack, mutants, drc, ir,
-routing and the groups after them had not reported. Its process tree held 30.9 GB at most up to then,
+17,039 s into the run, 21 groups had passed and none had failed (among them bench, gatesim, coverage,
+mutants, rtl, equiv, lvs, drc, slack, electrical and power), while ir, routing, clocks and the groups
+after them had not reported. Its process tree held 30.9 GB at most up to then,
 sign-off's own process 25.6 GB, against 48.5 to 49.9 GB with swap in the whole runs of release 1.1.3's
 RTL. The main branch is therefore not signed off by a whole run, `runs/signoff.csv` stays run Z3's, and
 no release run was made. `make ci` passed 14 of 14 steps on a clean clone of d3f2795. The own checks
