@@ -274,7 +274,7 @@ for none, and the run that covers it.
        signoff samples the run's memory and refuses to start with less
        than 40 GB of memory and swap together.
      - whole sign-off run AA2 on a 47 GB machine without swap, 30.9 GB at
-       most in its first 3 h 23 min, not ended when this was written (runs
+       most in its first 4 h 45 min, not ended when this was written (runs
        record r21)
    * - C6
      - The abstract LEF obstructed the whole bounding box, notch included,
