@@ -433,12 +433,15 @@ made from it. The loop gain is therefore 1 at every capture interval, and a
 frequency offset is removed at the second capture that measures it. A single
 step of PTP time is measured at the capture that carries it and never
 trimmed, so local time is settled again from that capture on. Steps of one
-sign at two consecutive captures are trimmed as a rate by the smaller of the
-two, so local time is off by up to the smaller step until the second capture
-after them. A step against the error of an offset not yet removed leaves a
-rate over of the other sign, and the offset is then removed at the second
-capture after the step. The new increment applies 27 cycles after the load
-and is held within +-4,096 units of 2^-24 ns (+-275 ppm) of nominal.
+sign at two consecutive captures, which no two captures can tell from a
+change of PTP rate, are trimmed by the smaller of their two rates (a step over
+the interval that carried it), so local time runs off at that rate until the
+second capture after them, by more than the smaller step where the later
+captures are further apart than those that carried the steps. A step against
+the error of an offset not yet removed leaves a rate over of the other sign,
+and the offset is then removed at the second capture after the step. The new
+increment applies 27 cycles after the load and is held within +-4,096 units
+of 2^-24 ns (+-275 ppm) of nominal.
 
 An error below 2 ns is within the noise of the load and leaves the increment
 unchanged, so intervals below about 7.3 us are not trimmed, and over such an

@@ -69,11 +69,11 @@ Still open in release 1.1.3 (runs record r20, section 8): the read-back of the L
 mac_ready's setup arc, which the router's timer, writing the views, reads 6.93 ps slower at SS than
 the open timer that reads them back (the view is pessimistic; integration page, section 9.2); a step
 of PTP time against the error of a frequency offset not yet removed delays its removal to the second
-capture after the step; steps of one sign at two consecutive captures leave local time off by up to
-the smaller step until the second capture after them (specification section 7.1); a frame whose
-datagram is too short for an RTP header has its RTP version checked on bytes past the IPv4 total
-length, so it can count 0x013 where a length drop might be expected, and no case sends one; and the
-flow's own timing reports before the ECO still read the router's extraction.
+capture after the step; steps of one sign at two consecutive captures leave local time running off
+at the smaller of their rates until the second capture after them (specification section 7.1); a
+frame whose datagram is too short for an RTP header has its RTP version checked on bytes past the
+IPv4 total length, so it can count 0x013 where a length drop might be expected, and no case sends
+one; and the flow's own timing reports before the ECO still read the router's extraction.
 
 The table below gives each target against the release run Z4 (run Z1's layout) unless the last
 column says otherwise.
