@@ -1,5 +1,5 @@
 ==================================================================================
-r21: the due table packed, and a whole sign-off run within 47 GB (runs AA0 to AA2)
+r21: the due table packed, and a whole sign-off run within 47 GB (runs AA0 to AA3)
 ==================================================================================
 
 1 Cause
@@ -104,8 +104,8 @@ ECO setup and hold after repair          +93.88, +5.09    +83.20, +5.07
 The hand-off read-back failed at mac_ready's setup arc at SS, by 6.86 ps
 against 5 ps (release 1.1.3: 6.93 ps), as listed open since release 1.1.2.
 
-4 Run AA2: whole sign-off run with --record
-===========================================
+4 Run AA2: a whole sign-off run that was stopped
+================================================
 
 ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` ran on the clean clone of
 run AA1, brought to d3f2795 (which adds the sampled run and the guard of 40
@@ -115,8 +115,8 @@ memory and swap"), nothing was rebuilt, and sign-off started at 02:30.
 ``make ci`` ran beside it on another clean clone of d3f2795 for its first 58
 minutes and passed 14 of 14 steps.
 
-When this record was committed, 17,039 s into the run, 21 groups had passed
-and none had failed:
+The machine stopped some time after 07:14, and the run with it. Its last
+line, at 17,039 s, was the 21st group to pass, and none had failed:
 
 .. code-block:: text
 
@@ -142,12 +142,101 @@ and none had failed:
    PASS  drc          3 of 3 items passed, 14239 s
    PASS  macros       11 of 11 items passed, 17039 s
 
-The run had not ended then: ir, routing, clocks and the groups that follow
-them were still to report. It therefore has no verdict in this
-record and has written no figures; ``runs/signoff.csv`` stays run Z3's, and
-the main branch is not signed off by a whole run. The run is slower than run
-Z3 (gatesim passed at 9,979 s against 2,880 s), partly because the CI run
-shared the machine for its first hour.
+ir, routing, clocks and the groups after them had not reported, so the run
+has no verdict and wrote no figures.
+
+5 Run AA3: the same run with nothing beside it
+==============================================
+
+The same clone, brought to 0923c89 (which adds documents only), ran ``make
+THREADS=8 signoff SIGNOFF_FLAGS=--record`` again on the machine of 47 GB with
+no swap, with an empty HOME and nothing heavy beside it. The guard let it
+start, nothing was rebuilt, and sign-off started at 09:16. At 14:41, 5 h 25
+min into the run, 20 groups had passed and none had failed, and the run was
+still going when this record was committed:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 111 s
+   PASS  design       14 of 14 items passed, 192 s
+   PASS  structure    7 of 7 items passed, 223 s
+   PASS  coverage     3 of 3 items passed, 514 s
+   PASS  equiv        6 of 6 items passed, 743 s
+   PASS  bench        17 of 17 items passed, 747 s
+   PASS  placement    4 of 4 items passed, 1447 s
+   PASS  rtl          7 of 7 items passed, 3264 s
+   PASS  crossings    5 of 5 items passed, 3609 s
+   PASS  gatesim      24 of 24 items passed, 9946 s
+   PASS  power        4 of 4 items passed, 11301 s
+   PASS  lvs          7 of 7 items passed, 11671 s
+   PASS  electrical   13 of 13 items passed, 12980 s
+   PASS  parasitics   3 of 3 items passed, 12994 s
+   PASS  slack        36 of 36 items passed, 13011 s
+   PASS  corners      11 of 11 items passed, 13011 s
+   PASS  mutants      2 of 2 items passed, 14873 s
+   PASS  drc          3 of 3 items passed, 15724 s
+
+The run had not ended then: grid, macros, ir, routing, clocks and the groups
+after them were still to report, and it had written no figures, so
+``runs/signoff.csv`` stays run Z3's and the main branch is not signed off by
+a whole run.
+
+Where the time goes, from the logs of run AA3: gatesim runs each of 12 bench
+cases on the synthesized and the final netlist from all ones and from three
+random starts, 96 simulations of several minutes each, and held all four
+jobs for most of its 9,946 s (9,979 s in run AA2), so that most groups after
+it started only then. Each mode's audit of the SDC at SS then ran alone on
+one thread, shift from 12:54 to 13:50 and func from 13:50 on, while the
+routing group's checks of tile 17 and the macros group waited. Run Z3 of
+release 1.1.3 had passed gatesim at 2,880 s and ended at 9,702 s.
+
+6 Memory
+========
+
+``make signoff`` sampled each run's process tree every 10 seconds. The
+peaks of each group are below, in GB; no swap was in use, since the machine
+has none. Run AA2's column ends at 07:15 and run AA3's at 14:41.
+
+.. code-block:: text
+
+   group               AA2 GB  AA3 GB
+   netlist                1.3     1.1
+   layout                 3.2     3.2
+   coverage               1.0     0.9
+   placement              2.8     2.9
+   bench                  0.6     0.8
+   mutants                5.3     4.4
+   rtl                    4.7     4.6
+   parasitics             1.2     1.2
+   equiv                  0.1     0.1
+   crossings              2.5     2.5
+   activity               6.1     6.2
+   gatesim                5.1     5.0
+   grid                   2.9     2.9
+   power                  4.2     4.2
+   drc                    1.7     1.7
+   ir                      -      4.3
+   timing                 6.2     6.1
+   routing               10.2    10.2
+   macros                 0.1      -
+   sign-off process      25.6    26.5
+   whole run             30.9    27.8
+   least available       13.4    18.8
+
+Run AA2's peak came at 02:54:45 in the rtl check, while the CI run beside it
+left 13.4 GB available at its lowest (03:18:19). Run AA3's came at 12:27:53,
+after the timing groups, when sign-off's own process held 26.5 GB, and at
+least 18.8 GB stayed available then. Whole runs of the unpacked table held
+48.5 to 49.9 GB with swap, their sign-off process 37.7 to 46.4 GB (runs
+records r09 to r16), and the mutants group's proofs 17.5 to 18.2 GB.
+
+The guard of ``make signoff`` asks for 40 GB of memory and swap together
+(d3f2795), 1.3 times run AA2's peak. Neither run has ended, so it rests on
+partial runs.
+
+7 Own checks
+============
 
 The own checks were run on the working-tree layout of the same netlist,
 whose routed DEF equals run AA1's byte for byte:
@@ -164,66 +253,21 @@ whose routed DEF equals run AA1's byte for byte:
    scan_shift PASS  16 chains
    reset_check PASS  control outputs known in all 1000 cycles after reset (fab_ready 1, mac_valid 0)
 
-5 Memory
-========
-
-``make signoff`` sampled the run's process tree every 10 seconds. The peaks
-of each group up to 07:15, 4 h 45 min into the run, are below, in GB; no swap
-was in use, since the machine has none.
-
-.. code-block:: text
-
-   group               resident GB  swapped GB  at
-   netlist                     1.3         0.0  02:30:49
-   layout                      3.2         0.0  02:32:30
-   coverage                    1.0         0.0  02:32:40
-   placement                   2.8         0.0  02:33:10
-   bench                       0.6         0.0  02:33:30
-   mutants                     5.3         0.0  02:36:01
-   rtl                         4.7         0.0  02:42:12
-   parasitics                  1.2         0.0  02:43:32
-   equiv                       0.1         0.0  02:49:04
-   crossings                   2.5         0.0  02:50:14
-   sign-off process           25.6         0.0  02:54:45
-   activity                    6.1         0.0  02:57:26
-   gatesim                     5.1         0.0  03:03:17
-   grid                        2.9         0.0  03:23:31
-   power                       4.2         0.0  05:39:58
-   drc                         1.7         0.0  05:43:49
-   timing                      6.2         0.0  05:57:42
-   routing                    10.2         0.0  07:11:47
-   macros                      0.1         0.0  07:11:57
-   whole run                  30.9         0.0  02:54:45
-   least available            13.4              03:18:19
-
-The run's peak, 30.9 GB, came at 02:54:45 in the rtl check, when sign-off's
-own process held 25.6 GB, and the CI run on the same machine left 13.4 GB
-available at its lowest (03:18:19). After the CI run had ended (03:32) the
-run held 28.2 GB at most, at 07:11:47 when the routing group's tile checks
-held 10.2 GB beside sign-off's process, and at least 18.3 GB stayed
-available. Whole runs of the unpacked table held 48.5 to 49.9 GB with swap,
-their sign-off process 37.7 to 46.4 GB (runs records r09 to r16). The
-mutants group, whose proofs held 17.5 to 18.2 GB in those runs, held 5.3 GB
-at most here.
-
-The guard of ``make signoff`` asks for 40 GB of memory and swap together
-(d3f2795), 1.3 times the peak so far. It was set from the partial runs of
-section 2 and stands until a whole run of the packed table has ended.
-
-6 Not done and unchecked
+8 Not done and unchecked
 ========================
 
-- The whole run AA2 had not ended when this record was committed, so the
-  packed table's RTL and layout (run AA1) have no whole sign-off verdict
-  yet. Its slack group passed 36 of 36 items, but the run writes its
-  figures only at its end, so sign-off's setup, hold, IR and power figures
-  of this layout are not known here; the router's ECO figures are +83.20 ps
-  setup and +5.07 ps hold.
+- Neither whole run of the packed table (runs AA2 and AA3) had ended when
+  this record was committed, so run AA1's layout has no whole sign-off
+  verdict and no recorded figures. Its slack group passed 36 of 36 items in
+  both, but a run writes its figures only at its end, so sign-off's setup,
+  hold, IR and power figures of this layout are not known here; the
+  router's ECO figures are +83.20 ps setup and +5.07 ps hold.
 - No release run (``--release``) was made, and no tag marks the change.
 - The repacker's offset table is still an unpacked array with 257 write
   ports (1,056,768 bit-ports in the reader); packing it changes the
   netlist's structure, and that layout (run AA0) missed the insertion limit.
 - The hand-off Liberty read-back at mac_ready's setup arc misses at SS by
-  6.86 ps against 5 ps; TT and FF were not read back in run AA1, since make
-  stops at the first corner that fails.
+  6.86 ps against 5 ps, so ``make signoff`` ends with exit 1 after its
+  sign-off run; TT and FF were not read back in run AA1, since make stops
+  at the first corner that fails.
 - The items open in release 1.1.3 (README) stay open.

@@ -29,19 +29,24 @@ machine of 47 GB without swap. Synthesis gives the same 144,514 cells as release
 table's flip-flops named by flat bit, and the block was laid out anew by the unchanged flow (run AA1,
 runs record r21). The layout is in `doc/layout.png`.
 
-On a machine of 47 GB with no swap, `make THREADS=8 signoff SIGNOFF_FLAGS=--record` on the clean clone
-of run AA1 at d3f2795 (run AA2) passed the memory guard and started sign-off. When this was committed,
-17,039 s into the run, 21 groups had passed and none had failed (among them bench, gatesim, coverage,
-mutants, rtl, equiv, lvs, drc, slack, electrical and power), while ir, routing, clocks and the groups
-after them had not reported. Its process tree held 30.9 GB at most up to then,
-sign-off's own process 25.6 GB, against 48.5 to 49.9 GB with swap in the whole runs of release 1.1.3's
-RTL. The main branch is therefore not signed off by a whole run, `runs/signoff.csv` stays run Z3's, and
-no release run was made. `make ci` passed 14 of 14 steps on a clean clone of d3f2795. The own checks
-pass on run AA1's layout: core_clk skew 64.0, 55.5 and 53.5 ps and insertion 318.4, 246.2 and 207.7 ps
-at SS, TT and FF, hold and delay cells 5.18% of cell area, SLVT 3.0%, utilization 57.4% over the L,
-floorplan, scan shift through 16 chains and the four-state reset check. The router's ECO ended at
-+83.20 ps setup and +5.07 ps hold. The hand-off Liberty read-back still misses at mac_ready's setup arc
-(6.86 ps at SS), and the other open points of release 1.1.3 below stand.
+On a machine of 47 GB with no swap and an empty HOME, `make THREADS=8 signoff SIGNOFF_FLAGS=--record`
+on the clean clone of run AA1 passed the memory guard and started sign-off twice: at d3f2795 (run AA2,
+with the CI command beside it for an hour) and at 0923c89 (run AA3, with nothing beside it). Neither
+run has ended here. Run AA2 was stopped with the machine after 21 groups had passed (17,039 s); in run
+AA3, 20 groups had passed and none had failed at 14:41, 5 h 25 min in, among them bench, gatesim,
+coverage, mutants, rtl, equiv, lvs, drc, slack, electrical and power, while grid, macros, ir, routing,
+clocks and the groups after them had not reported (runs record r21). The process trees held 30.9 and
+27.8 GB at most, sign-off's own process 25.6 and 26.5 GB, against 48.5 to 49.9 GB with swap in the
+whole runs of release 1.1.3's RTL. A whole run of this layout at four jobs takes more than 5 h 25 min
+on this machine: gatesim's 96 netlist simulations held all four jobs for 9,946 s, and the SDC audits at
+SS then ran alone on one thread, 56 minutes in shift mode and over 50 in func. The main branch is
+therefore not signed off by a whole run, `runs/signoff.csv` stays run Z3's, and no release run was
+made. `make ci` passed 14 of 14 steps on a clean clone of d3f2795. The own checks pass on run AA1's
+layout: core_clk skew 64.0, 55.5 and 53.5 ps and insertion 318.4, 246.2 and 207.7 ps at SS, TT and FF,
+hold and delay cells 5.18% of cell area, SLVT 3.0%, utilization 57.4% over the L, floorplan, scan shift
+through 16 chains and the four-state reset check. The router's ECO ended at +83.20 ps setup and +5.07
+ps hold. The hand-off Liberty read-back still misses at mac_ready's setup arc (6.86 ps at SS), and the
+other open points of release 1.1.3 below stand.
 
 ## Release 1.1.3
 
@@ -356,10 +361,10 @@ A stage is redone when the content of its inputs changes, so `build/` may be kep
 `make signoff` runs sign-off at four jobs (`SIGNOFF_JOBS`), samples the memory of its process tree every
 10 seconds by group (`build/checks/signoff_memory.tsv`) and prints each group's peak and the least
 memory available after the run. It refuses to start where memory and swap together come to less than
-40 GB (`SIGNOFF_MEMORY_GB`). In run AA2 (runs record r21) on a 47 GB machine with no swap, the run's processes
-held 30.9 GB at most in its first 3 h 23 min, with sign-off's own process at 25.6 GB, and at least
-13.4 GB stayed available while the CI command ran beside it; that run had not ended when this was
-written, so 40 GB rests on a partial run.
+40 GB (`SIGNOFF_MEMORY_GB`). On a 47 GB machine with no swap (runs record r21), the run's processes
+held 30.9 GB at most in the 4 h 45 min of run AA2, with sign-off's own process at 25.6 GB and the CI
+command beside it for an hour, and 27.8 GB in the first 5 h 25 min of run AA3, with 18.8 GB still
+available; neither run had ended when this was written, so 40 GB rests on partial runs.
 
 Up to release 1.1.3 the due table was an unpacked array, and whole runs held 48.5 to 49.9 GB with swap
 (runs records r09 to r16); on a machine of 47 GB without swap such a run was killed in its DRC step. The
