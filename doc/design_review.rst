@@ -273,9 +273,8 @@ for none, and the run that covers it.
      - The due table's arrays are packed, so the read stays small. make
        signoff samples the run's memory and refuses to start with less
        than 40 GB of memory and swap together.
-     - whole sign-off runs AA2 and AA3 on a 47 GB machine without swap,
-       30.9 and 27.8 GB at most in their first 4 h 45 min and 5 h 25 min,
-       neither ended when this was written (runs record r21)
+     - whole sign-off run AA3 on a 47 GB machine without swap: SIGNOFF
+       PASS, 27.8 GB at most (runs record r21)
    * - C6
      - The abstract LEF obstructed the whole bounding box, notch included,
        so a chip router could not reach the pins on the notch edges.

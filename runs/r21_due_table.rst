@@ -145,15 +145,14 @@ line, at 17,039 s, was the 21st group to pass, and none had failed:
 ir, routing, clocks and the groups after them had not reported, so the run
 has no verdict and wrote no figures.
 
-5 Run AA3: the same run with nothing beside it
-==============================================
+5 Run AA3: whole sign-off run with --record
+===========================================
 
 The same clone, brought to 0923c89 (which adds documents only), ran ``make
 THREADS=8 signoff SIGNOFF_FLAGS=--record`` again on the machine of 47 GB with
 no swap, with an empty HOME and nothing heavy beside it. The guard let it
-start, nothing was rebuilt, and sign-off started at 09:16. At 14:41, 5 h 25
-min into the run, 20 groups had passed and none had failed, and the run was
-still going when this record was committed:
+start, nothing was rebuilt, and sign-off started at 09:16. It took 21,512 s
+and ended in SIGNOFF PASS, and wrote its 30 figures to ``runs/signoff.csv``:
 
 .. code-block:: text
 
@@ -176,27 +175,50 @@ still going when this record was committed:
    PASS  corners      11 of 11 items passed, 13011 s
    PASS  mutants      2 of 2 items passed, 14873 s
    PASS  drc          3 of 3 items passed, 15724 s
+   PASS  exceptions   3 of 3 items passed, 19711 s
+   PASS  constrained  19 of 19 items passed, 19716 s
+   PASS  clocks       13 of 13 items passed, 19717 s
+   PASS  sdc          24 of 24 items passed, 19718 s
+   PASS  grid         7 of 7 items passed, 20053 s
+   PASS  ir           2 of 2 items passed, 20550 s
+   PASS  macros       11 of 11 items passed, 21018 s
+   PASS  routing      5 of 5 items passed, 21512 s
+   PASS  goals        18 of 18 items passed, 0 s
+   SIGNOFF PASS dunedin_vxp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The run had not ended then: grid, macros, ir, routing, clocks and the groups
-after them were still to report, and it had written no figures, so
-``runs/signoff.csv`` stays run Z3's and the main branch is not signed off by
-a whole run.
+The figures that moved against run Z3 (release 1.1.3) are below, from the
+run's report.
 
-Where the time goes, from the logs of run AA3: gatesim runs each of 12 bench
+============================  ==================  ==================
+Figure                        Release 1.1.3 (Z3)  Run AA3
+============================  ==================  ==================
+setup, func SS                +94.1 ps            +83.3 ps
+setup, shift SS               +740.1 ps           +758.6 ps
+hold, worst (FF)              +5.1 ps             +5.06 ps
+IR drop, worst rail           2.24%               2.25%
+power on the workload         173.1 mW            173.1 mW
+synthesized cells             144,502             144,502
+cell area                     28,189.1 um2        28,406.2 um2
+wire                          1,598,743 um        1,619,553 um
+mutants, all / control        26/30, 17/20        26/30, 17/20
+coverage, lines / branches    98.7%, 96.8%        98.7%, 96.8%
+============================  ==================  ==================
+
+Where the time goes, from the run's logs: gatesim runs each of 12 bench
 cases on the synthesized and the final netlist from all ones and from three
 random starts, 96 simulations of several minutes each, and held all four
 jobs for most of its 9,946 s (9,979 s in run AA2), so that most groups after
-it started only then. Each mode's audit of the SDC at SS then ran alone on
-one thread, shift from 12:54 to 13:50 and func from 13:50 on, while the
-routing group's checks of tile 17 and the macros group waited. Run Z3 of
-release 1.1.3 had passed gatesim at 2,880 s and ended at 9,702 s.
+it started only then. The SDC audits at SS then ran alone on one thread,
+shift mode from 12:54 to 13:50 and func from 13:50 on, while the routing
+group's tile checks and the macros group waited. Run Z3 of release 1.1.3
+passed gatesim at 2,880 s and ended at 9,702 s.
 
 6 Memory
 ========
 
 ``make signoff`` sampled each run's process tree every 10 seconds. The
 peaks of each group are below, in GB; no swap was in use, since the machine
-has none. Run AA2's column ends at 07:15 and run AA3's at 14:41.
+has none. Run AA2's column ends at 07:15, when it was stopped.
 
 .. code-block:: text
 
@@ -219,7 +241,7 @@ has none. Run AA2's column ends at 07:15 and run AA3's at 14:41.
    ir                      -      4.3
    timing                 6.2     6.1
    routing               10.2    10.2
-   macros                 0.1      -
+   macros                 0.1     0.8
    sign-off process      25.6    26.5
    whole run             30.9    27.8
    least available       13.4    18.8
@@ -227,13 +249,13 @@ has none. Run AA2's column ends at 07:15 and run AA3's at 14:41.
 Run AA2's peak came at 02:54:45 in the rtl check, while the CI run beside it
 left 13.4 GB available at its lowest (03:18:19). Run AA3's came at 12:27:53,
 after the timing groups, when sign-off's own process held 26.5 GB, and at
-least 18.8 GB stayed available then. Whole runs of the unpacked table held
-48.5 to 49.9 GB with swap, their sign-off process 37.7 to 46.4 GB (runs
-records r09 to r16), and the mutants group's proofs 17.5 to 18.2 GB.
+least 18.8 GB stayed available over the whole run. Whole runs of the unpacked
+table held 48.5 to 49.9 GB with swap, their sign-off process 37.7 to 46.4 GB
+(runs records r09 to r16), and the mutants group's proofs 17.5 to 18.2 GB.
 
 The guard of ``make signoff`` asks for 40 GB of memory and swap together
-(d3f2795), 1.3 times run AA2's peak. Neither run has ended, so it rests on
-partial runs.
+(d3f2795), 1.4 times the peak of the whole run AA3 and 1.3 times run AA2's
+peak with the CI run beside it.
 
 7 Own checks
 ============
@@ -256,12 +278,6 @@ whose routed DEF equals run AA1's byte for byte:
 8 Not done and unchecked
 ========================
 
-- Neither whole run of the packed table (runs AA2 and AA3) had ended when
-  this record was committed, so run AA1's layout has no whole sign-off
-  verdict and no recorded figures. Its slack group passed 36 of 36 items in
-  both, but a run writes its figures only at its end, so sign-off's setup,
-  hold, IR and power figures of this layout are not known here; the
-  router's ECO figures are +83.20 ps setup and +5.07 ps hold.
 - No release run (``--release``) was made, and no tag marks the change.
 - The repacker's offset table is still an unpacked array with 257 write
   ports (1,056,768 bit-ports in the reader); packing it changes the

@@ -52,7 +52,7 @@ Z4     26d191c   GDS, release     +94.1   0    +5.1     0         0    57.1% of 
 AA0    fc21505   GDS, ECO         +45.7   0    +5.1     0         0    -                       r21_due_table
 AA1    fc21505   GDS, ECO         +83.2   0    +5.1     0         0    57.4% of the L          r21_due_table
 AA2    fc21505   sign-off, part   -       -    -        -         -    -                       r21_due_table
-AA3    fc21505   sign-off, part   -       -    -        -         -    -                       r21_due_table
+AA3    fc21505   sign-off         +83.3   0    +5.1     0         0    57.4% of the L          r21_due_table
 =====  ========  ===============  ======  ===  =======  ========  ===  ======================  ==================
 
 Runs P1 to H used layout scripts from the working tree before they were
@@ -121,11 +121,11 @@ packed as well, which was not taken. Run AA1 is a clean clone of
 fc21505, whose due table is packed, laid out by ``make final handoff``. Run
 AA2 is ``make signoff SIGNOFF_FLAGS=--record`` on that clone at d3f2795, on
 a 47 GB machine without swap, stopped with the machine after 21 groups had
-passed. Run AA3 is the same at 0923c89 with nothing beside it; it had passed
-20 groups and not ended when its record was committed.
+passed. Run AA3 is the same at 0923c89 with nothing beside it, which ended in
+SIGNOFF PASS and wrote the record; its setup and hold are sign-off's.
 
 ``runs/signoff.csv`` is written by ``signoff run --record``. It holds the
-figures that sign-off recorded in the whole run Z3 (record r20, section 5),
+figures that sign-off recorded in the whole run AA3 (record r21, section 5),
 and those of release 1.1 under the name dunedin_vxp_eco from run O (record
 r15), a configuration that only tag ``v1.1.1`` builds.
 

@@ -30,23 +30,23 @@ table's flip-flops named by flat bit, and the block was laid out anew by the unc
 runs record r21). The layout is in `doc/layout.png`.
 
 On a machine of 47 GB with no swap and an empty HOME, `make THREADS=8 signoff SIGNOFF_FLAGS=--record`
-on the clean clone of run AA1 passed the memory guard and started sign-off twice: at d3f2795 (run AA2,
-with the CI command beside it for an hour) and at 0923c89 (run AA3, with nothing beside it). Neither
-run has ended here. Run AA2 was stopped with the machine after 21 groups had passed (17,039 s); in run
-AA3, 20 groups had passed and none had failed at 14:41, 5 h 25 min in, among them bench, gatesim,
-coverage, mutants, rtl, equiv, lvs, drc, slack, electrical and power, while grid, macros, ir, routing,
-clocks and the groups after them had not reported (runs record r21). The process trees held 30.9 and
-27.8 GB at most, sign-off's own process 25.6 and 26.5 GB, against 48.5 to 49.9 GB with swap in the
-whole runs of release 1.1.3's RTL. A whole run of this layout at four jobs takes more than 5 h 25 min
-on this machine: gatesim's 96 netlist simulations held all four jobs for 9,946 s, and the SDC audits at
-SS then ran alone on one thread, 56 minutes in shift mode and over 50 in func. The main branch is
-therefore not signed off by a whole run, `runs/signoff.csv` stays run Z3's, and no release run was
-made. `make ci` passed 14 of 14 steps on a clean clone of d3f2795. The own checks pass on run AA1's
-layout: core_clk skew 64.0, 55.5 and 53.5 ps and insertion 318.4, 246.2 and 207.7 ps at SS, TT and FF,
-hold and delay cells 5.18% of cell area, SLVT 3.0%, utilization 57.4% over the L, floorplan, scan shift
-through 16 chains and the four-state reset check. The router's ECO ended at +83.20 ps setup and +5.07
-ps hold. The hand-off Liberty read-back still misses at mac_ready's setup arc (6.86 ps at SS), and the
-other open points of release 1.1.3 below stand.
+on the clean clone of run AA1 at 0923c89 (run AA3, runs record r21) passed the memory guard, and
+sign-off ended in SIGNOFF PASS after 21,512 s with 28 groups passed and 6 with nothing to judge; it
+wrote `runs/signoff.csv`. Its process tree held 27.8 GB at most, sign-off's own process 26.5 GB, and
+at least 18.8 GB stayed available, against 48.5 to 49.9 GB with swap in the whole runs of release
+1.1.3's RTL. Sign-off's figures: setup +83.3 ps in func at SS, hold +5.06 ps, IR drop 2.25%, 173.1 mW
+on the workload, 28,406 um2 of cells, mutants 26 of 30 and 17 of 20 in control logic (the survivors of
+release 1.1.3), coverage 98.7% of lines and 96.8% of branches. An earlier run at d3f2795 (run AA2),
+with the CI command beside it for an hour, was stopped with the machine after 21 groups had passed, at
+30.9 GB at most. A whole run at four jobs takes about 6 hours on this machine: gatesim's 96 netlist
+simulations hold all four jobs for 2.8 hours, and the SDC audits at SS then run alone on one thread.
+No release run was made, and no tag marks the main branch. `make ci` passed 14 of 14 steps on a clean
+clone of d3f2795. The own checks pass on run AA1's layout: core_clk skew 64.0, 55.5 and 53.5 ps and
+insertion 318.4, 246.2 and 207.7 ps at SS, TT and FF, hold and delay cells 5.18% of cell area, SLVT
+3.0%, utilization 57.4% over the L, floorplan, scan shift through 16 chains and the four-state reset
+check. The hand-off Liberty read-back still misses at mac_ready's setup arc (6.86 ps at SS against
+5 ps), so `make signoff` exits with 1 after its sign-off has passed, and the other open points of
+release 1.1.3 below stand.
 
 ## Release 1.1.3
 
@@ -361,10 +361,9 @@ A stage is redone when the content of its inputs changes, so `build/` may be kep
 `make signoff` runs sign-off at four jobs (`SIGNOFF_JOBS`), samples the memory of its process tree every
 10 seconds by group (`build/checks/signoff_memory.tsv`) and prints each group's peak and the least
 memory available after the run. It refuses to start where memory and swap together come to less than
-40 GB (`SIGNOFF_MEMORY_GB`). On a 47 GB machine with no swap (runs record r21), the run's processes
-held 30.9 GB at most in the 4 h 45 min of run AA2, with sign-off's own process at 25.6 GB and the CI
-command beside it for an hour, and 27.8 GB in the first 5 h 25 min of run AA3, with 18.8 GB still
-available; neither run had ended when this was written, so 40 GB rests on partial runs.
+40 GB (`SIGNOFF_MEMORY_GB`). On a 47 GB machine with no swap, the whole run AA3 (runs record r21) held
+27.8 GB at most, with sign-off's own process at 26.5 GB, and at least 18.8 GB stayed available; run
+AA2, with the CI command beside it for an hour, held 30.9 GB in the 4 h 45 min before it was stopped.
 
 Up to release 1.1.3 the due table was an unpacked array, and whole runs held 48.5 to 49.9 GB with swap
 (runs records r09 to r16); on a machine of 47 GB without swap such a run was killed in its DRC step. The
